@@ -1,0 +1,131 @@
+.. ============================================================================
+.. design_review.rst
+.. Plan review findings and their fixes
+.. ============================================================================
+
+==========================
+Olingo-SRE Design Review
+==========================
+
+1. Findings
+===========
+
+The architecture plan was reviewed before design work by reviewers who had
+only the requirements and the plan. Each finding below was shown with a
+worked case, and the plan was fixed before the RTL was written. The table
+gives the failing case, its severity, the fix and the test or run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The read of UE n still needs its occasion 0 bank when the fill of
+       UE n+2 starts writing it, so a single-port bank would lose about seven
+       beats per UE or stall the fill to about 1,034 cycles per UE.
+     - Serious
+     - The occasion 0 bank is read 12 words ahead into a 12-word queue, and
+       the tracker latency is bounded at 40 cycles.
+     - SRAM wrapper assertion (no read with a write); bench run workload
+       (cycles_per_ue at most 1,028, s_axis_tready assertion).
+   * - 2
+     - A freeze between an SRAM read and its capture drops the word, because
+       the macro drives unknown data once ce_in is low.
+     - Serious
+     - Capture registers on the free-running clock, loaded by a delayed read
+       flag. The freeze stops only read issue and the stages after capture.
+     - Bench run phases (ready drops in every phase of the read slot and at a
+       release), bit-exact.
+   * - 3
+     - A UE sent twice in a row read its filter state before the first copy
+       wrote it back, and a clear after a UE was overwritten by that UE's
+       write-back.
+     - Serious
+     - State is read once occasion 0's angle is ready, and reads,
+       write-backs and clears are served in stream order.
+     - Bench run repeat (same UE twice, clears, gain change).
+   * - 4
+     - A legal sink that waits for tvalid before raising tready froze the
+       block for good after reset.
+     - Serious
+     - The freeze rises only for a matrix beat held against a low registered
+       ready, or for a full four-entry report queue.
+     - Bench runs backpressure (seed 2 sinks wait for tvalid) and
+       report_stall.
+   * - 5
+     - The kit's SRAM model ORs each write into the old word, so a correct
+       design fails in simulation from the third UE.
+     - Serious for verification
+     - The project's own macro models overwrite on write and drive unknown
+       data when ce_in is low. Sign-off names them as the macros' models.
+     - Bench run workload, bit-exact on every UE.
+   * - 6
+     - Four bank pairs, a west column and an east region took 327 um against
+       316 um, and the tracker's SRAM did not fit under the field.
+     - Serious
+     - Channels of at least 14 um, the tracker SRAM flush north in the west
+       column, ramp generators in the east region, widths from synthesized
+       areas.
+     - Floorplan check in CI (17 legal macros in N or MY, taps in every
+       channel).
+   * - 7
+     - A hand-built clock trunk to an east tap put free and gated sinks 62
+       to 85 ps apart against a 60 ps limit.
+     - Serious
+     - The tree builder builds the whole tree from the clock pin, with clock
+       wires estimated on M5, balanced through the clock gates.
+     - Clock latency and skew report over every sink at SS and FF.
+
+2. Second review
+================
+
+A second reading of the plan and the requirements gave the cases below.
+They are covered in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 8
+     - A matrix stall of more than about 16 cycles lets a word-by-word
+       release rule write the occasion 0 bank while the old UE still reads
+       it. With one lane it happens without a stall.
+     - Serious
+     - Bank-wise release. A bank is filled only after the last read of its
+       previous UE has been issued, and s_axis_tready falls until then.
+     - SRAM wrapper assertion in every run; bench runs backpressure and the
+       one-lane project test.
+   * - 9
+     - The output register, moved on by a one-cycle-old copy of tready,
+       loses one beat and repeats another when tready toggles.
+     - Serious
+     - The tready pin moves the output register and skid buffer directly,
+       within the port budget. The registered copy drives only the freeze.
+     - Bench runs backpressure and phases, bit-exact with AXI rule checks.
+   * - 10
+     - Header-only packets start UEs and occasions faster than the buffer
+       and the tracker take them, so one UE's output is lost.
+     - Serious
+     - s_axis_tready falls until a bank is free and the tracker has taken
+       the previous occasion. The specification states this bounded wait.
+     - Bench run malformed (header-only UEs back to back, a UE of four
+       header-only occasions).
+   * - 11
+     - A burst of clear commands after a UE is lost, and a clear between a
+       UE's occasions is undone by that UE's write-back.
+     - Serious
+     - One restart flag per UE, set by a clear at once and sampled and reset
+       by that UE's next occasion 0 header. Clears need no queue.
+     - Bench run repeat (30 clears in a burst, a clear between occasions 1
+       and 2).
