@@ -100,8 +100,10 @@ Bits        Name   Meaning
 95:80       off4   Score offset for rank 4, unsigned (type 3)
 ==========  =====  =========================================================
 
-A packet of any other type is dropped up to its last beat. Beats that follow
-the header of a configuration packet are dropped.
+Each type reads only its own fields. A packet of any other type is dropped
+up to its last beat, and never closes a UE. A configuration or clear packet
+takes effect at its header, and the beats that follow its header are
+dropped.
 
 4.2 Samples
 -----------
@@ -130,6 +132,7 @@ below.
 Case                                              Outcome
 ================================================  ==========================================
 Occasion packet with fewer than 256 sample beats  Missing words are zero; status bit short
+                                                  (a header alone included)
 Occasion packet with more than 256 sample beats   Beats after the 256th are dropped; status bit long
 Occasion header with ``occ`` = 0 while a UE       The open UE closes with status bit sequence,
 is open                                           and the header starts a new UE
@@ -137,7 +140,8 @@ Occasion header with ``occ`` > 0 that is not the  The open UE closes with status
 next occasion of the open UE, or with another     and the packet is dropped
 ``ue``
 Occasion header with ``occ`` > 0 and no open UE   The packet is dropped
-An occasion never received by a closed UE         Its samples are zero
+An occasion never received by a closed UE         Its samples are zero, its angle is 0,
+                                                  and no status bit other than sequence is set
 ================================================  ==========================================
 
 Configuration and clear packets never close a UE.
@@ -245,8 +249,8 @@ ports. The band sums all 64 subbands. The sums are exact (group diagonals fit
 -----------------
 
 Each matrix (each group and the band) is brought to 18 bits before the LDL.
-With M the largest diagonal sum, e = max(0, bitlen(M) - 17), and every real
-component a of the matrix becomes a >> e. Diagonals are then below 2^17.
+With M the largest diagonal sum, e = max(0, bitlen(M) - 17), and both components a of every entry become
+a >> e. Diagonals are then below 2^17.
 
 5.8 Pivoted LDL
 ---------------

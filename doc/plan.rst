@@ -1,0 +1,195 @@
+.. ============================================================================
+.. plan.rst
+.. Olingo-SRE block specification and implementation plan
+.. ============================================================================
+
+=================================
+Olingo-SRE Block Specification
+=================================
+
+1. Design
+=========
+
+Olingo-SRE is a 32-port SRS antenna-switching aggregator and rank evaluator
+for a 5G baseband SoC. A UE with one transmit chain sounds its four antennas
+in four occasions. The block receives the channel estimates of each
+occasion, removes each occasion's delay drift, forms the Gram matrix of the
+aligned 4 x 32 channel, and scores transmission ranks 1 to 4. It is one flat
+hard macro, ``olingo_sre``, on ASAP7 at 1.4 GHz (714 ps) at the SS corner,
+with 17 SRAM macros. The SoC carries four instances, each serving the
+sounding of two 100 MHz carriers.
+
+The ports, packet formats, arithmetic and ordering rules are given in the
+Olingo-SRE Interface Specification. This document gives the structure,
+rates, floorplan, clocking and power plan of the implementation, and derives
+its main sizes and margins. The ping-pong arrangement of the occasion buffer,
+a streaming fill stage against a reordering read stage, follows the dataflow
+design described in "Exploring the acceleration of Nekbone on
+reconfigurable architectures".
+
+2. Units
+========
+
+The units below are listed in data-flow order. Each is one module in its own
+file.
+
+==================  ==========================  ===============================================
+Unit                Module                      Function
+==================  ==========================  ===============================================
+Ingress parser      ``sre_ingress``             Port register and skid FIFO, header and
+                                                configuration decode, restart flags, 16 to 12
+                                                bit rounding, UE assembly, fill writes
+Delay correlator    ``sre_correlator``          Adjacent-subband correlation per occasion on
+                                                the top 8 bits, summed over ports
+Drift tracker       ``sre_tracker``             Iterative CORDIC, first-order filter per UE and
+                                                occasion, state memory and its reset sweep
+Occasion buffer     ``sre_obuf``                Two halves of four banks, bank-wise release,
+                                                occasion 0 read-ahead queue, capture and
+                                                reorder registers
+Ramp generators     ``sre_ramp``                Three 12-bit phasors per subband
+Lane                ``sre_lane`` (x ``LANES``)  Rotation of occasions 1 to 3, ten Gram products
+Gram accumulator    ``sre_gram_acc``            Group and band sums
+Rank scorer         ``sre_ldl``, ``sre_log2``,  Pivoted LDL, table log2, scores and ranks,
+                    ``sre_scorer``              report assembly
+Egress              ``sre_egress``              Output registers, skid buffer, report queue,
+                                                freeze and its replicas
+Reset               ``sre_reset``               Pin register and two replicated stages
+Wrappers            ``sre_sram_256x128``,       SRAM macros and the clock gate
+                    ``sre_sram_256x64``,
+                    ``sre_clock_gate``
+==================  ==========================  ===============================================
+
+3. Rates
+========
+
+A UE arrives as four occasion packets of one header and 256 sample beats,
+so ingest takes 1,028 cycles. Two lanes each take one port's four occasions
+per cycle, so the read of one UE takes 64 x 32 / 2 = 1,024 cycles and the
+block is limited by its ingest at one UE every 1,028 cycles. With one lane
+the read takes 2,048 cycles and sets the rate.
+
+The phasors change once per subband, every 16 cycles with two lanes. Each
+group of eight subbands is accumulated over 128 cycles, and its LDL, at most
+60 cycles, runs while the next group accumulates. Group 7 and the band
+decompose one after the other in at most 120 cycles, before the next UE's
+group 0 is complete.
+
+4. Occasion buffer
+==================
+
+Each half holds one UE, and UE n after reset fills half n mod 2. A bank
+holds one occasion as 256 words of eight 24-bit samples, split over one
+256x128 macro (bits 191:64) and one 256x64 macro (bits 63:0), at word
+address 4 x subband + port group. The state memory of the tracker is the
+seventeenth macro, a 256x64 holding four 16-bit filter states per UE.
+
+The macros have a single port. A bank is filled only after the last read of
+its previous UE has been issued, and s_axis_tready falls until then. Let
+fill of UE n start at cycle F. Its ingest ends at F + 1,028, its read starts
+after the tracker latency L and ends 1,024 cycles later. UE n+2 starts its
+fill of the same half's occasion 0 bank at F + 2,056. Without read-ahead the
+occasion 0 bank is busy until F + 1,028 + L + 1,024, which stalls the fill
+unless L is at most 4 cycles. Reading the occasion 0 bank 12 words
+(48 cycles) ahead of the others frees it 48 cycles earlier, so the rate of
+1,028 cycles per UE holds for L up to 52 cycles. The tracker bounds L at 40.
+
+Each macro's read data is captured in the cycle after its read by a
+register on the free-running clock, loaded by a delayed read flag. The
+freeze stops only the issue of new reads and the stages after the capture
+registers, so a freeze that starts between a read and its capture loses
+nothing.
+
+5. Backpressure and freeze
+==========================
+
+Both egress readies are registered at the east edge, and the pins also move
+each stream's output register directly. The freeze rises when the matrix
+output register holds a beat against a low registered ready, while the
+matrix skid buffer is not empty, or when the four-entry report queue is
+full. It is registered in one replica per unit, and the pipeline holds at the
+next edge, so the pipeline stops within three cycles of a low ready reaching
+its port register and the three-entry skid buffer takes the beats made in
+that time. The freeze drives the enables of the units' clock gates, and is a
+single-cycle path with no exception.
+
+6. Clocking and modes
+=====================
+
+The table below gives the clock and the two modes.
+
+=====================  ===================================================
+Item                   Value
+=====================  ===================================================
+Clock                  ``clk`` on port ``clk``, 714 ps in ``func``, 5.0 ns in ``shift``
+Uncertainty            setup 21 ps, hold 8 ps
+Derate                 5% early and late on cells and nets
+Modes                  ``func`` (``scan_en`` = 0), ``shift`` (``scan_en`` = 1)
+Reset                  ``rst_n``, synchronous, active low, minimum 8 cycles
+Insertion delay        at most 380 ps at SS
+Skew                   at most 60 ps at SS, port registers within 30 ps of the mean
+=====================  ===================================================
+
+The clock enters at the southwest corner. The tree builder builds the whole
+tree from the clock pin, with clock wires estimated on M5, and balances gated
+and free branches through the clock gates. The SRAM clock pins are taken off
+before the tree is built and joined to the register tree after it.
+
+7. Port budgets
+===============
+
+The budgets count from the mean clock arrival at the registers. The time
+left inside the block for each interface is the period less the outside
+delay and the setup uncertainty, as the table below shows.
+
+=================  ==========  ===============  =========================
+Interface          Edge        Outside delay    Left inside
+=================  ==========  ===============  =========================
+Ingress            west        285 ps           714 - 285 - 21 = 408 ps
+Matrix egress      east        390 ps           714 - 390 - 21 = 303 ps
+Report egress      east        355 ps           714 - 355 - 21 = 338 ps
+rst_n, scan_en     southwest   357 ps           714 - 357 - 21 = 336 ps
+Scan data          west, east  2.5 ns (shift)   5,000 - 2,500 - 21 = 2,479 ps
+=================  ==========  ===============  =========================
+
+The matrix ready pin drives the select of the output register and skid
+buffer, 257 loads, within its 303 ps.
+
+8. Floorplan
+============
+
+The die is a 2:1 rectangle, wider than tall, and data flows west to east.
+The macro field in the middle holds four facing pairs of bank stacks, one
+pair per occasion, flush with the north core edge. Each stack is a 256x128
+(16.72 x 84 um) above a 256x64 (16.72 x 42 um). In each pair the half A stack
+is mirrored so its pins face east, and the half B stack faces west, so the
+channel between them holds that occasion's write and read multiplexers,
+capture and reorder registers and hold buffers. A channel is at least 14 um
+wide, because rows narrower than that beside a macro get no tap cells. The
+macro pins are on M4 and the macro obstructions stop at M4, so buses cross
+the field on M5 to M7.
+
+The west column holds the ingress port registers, the parser, the correlator
+and the tracker, with the tracker's SRAM flush with the north edge. Only the
+three slopes of each UE cross the field. The east region holds the ramp
+generators, the lanes, the accumulators, the rank scorer and the egress, with
+the port registers along the east edge, so the phasor broadcast stays short.
+
+9. Power
+========
+
+The grid uses M1 and M2 rails, an M5 and M6 mesh, M5 straps over each macro
+joined to its M4 supply pins, and M7 straps that are the block's supply pins.
+The static drop must stay within 3% on each rail, with 2.5 mW for each
+256x128 and 1.5 mW for each 256x64.
+
+10. Verification
+================
+
+The Python reference model defines every format and table, and a committed
+generator writes the test cases with their expected outputs. The
+self-checking testbench compares every matrix beat and report bit for bit.
+Its workload run measures the rate with both readies high and prints
+``FIGURE cycles_per_ue``, and its other runs apply random and directed
+backpressure, repeated UEs and clears, malformed packets, configuration
+changes and resets in mid-traffic. The one-lane build is run by a separate
+project test, because the sign-off bench cannot override parameters.
