@@ -20,13 +20,30 @@
     "rtl/olingo_sre.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.714, "target_ns": 0.714}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "olingo_sre_tb",
-    "files": ["tb/olingo_sre_tb.sv"],
+    "files": [
+      "tb/sre_tb_sink.sv",
+      "tb/sre_tb_monitor.sv",
+      "tb/sre_tb_harness.sv",
+      "tb/olingo_sre_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -39,13 +56,31 @@
       "+test=config",
       "+test=reset",
       "+test=reset_start"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/sre_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/olingo_sre.sdc"]},
-  "goal": {"figure": "bench_cycles_per_ue", "claimed": 1028},
-  "lineage": {"kind": "own", "documents": ["Exploring the acceleration of Nekbone on reconfigurable architectures"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/olingo_sre_func.sdc",
+      "constraints/olingo_sre_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_ue",
+    "claimed": 1028
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Exploring the acceleration of Nekbone on reconfigurable architectures"
+    ]
+  }
 }

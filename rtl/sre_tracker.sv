@@ -60,9 +60,10 @@ module sre_tracker (
   // The sweep writes state_word, which the reset has cleared, so no separate
   // zero source is needed.
 
+  // A write masks the read, so a random state before reset never requests both.
   sre_sram_256x64 u_state_ram (
     .clk        (clk),
-    .read       (ram_read),
+    .read       (ram_read & !ram_write),
     .write      (ram_write),
     .address    (ram_address),
     .write_data (state_word),

@@ -30,13 +30,11 @@ model = ["sim/fakeram_256x64.v"]
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/olingo_sre.sdc"]
-vars = { MODE = "func" }
+sdc  = ["constraints/olingo_sre_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/olingo_sre.sdc"]
-vars = { MODE = "shift" }
+sdc  = ["constraints/olingo_sre_shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Scan
