@@ -343,14 +343,16 @@ accordingly.
 ---------------------
 
 Each egress stream has an output register that moves on at an edge where
-its ``tready`` pin is high, and a registered copy of that pin. The
+its ``tready`` pin is high. The matrix ready is also registered, and only
+that copy feeds the freeze. The
 evaluation pipeline is frozen while the matrix output register holds a beat
 and the registered matrix ready is low, while the matrix skid buffer is not
 empty, or while the four-entry report queue is full. The freeze acts within
 three cycles, and the three-entry skid buffer takes the beats made in that
 time. No beat is lost, repeated or reordered on either stream. A low ready
 on a stream with nothing to send freezes nothing, and a stalled report sink
-stops the matrix stream only once four reports are waiting.
+stops the matrix stream only once the report queue is full, with four
+reports queued and a fifth in the output register.
 
 7.3 Latency
 -----------
@@ -384,11 +386,13 @@ Matrix and report streams             Independent, each in UE order.
 
 ``rst_n`` is registered at the pin and distributed through two further
 register stages, so the internal reset follows the pin by three cycles in
-both directions. The minimum reset pulse is 8 cycles. While the internal
-reset is asserted, ``s_axis_tready``, ``m_axis_mat_tvalid`` and
-``m_axis_rpt_tvalid`` are low, every pipeline and queue is emptied, the
-configuration registers take their reset values and all restart flags are
-cleared. After it, the drift tracker writes zero to all 256 state words in
+both directions. The minimum reset pulse is 8 cycles. Counting the edge at
+which ``rst_n`` is first sampled low as edge 0, every register is reset at
+edge 4 and at each later edge while the internal reset is asserted. From
+edge 4 on, ``s_axis_tready``, ``m_axis_mat_tvalid`` and
+``m_axis_rpt_tvalid`` are low, every pipeline and queue is empty, the
+configuration registers hold their reset values and all restart flags are
+clear. After it, the drift tracker writes zero to all 256 state words in
 256 cycles, and ``s_axis_tready`` rises at most 300 cycles after ``rst_n``
 is sampled high. A reset in mid-traffic drops every UE in flight without a
 report.

@@ -102,8 +102,9 @@ nothing.
 5. Backpressure and freeze
 ==========================
 
-Both egress readies are registered at the east edge, and the pins also move
-each stream's output register directly. The freeze rises when the matrix
+Each egress ready pin moves its stream's output register directly. The
+matrix ready is also registered at the east edge, and that copy feeds the
+freeze. The freeze rises when the matrix
 output register holds a beat against a low registered ready, while the
 matrix skid buffer is not empty, or when the four-entry report queue is
 full. It is registered in one replica per unit, and the pipeline holds at the
