@@ -125,7 +125,15 @@ module sre_tracker (
   logic [15:0]        slope_2;
   logic [15:0]        slope_3;
 
-  assign filter_state = state_word[16*end_occasion +: 16];
+  always_comb begin
+    case (end_occasion)
+      2'd0:    filter_state = state_word[15:0];
+      2'd1:    filter_state = state_word[31:16];
+      2'd2:    filter_state = state_word[47:32];
+      default: filter_state = state_word[63:48];
+    endcase
+  end
+
   assign gain_product = 26'(signed'({1'b0, end_gain})) * 26'(signed'(error)) + 26'sd128;
   assign slope_1      = state_word[31:16] - state_word[15:0];
   assign slope_2      = state_word[47:32] - state_word[15:0];
@@ -251,7 +259,11 @@ module sre_tracker (
     end else if (read_capture) begin
       state_word <= ram_read_data;
     end else if (state == UPDATE) begin
-      state_word[16*end_occasion +: 16] <= filter_state + correction;
+      for (int k = 0; k < 4; k++) begin
+        if (end_occasion == 2'(k)) begin
+          state_word[16*k +: 16] <= filter_state + correction;
+        end
+      end
     end
   end
 
