@@ -1,0 +1,464 @@
+# ==============================================================================
+# check_floorplan.tcl
+# Placed design against the floorplan and scan targets
+# ==============================================================================
+#
+# Run in a session that has read the placed layout. Prints PASS or FAIL for
+# each check, then CHECK PASS or CHECK FAIL. A check that cannot run fails.
+
+set here [file dirname [info script]]
+source [file join $here floorplan_plan.tcl]
+source [file join $here scan_common.tcl]
+
+set block [ord::get_db_block]
+set tech  [$block getTech]
+set dbu   [$tech getDbUnitsPerMicron]
+set failures 0
+
+proc um {value} {
+    expr {double($value) / $::dbu}
+}
+
+# Runs one check; its body returns a list of faults and a detail line.
+proc check {name body} {
+    if {[catch {uplevel 1 $body} result]} {
+        puts "FAIL $name: could not run: $result"
+        incr ::failures
+        return
+    }
+    lassign $result faults detail
+    if {[llength $faults]} {
+        puts "FAIL $name: [llength $faults] faults, first: [lrange $faults 0 4]"
+        incr ::failures
+    } else {
+        puts "PASS $name: $detail"
+    }
+}
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+
+# ------------------------------------------------------------------------------
+# Outline and utilization
+# ------------------------------------------------------------------------------
+
+check outline {
+    set faults {}
+    set ratio [expr {double([$die dx]) / [$die dy]}]
+    if {abs($ratio - 2.0) > 0.01} {
+        lappend faults "die aspect $ratio"
+    }
+    list $faults [format "die %.2f x %.2f um" [um [$die dx]] [um [$die dy]]]
+}
+
+# The core is sized for 62% at synthesis; scan flops, port buffers and
+# repair add to that, so the placed design must stay between 62% and 75%.
+check utilization {
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set utilization [expr {100.0 * $area / $core_area}]
+    set faults {}
+    if {$utilization < 62.0 || $utilization > 75.0} {
+        lappend faults [format "utilization %.1f%%" $utilization]
+    }
+    list $faults [format "%.1f%% of the core (target 62%% at synthesis)" $utilization]
+}
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+set macros [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]
+
+check macro_count {
+    set faults {}
+    if {[llength $macros] != 17} {
+        lappend faults "[llength $macros] macros"
+    }
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "[$inst getName] outside the core"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "[$inst getName] is [$inst getPlacementStatus]"
+        }
+    }
+    list $faults "17 macros inside the core and fixed"
+}
+
+check macro_orientation {
+    set faults {}
+    foreach inst $macros {
+        set name [$inst getName]
+        set orientation [$inst getOrient]
+        if {$orientation ni {R0 MY}} {
+            lappend faults "$name $orientation"
+        } elseif {[regexp {u_bank_a[0-3]} $name] && $orientation ne "MY"} {
+            lappend faults "$name $orientation, half A faces east (MY)"
+        } elseif {[regexp {u_bank_b[0-3]} $name] && $orientation ne "R0"} {
+            lappend faults "$name $orientation, half B faces west (N)"
+        }
+    }
+    list $faults "half A in MY, half B and the state memory in N"
+}
+
+check macro_grid {
+    set faults {}
+    set grid [$tech getManufacturingGrid]
+    set track 48
+    foreach inst $macros {
+        lassign [$inst getOrigin] x y
+        if {$x % $grid || $y % $grid} {
+            lappend faults "[$inst getName] off the manufacturing grid"
+        }
+        if {$y % $track} {
+            lappend faults "[$inst getName] pins off the M4 tracks"
+        }
+        if {[regexp {_high(\.|$)|u_state_ram} [$inst getName]] && [[$inst getBBox] yMax] != [$core yMax]} {
+            lappend faults "[$inst getName] not flush with the north core edge"
+        }
+    }
+    list $faults "on the manufacturing grid, pins on M4 tracks, stacks flush north"
+}
+
+check macro_overlap {
+    set faults {}
+    set count [llength $macros]
+    for {set i 0} {$i < $count} {incr i} {
+        set a [[lindex $macros $i] getBBox]
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            set b [[lindex $macros $j] getBBox]
+            if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+                lappend faults "[[lindex $macros $i] getName] and [[lindex $macros $j] getName]"
+            }
+        }
+    }
+    list $faults "no two macros overlap"
+}
+
+# Each facing pair leaves a channel whose rows are at least 14 um wide, and
+# the stacks of neighbouring pairs abut or leave room for tapped rows.
+check macro_channels {
+    set faults {}
+    set keepout [expr {round($::floorplan_keepout * $dbu)}]
+    set row_least [expr {round(14.0 * $dbu)}]
+    set columns {}
+    foreach inst $macros {
+        if {[regexp {u_bank_([ab])([0-3])} [$inst getName]]} {
+            dict set columns [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+        }
+    }
+    set edges [lsort -integer [dict keys $columns]]
+    for {set i 1} {$i < [llength $edges]} {incr i} {
+        set gap [expr {[lindex $edges $i] - [dict get $columns [lindex $edges [expr {$i - 1}]]]}]
+        if {$gap != 0 && $gap - 2 * $keepout < $row_least} {
+            lappend faults "gap of [um $gap] um at x [um [lindex $edges $i]]"
+        }
+    }
+    if {[llength $edges] != 8} {
+        lappend faults "[llength $edges] stack columns"
+    }
+    list $faults "8 stack columns, channels with rows of 14 um or more"
+}
+
+check macro_keepout {
+    set faults {}
+    set keepout [expr {round($::floorplan_keepout * $dbu)}]
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $keepout}]
+        set y0 [expr {[$box yMin] - $keepout}]
+        set x1 [expr {[$box xMax] + $keepout}]
+        set y1 [expr {[$box yMax] + $keepout}]
+        foreach row [$block getRows] {
+            set r [$row getBBox]
+            if {[$r xMin] < $x1 && $x0 < [$r xMax] && [$r yMin] < $y1 && $y0 < [$r yMax]} {
+                lappend faults "row [$row getName] in the keep-out of [$inst getName]"
+            }
+        }
+    }
+    list $faults "no row within $::floorplan_keepout um of a macro"
+}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+proc pin_place {bterm} {
+    set box [$bterm getBBox]
+    foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+            set layer [[$shape getTechLayer] getName]
+        }
+    }
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $layer
+}
+
+check pin_sides {
+    set faults {}
+    set corner [expr {round(10.0 * $dbu)}]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        lassign [pin_place $bterm] x y layer
+        if {[regexp {^(s_axis_|scan_in)} $name]} {
+            if {$x > [$die xMin] + 100 || $layer ne "M4"} { lappend faults "$name not on the west edge in M4" }
+        } elseif {[regexp {^(m_axis_|scan_out)} $name]} {
+            if {$x < [$die xMax] - 100 || $layer ne "M4"} { lappend faults "$name not on the east edge in M4" }
+        } elseif {$name in {clk rst_n scan_en}} {
+            if {$x - [$die xMin] > $corner || $y - [$die yMin] > $corner} { lappend faults "$name not at the southwest corner" }
+        } else {
+            lappend faults "$name has no side"
+        }
+        if {[$bterm getFirstPinPlacementStatus] ne "FIRM" && [$bterm getFirstPinPlacementStatus] ne "PLACED" && [$bterm getFirstPinPlacementStatus] ne "LOCKED"} {
+            lappend faults "$name is [$bterm getFirstPinPlacementStatus]"
+        }
+    }
+    list $faults "stream and scan pins on their edges, clock, reset and scan enable at the southwest corner"
+}
+
+# Pins sit on their layer's tracks, two tracks apart or more.
+check pin_pitch {
+    set faults {}
+    set places {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        lassign [pin_place $bterm] x y layer
+        set grid [$block findTrackGrid [$tech findLayer $layer]]
+        set direction [[$tech findLayer $layer] getDirection]
+        if {$direction eq "HORIZONTAL"} {
+            if {$y ni [$grid getGridY]} { lappend faults "[$bterm getName] off the $layer tracks" }
+            dict lappend places "$layer [expr {$x < [$die xMax] / 2}]" $y
+        } else {
+            if {$x ni [$grid getGridX]} { lappend faults "[$bterm getName] off the $layer tracks" }
+            dict lappend places "$layer [expr {$y < [$die yMax] / 2}]" $x
+        }
+    }
+    dict for {key values} $places {
+        set pitch [[$tech findLayer [lindex $key 0]] getPitch]
+        set values [lsort -integer $values]
+        for {set i 1} {$i < [llength $values]} {incr i} {
+            if {[lindex $values $i] - [lindex $values [expr {$i - 1}]] < 2 * $pitch} {
+                lappend faults "pins closer than two tracks at [um [lindex $values $i]] um on [lindex $key 0]"
+            }
+        }
+    }
+    list $faults "every pin on a track, two tracks apart or more"
+}
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+
+check taps {
+    set faults {}
+    set reach [expr {round(30.0 * $dbu)}]
+    set taps {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_WELLTAP" || [string match TAPCELL* [[$inst getMaster] getName]]} {
+            lassign [$inst getLocation] x y
+            dict lappend taps $y $x
+        }
+    }
+    set checked 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        lassign [$inst getLocation] x y
+        set best ""
+        foreach row_y [list $y [expr {$y - 270}] [expr {$y + 270}]] {
+            if {![dict exists $taps $row_y]} continue
+            foreach tap_x [dict get $taps $row_y] {
+                set distance [expr {abs($tap_x - $x)}]
+                if {$best eq "" || $distance < $best} { set best $distance }
+            }
+        }
+        if {$best eq "" || $best > $reach} {
+            lappend faults "[$inst getName] at [um $x] [um $y]"
+        }
+        incr checked
+    }
+    list $faults "$checked cells within 30 um of a tap"
+}
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+proc repeater_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+}
+
+# Loads of a net, looking through repeaters
+proc through_buffers {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_repeater $inst]} {
+            lappend loads {*}[through_buffers [repeater_output $inst]]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+check scan_chains {
+    set faults {}
+    set port_flops [port_registers $block]
+    set visited {}
+    set lengths {}
+    for {set chain 0} {$chain < 16} {incr chain} {
+        set scan_in [$block findBTerm "scan_in\[$chain\]"]
+        set scan_out [$block findBTerm "scan_out\[$chain\]"]
+        if {$scan_in eq "NULL" || $scan_out eq "NULL" || [$scan_in getNet] eq "NULL" || [$scan_out getNet] eq "NULL"} {
+            lappend faults "chain $chain has an open port"
+            continue
+        }
+        set loads [through_buffers [$scan_in getNet]]
+        set length 0
+        set last ""
+        while {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "SI"} {
+            set inst [[lindex $loads 0] getInst]
+            if {[dict exists $visited $inst]} {
+                lappend faults "chain $chain revisits [$inst getName]"
+                break
+            }
+            dict set visited $inst 1
+            incr length
+            set last $inst
+            set loads [lmap iterm [through_buffers [[$inst findITerm QN] getNet]] {
+                if {[[$iterm getMTerm] getName] ne "SI"} continue
+                set iterm
+            }]
+            if {![llength $loads]} break
+        }
+        if {$last eq ""} {
+            lappend faults "chain $chain reaches no flop"
+            continue
+        }
+        # The chain must end at its own scan output.
+        set out_net [[$last findITerm QN] getNet]
+        set reaches 0
+        set frontier [list $out_net]
+        while {[llength $frontier]} {
+            set net [lindex $frontier end]
+            set frontier [lrange $frontier 0 end-1]
+            if {$scan_out in [$net getBTerms]} { set reaches 1 }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+                    lappend frontier [repeater_output [$iterm getInst]]
+                }
+            }
+        }
+        if {!$reaches} {
+            lappend faults "chain $chain does not end at scan_out\[$chain\]"
+        }
+        if {[dict exists $port_flops $last]} {
+            lappend faults "chain $chain ends on port register [$last getName]"
+        }
+        lappend lengths $length
+    }
+    set flops 0
+    foreach inst [$block getInsts] {
+        if {[is_scan_flop $inst]} {
+            incr flops
+            if {![dict exists $visited $inst]} {
+                lappend faults "[$inst getName] on no chain"
+            }
+        } elseif {[regexp {^(DFF|DHL|DLL|ASYNC)} [[$inst getMaster] getName]]} {
+            lappend faults "[$inst getName] is no scan flop"
+        }
+    }
+    list $faults "16 chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $flops scan flops in all"
+}
+
+# Every scan enable pin hangs on a repeater tree from the scan_en port.
+check scan_enable {
+    set faults {}
+    set reached {}
+    set frontier [list [[$block findBTerm scan_en] getNet]]
+    while {[llength $frontier]} {
+        set net [lindex $frontier end]
+        set frontier [lrange $frontier 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_repeater $inst]} {
+                lappend frontier [repeater_output $inst]
+            } else {
+                dict set reached $iterm 1
+            }
+        }
+    }
+    set pins 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] || [string match ICG* $master]} {
+            incr pins
+            if {![dict exists $reached [$inst findITerm SE]]} {
+                lappend faults "[$inst getName]/SE"
+            }
+        }
+    }
+    list $faults "$pins scan enable pins on the scan_en tree"
+}
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+check routing_layers {
+    set faults {}
+    set settings {}
+    set config [open [file join $here config.mk]]
+    foreach line [split [read $config] \n] {
+        if {[regexp {^export\s+(\w+_ROUTING_LAYER)\s*=\s*(\S+)} $line -> key value]} {
+            dict set settings $key $value
+        }
+    }
+    close $config
+    if {![dict exists $settings MAX_ROUTING_LAYER] || [dict get $settings MAX_ROUTING_LAYER] ne "M7"} {
+        lappend faults "MAX_ROUTING_LAYER is not M7"
+    }
+    foreach bterm [$block getBTerms] {
+        set top [[$tech findLayer M7] getRoutingLevel]
+        foreach bpin [$bterm getBPins] {
+            foreach shape [$bpin getBoxes] {
+                if {[[$shape getTechLayer] getRoutingLevel] > $top} {
+                    lappend faults "[$bterm getName] on [[$shape getTechLayer] getName]"
+                }
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire getTechLayer] ne "NULL" && [[$wire getTechLayer] getRoutingLevel] > [[$tech findLayer M7] getRoutingLevel]} {
+                    lappend faults "[$net getName] strap on [[$wire getTechLayer] getName]"
+                }
+            }
+        }
+    }
+    list $faults "signals on [dict get $settings MIN_ROUTING_LAYER] to M7, grid and pins up to M7"
+}
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+
+if {$failures} {
+    puts "CHECK FAIL: $failures checks failed"
+} else {
+    puts "CHECK PASS"
+}

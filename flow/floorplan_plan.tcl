@@ -1,0 +1,158 @@
+# ==============================================================================
+# floorplan_plan.tcl
+# Macro field and column geometry, shared by layout and check
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+# Units by side of the macro field, matched on the instance path.
+set ::floorplan_west_units {ingress correlator tracker}
+set ::floorplan_east_units {ramp lane gram_acc ldl log2 scorer egress}
+
+# Rows beside a macro need 14 um to get a tap, and the keep-out takes a
+# margin off each side of a channel.
+set ::floorplan_keepout     1.080
+set ::floorplan_channel_row 14.040
+set ::floorplan_site_width  0.054
+
+# The two SRAMs of a stack stand ten M4 tracks apart. Abutted, the wire to
+# the top pin of the lower one breaks M4 spacing to the bottom pin of the
+# upper one.
+set ::floorplan_stack_gap   0.480
+
+# ------------------------------------------------------------------------------
+# Plan
+# ------------------------------------------------------------------------------
+
+proc floorplan_snap {value step} {
+    expr {ceil($value / $step - 1e-6) * $step}
+}
+
+# Returns a dict with the core box, the macro places, the column edges and a
+# report, all in microns.
+proc floorplan_plan {block} {
+    set dbu  [[$block getTech] getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set core_lx [expr {double([$core xMin]) / $dbu}]
+    set core_ly [expr {double([$core yMin]) / $dbu}]
+    set core_ux [expr {double([$core xMax]) / $dbu}]
+    set core_uy [expr {double([$core yMax]) / $dbu}]
+
+    # Macros by master and instance name
+    set banks {}
+    set state_ram ""
+    set high_width 0.0
+    set state_width 0.0
+    set state_height 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} continue
+        set name [$inst getName]
+        set width  [expr {double([$master getWidth]) / $dbu}]
+        set height [expr {double([$master getHeight]) / $dbu}]
+        if {[regexp {u_bank_([ab])([0-3])(?:_|\.(?:.*\.)?u_)(high|low)(\.|$)} $name -> half occasion part]} {
+            set expected [dict get {high fakeram_256x128 low fakeram_256x64} $part]
+            if {[$master getName] ne $expected} {
+                error "floorplan: $name is a [$master getName], expected $expected"
+            }
+            dict set banks $occasion $half $part [list $name $width $height]
+        } elseif {[regexp {u_state_ram(\.|$)} $name] && [$master getName] eq "fakeram_256x64"} {
+            set state_ram $name
+            set state_width $width
+            set state_height $height
+        } else {
+            error "floorplan: macro $name ([$master getName]) matches no bank or state memory"
+        }
+    }
+    foreach occasion {0 1 2 3} {
+        foreach half {a b} {
+            foreach part {high low} {
+                if {![dict exists $banks $occasion $half $part]} {
+                    error "floorplan: no $part macro for bank $half$occasion"
+                }
+            }
+        }
+    }
+    if {$state_ram eq ""} {
+        error "floorplan: no tracker state memory"
+    }
+
+    # Standard cell area by side
+    set west 0.0
+    set east 0.0
+    set other 0.0
+    set west_pattern "(^|\\.)u_([join $::floorplan_west_units |])\[^.\]*\\."
+    set east_pattern "(^|\\.)u_([join $::floorplan_east_units |])\[^.\]*\\."
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+        set name [$inst getName]
+        if {[regexp $west_pattern $name]} {
+            set west [expr {$west + $area}]
+        } elseif {[regexp $east_pattern $name]} {
+            set east [expr {$east + $area}]
+        } else {
+            set other [expr {$other + $area}]
+        }
+    }
+    set west_total [expr {$west + $state_width * $state_height}]
+
+    # Field width: four pairs of stacks, a channel inside each pair, and the
+    # stacks of neighbouring pairs back to back
+    set stack_width [lindex [dict get $banks 0 a high] 1]
+    set channel [expr {$::floorplan_channel_row + 2.0 * $::floorplan_keepout}]
+    set field_width [expr {4.0 * (2.0 * $stack_width + $channel)}]
+    set side_width [expr {$core_ux - $core_lx - $field_width}]
+    if {$side_width <= $state_width + $::floorplan_channel_row + $::floorplan_keepout} {
+        error "floorplan: core width [expr {$core_ux - $core_lx}] um leaves no room beside the macro field"
+    }
+
+    # The columns share what the field leaves in proportion to their areas.
+    set west_width [expr {$side_width * $west_total / ($west_total + $east)}]
+    set west_width [expr {max($west_width, $state_width + $::floorplan_channel_row + $::floorplan_keepout)}]
+    set field_x0 [floorplan_snap [expr {$core_lx + $west_width}] $::floorplan_site_width]
+
+    # Places
+    set macros {}
+    set x $field_x0
+    set channels {}
+    foreach occasion {0 1 2 3} {
+        set a_x $x
+        set b_x [floorplan_snap [expr {$a_x + $stack_width + $channel}] $::floorplan_site_width]
+        lappend channels [list [expr {$a_x + $stack_width}] $b_x]
+        foreach {half stack_x orientation} [list a $a_x MY b $b_x R0] {
+            lassign [dict get $banks $occasion $half high] name width height
+            set high_y [expr {$core_uy - $height}]
+            dict set macros $name [list $stack_x $high_y $orientation]
+            lassign [dict get $banks $occasion $half low] name width low_height
+            dict set macros $name [list $stack_x [expr {$high_y - $::floorplan_stack_gap - $low_height}] $orientation]
+        }
+        set x [expr {$b_x + $stack_width}]
+    }
+    set field_x1 $x
+
+    # The tracker memory sits back to back with the first half A stack, its
+    # pins facing west into the tracker.
+    dict set macros $state_ram [list [expr {$field_x0 - $state_width}] [expr {$core_uy - $state_height}] R0]
+
+    set stack_height [expr {[lindex [dict get $banks 0 a high] 2] + $::floorplan_stack_gap + [lindex [dict get $banks 0 a low] 2]}]
+    set report [list \
+        "west units"      [format "%.1f um2" $west] \
+        "east units"      [format "%.1f um2" $east] \
+        "buffer and rest" [format "%.1f um2" $other] \
+        "west column"     [format "%.2f um" [expr {$field_x0 - $core_lx}]] \
+        "macro field"     [format "%.2f um" [expr {$field_x1 - $field_x0}]] \
+        "east region"     [format "%.2f um" [expr {$core_ux - $field_x1}]] \
+        "channel"         [format "%.2f um" $channel] \
+        "south band"      [format "%.2f um" [expr {$core_uy - $stack_height - $core_ly}]]]
+
+    return [dict create \
+        core [list $core_lx $core_ly $core_ux $core_uy] \
+        field [list $field_x0 $field_x1] \
+        channels $channels \
+        macros $macros \
+        report $report]
+}

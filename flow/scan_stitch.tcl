@@ -1,0 +1,151 @@
+# ==============================================================================
+# scan_stitch.tcl
+# Sixteen scan chains, west to east in horizontal bands
+# ==============================================================================
+
+source [file join [file dirname [info script]] scan_common.tcl]
+
+set block [ord::get_db_block]
+set chains 16
+
+# A buffer of the smallest drive stands between each scan port and its
+# chain, placed at the pin, as at every other port.
+proc port_buffer {block in_net out_net load pin} {
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set buffer [odb::dbInst_create $block $master "scan_port_buffer_[$out_net getId]"]
+    [$buffer findITerm A] connect $in_net
+    [$buffer findITerm Y] connect $out_net
+    if {$load ne ""} {
+        $load connect $out_net
+    }
+    set box [$pin getBBox]
+    set x [expr {min(max([$box xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - [$master getWidth])}]
+    $buffer setLocation $x [$box yMin]
+    $buffer setPlacementStatus PLACED
+}
+
+# Moves a scan pin along its edge to the free M4 track nearest the height of
+# its chain's end, two tracks clear of every other pin.
+proc move_scan_pin {block bterm height} {
+    set dbu [[$block getTech] getDbUnitsPerMicron]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pitch 48
+    set used {}
+    foreach other [$block getBTerms] {
+        if {$other eq $bterm} continue
+        set other_box [$other getBBox]
+        if {abs(([$other_box xMin] + [$other_box xMax]) / 2 - $x) > 1000} continue
+        lappend used [expr {([$other_box yMin] + [$other_box yMax]) / 2}]
+    }
+    set grid [$block findTrackGrid [[$block getTech] findLayer M4]]
+    set best ""
+    foreach y [$grid getGridY] {
+        set clear 1
+        foreach other $used {
+            if {abs($other - $y) <= 2 * $pitch} { set clear 0; break }
+        }
+        if {!$clear} continue
+        if {$best eq "" || abs($y - $height) < abs($best - $height)} {
+            set best $y
+        }
+    }
+    set core [$block getCoreArea]
+    set best [expr {min(max($best, [$core yMin]), [$core yMax])}]
+    place_pin -pin_name [$bterm getName] -layer M4 \
+        -location [list [expr {double($x) / $dbu}] [expr {double($best) / $dbu}]] -force_to_die_boundary
+}
+
+# ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+
+set port_flops [port_registers $block]
+
+# ------------------------------------------------------------------------------
+# Bands
+# ------------------------------------------------------------------------------
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} continue
+    if {[[$inst findITerm SI] getNet] ne "NULL"} {
+        error "scan: [$inst getName] is already stitched"
+    }
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+}
+if {[llength $flops] < $chains} {
+    error "scan: [llength $flops] flops for $chains chains"
+}
+
+# Bands hold equal numbers of flops, so the chains are of equal length.
+set flops [lsort -integer -index 2 $flops]
+set per_chain [expr {double([llength $flops]) / $chains}]
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {int(round($chain * $per_chain))}]
+    set last  [expr {int(round(($chain + 1) * $per_chain)) - 1}]
+    set order [lmap entry [lsort -integer -index 1 [lrange $flops $first $last]] { lindex $entry 0 }]
+
+    # The easternmost flop that no port budget needs closes the chain.
+    for {set end [expr {[llength $order] - 1}]} {$end >= 0} {incr end -1} {
+        if {![dict exists $port_flops [lindex $order $end]]} break
+    }
+    if {$end < 0} {
+        error "scan: chain $chain holds only port registers"
+    }
+    set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
+
+    # Scan input port to the first flop, through a port buffer
+    set first [lindex $order 0]
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set port_net [$scan_in getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $scan_in connect $port_net
+    }
+    move_scan_pin $block $scan_in [lindex [$first getLocation] 1]
+    port_buffer $block $port_net [odb::dbNet_create $block "scan_head_$chain"] [$first findITerm SI] $scan_in
+
+    # Each flop's output to the next one's scan input
+    set previous [lindex $order 0]
+    foreach inst [lrange $order 1 end] {
+        set output [$previous findITerm QN]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_link_[$previous getId]"]
+            $output connect $net
+        }
+        [$inst findITerm SI] connect $net
+        set previous $inst
+    }
+
+    # Last flop to the scan output port, in place of its constant
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$scan_out getNet]
+    if {$tied ne "NULL"} {
+        $scan_out disconnect
+        set loads [lmap iterm [$tied getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+        if {![llength [$tied getBTerms]] && ![llength $loads]} {
+            foreach iterm [$tied getITerms] {
+                odb::dbInst_destroy [$iterm getInst]
+            }
+            odb::dbNet_destroy $tied
+        }
+    }
+    set output [$previous findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_link_[$previous getId]"]
+        $output connect $net
+    }
+    set port_net [odb::dbNet_create $block "scan_tail_$chain"]
+    $scan_out connect $port_net
+    move_scan_pin $block $scan_out [lindex [$previous getLocation] 1]
+    port_buffer $block $net $port_net "" $scan_out
+
+    puts [format "Scan: chain %2d  %5d flops  ends at %s" $chain [llength $order] [$previous getName]]
+}
+
+puts "Scan: [dict size $port_flops] port registers kept off the chain ends"
