@@ -37,8 +37,10 @@ def gaussian(rng):
 class Drift:
     """Delay drift of one UE number, kept so that a repeated UE sees the same ramp."""
 
-    def __init__(self, rng, scale):
-        self.slopes = [rng.uniform(-scale, scale) for _ in range(OCCASIONS)]
+    def __init__(self, rng, scale, slopes=None):
+        if slopes is None:
+            slopes = [rng.uniform(-scale, scale) for _ in range(OCCASIONS)]
+        self.slopes = slopes
 
 
 def draw_channel(rng, rank, drift, saturate):
@@ -147,11 +149,25 @@ class Case:
     def random_words(self, count):
         return [self.rng.getrandbits(256) for _ in range(count)]
 
+    def quiet_words(self):
+        """Components below 128, whose top 8 bits are 0 or -1, so the occasion's correlation is zero."""
+        words = []
+        for _ in range(WORDS):
+            word = 0
+            for n in range(16):
+                word |= (self.rng.randint(-120, 120) & 0xFFFF) << (16 * n)
+            words.append(word)
+        return words
+
     def occasion(self, ue, occasion, words, junk=False):
         header = sre_model.TYPE_OCCASION | (ue << 8) | (occasion << 16)
         if junk:
             header |= self.junk()
         self.packet(header, words)
+
+    def steep(self, ue, slopes):
+        """Fixed drift in radians per subband for every later UE of this number."""
+        self.drifts[ue] = Drift(self.rng, 0.0, slopes)
 
     def channel(self, ue, rank=None, saturate=None):
         if ue not in self.drifts:
@@ -242,6 +258,33 @@ def case_repeat():
         case.clear(ue)
     case.ue(5)
     case.ue(129)
+
+    # below full gain, so the old states count
+    case.gain(96)
+
+    # Drift beyond a quarter turn per subband gives correlations with a
+    # negative real part, which the CORDIC turns by half a turn first.
+    case.steep(95, [0.05, 2.3, -2.6, 3.1])
+    case.ue(95)
+    case.ue(95)
+
+    # Zero correlation in occasion 0, while the tracker still holds the
+    # state word of another UE, so the filter must wait for its own word.
+    case.ue(90)
+    case.ue(91)
+    words = case.channel(90)
+    case.occasion(90, 0, case.quiet_words())
+    for k in range(1, OCCASIONS):
+        case.occasion(90, k, words[k])
+
+    # zero occasion 2, whose filter state shows in the next UE 91
+    words = case.channel(91)
+    case.occasion(91, 0, words[0])
+    case.occasion(91, 1, words[1])
+    case.occasion(91, 2, [0] * WORDS)
+    case.occasion(91, 3, words[3])
+    case.ue(91)
+    case.ue(90)
     return case
 
 
@@ -317,6 +360,24 @@ def case_malformed():
     case.occasion(24, 3, words[3])
 
     case.ue(13)
+
+    # short by one beat and by eight, each alone in its UE, then long by one
+    words = case.channel(25)
+    case.occasion(25, 0, words[0])
+    case.occasion(25, 1, words[1][:255])
+    case.occasion(25, 2, words[2])
+    case.occasion(25, 3, words[3])
+
+    words = case.channel(26)
+    case.occasion(26, 0, words[0])
+    case.occasion(26, 1, words[1])
+    case.occasion(26, 2, words[2])
+    case.occasion(26, 3, words[3][:248])
+
+    words = case.channel(27)
+    case.occasion(27, 0, words[0] + case.random_words(1))
+    for k in range(1, OCCASIONS):
+        case.occasion(27, k, words[k])
     return case
 
 
@@ -405,18 +466,42 @@ def write_case(case, folder, dump):
     return model.trace, len(inputs), len(outputs), len(report_lines)
 
 
+def tracker_events(trace):
+    """Names of the tracker and status corners that one case reaches."""
+    events = set()
+    for index, item in enumerate(trace):
+        correlations = item["correlations"]
+        blended = item["gain"] < 256 and not item["status"] & sre_model.STATUS_RESTART
+        if any(c_i < 0 for c_i, _ in correlations):
+            events.add("negative correlation")
+        if correlations[0] == (0, 0) and any(correlations[1:]) and any(item["states"]) and blended:
+            events.add("zero occasion 0 over a stored state")
+        repeated = any(later["ue"] == item["ue"] for later in trace[index + 1:])
+        if (0, 0) in correlations[1:] and any(correlations[0]) and blended and repeated:
+            events.add("zero occasion carried to a later UE")
+        if item["status"] & sre_model.STATUS_SHORT and min(item["received"]) >= 248:
+            events.add("short by fewer than nine beats")
+    return events
+
+
+TRACKER_EVENTS = {"negative correlation", "zero occasion 0 over a stored state",
+                  "zero occasion carried to a later UE", "short by fewer than nine beats"}
+
+
 def generate(folder, dump=None, quiet=False):
     folder.mkdir(parents=True, exist_ok=True)
     if dump is not None:
         dump.mkdir(parents=True, exist_ok=True)
     band_ranks = set()
     group_differs = 0
+    events = set()
     for builder in BUILDERS:
         case = builder()
         trace, inputs, outputs, reports = write_case(case, folder, dump)
         ranks = [item["band"]["rank"] for item in trace]
         band_ranks.update(ranks)
         group_differs += sum(any(g["rank"] != item["band"]["rank"] for g in item["groups"]) for item in trace)
+        events |= tracker_events(trace)
         if not quiet:
             print(f"{case.name:13s} in {inputs:6d}  mat {outputs:6d}  rpt {reports:3d}  "
                   f"ranks {''.join(str(r) for r in ranks)}")
@@ -424,6 +509,11 @@ def generate(folder, dump=None, quiet=False):
     # coverage of the rank decision
     if band_ranks != {1, 2, 3, 4} or group_differs == 0:
         sys.exit(f"gen_cases: band ranks {sorted(band_ranks)}, {group_differs} UEs with a differing group rank")
+
+    # coverage of the tracker and status corners
+    missing = sorted(TRACKER_EVENTS - events)
+    if missing:
+        sys.exit(f"gen_cases: no case reaches {', '.join(missing)}")
 
 
 def check(folder):
