@@ -1,0 +1,87 @@
+# ==============================================================================
+# Makefile
+# Build, test and sign-off targets of olingo_sre
+# ==============================================================================
+
+SHELL    := /bin/bash
+PYTHON   ?= python3
+SIGNOFF  ?= signoff
+CONFIG   := signoff/olingo_sre.toml
+BUILD    := build
+THREADS  ?= 8
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT  ?= /opt/pdk
+
+.PHONY: all tables cases check-generated bench lanes1 function layout-checks early \
+        ci signoff release clean
+
+all: ci
+
+# ------------------------------------------------------------------------------
+# Generated sources
+# ------------------------------------------------------------------------------
+
+tables:
+	$(PYTHON) model/gen_rtl_tables.py rtl/sre_tables_pkg.sv
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+check-generated:
+	mkdir -p $(BUILD)/generated
+	$(PYTHON) model/gen_rtl_tables.py $(BUILD)/generated/sre_tables_pkg.sv
+	cmp $(BUILD)/generated/sre_tables_pkg.sv rtl/sre_tables_pkg.sv
+	$(PYTHON) model/gen_cases.py --check
+	$(PYTHON) model/float_check.py
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+bench:
+	bash tb/run_bench.sh
+
+lanes1:
+	bash tb/run_lanes1.sh
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# RTL, bench, mutants and coverage
+function:
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage \
+	    --out $(BUILD)/signoff/function
+
+# Constraints and taps on the placed design
+early: place
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $(BUILD)/flow/placed/olingo_sre.def \
+	    --out $(BUILD)/signoff/early
+
+# The routed layout: legality, supplies, routes, constraints and slack
+layout-checks: final
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) \
+	    --only lock,structure,placement,macros,grid,routing,sdc,constrained,exceptions,slack,clocks,electrical \
+	    --out $(BUILD)/signoff/layout
+
+# Every check on a full rebuild
+signoff: final handoff check-floorplan check-physical equivalence scan-sim xprop lanes1
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/olingo_sre
+
+release: signoff
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff/release
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+ci: check-generated function lanes1 final check-floorplan check-floorplan-bad early \
+    layout-checks check-physical equivalence scan-sim xprop
+	@echo "ci: every step passed"
+
+clean:
+	rm -rf $(BUILD)/*
+
+include tools/flow.mk
+-include tools/sim.mk

@@ -1,0 +1,24 @@
+.. ============================================================================
+.. README.rst
+.. Table of runs
+.. ============================================================================
+
+====================
+Olingo-SRE Run Table
+====================
+
+Each run that decided something is listed below with its record. Slack is
+at SS with 5% derate and 21 ps setup uncertainty, and hold is at FF. Cell
+area excludes fill.
+
+===  ===============  =======  =========  =============  ========  =========  ===  ========  ========
+Run  Purpose          Commit   Stage      WNS (ps)       TNS (ps)  Hold (ps)  DRC  Overflow  Area um2
+===  ===============  =======  =========  =============  ========  =========  ===  ========  ========
+01   First synthesis  e2999ce  synthesis  -7 (estimate)  n/a       n/a        n/a  n/a       28,284
+02   First layout     0b9895e  route      +1.3           0         +5.8       0    not read  29,966
+03   Mutant baseline  125850b  RTL        n/a            n/a       n/a        n/a  n/a       n/a
+04   First sign-off   e2999ce  sign-off   +4.7           0         +4.3       0    not read  12,469
+===  ===============  =======  =========  =============  ========  =========  ===  ========  ========
+
+Area in runs 01 and 02 includes the 17,556 um2 of macros, and run 04 gives
+sign-off's standard-cell area alone.
