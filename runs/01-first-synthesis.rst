@@ -36,7 +36,7 @@ total                  76,023  28,283.8
 The count is 7% below the planned 82,000 cells. ``LANES`` = 2 is the top of
 its range, so the parameter cannot bring the count nearer, and nothing was
 added to reach a size. Synthesis estimated the clock missed by 7 ps with its
-layout estimate; the placed design then met it (run 02).
+layout estimate, and the placed design then met it (run 02).
 
 The Vt shares at synthesis were 16.4% LVT, 58.2% RVT and 25.4% SLVT, within
 the 32% SLVT limit.

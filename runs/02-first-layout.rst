@@ -17,7 +17,7 @@ utilization at synthesis and 65.2% after placement. The macro field is
 region about 72 um. Scan stitching built 16 chains of 847 to 848 flops.
 
 The flow's own timing reports gave the figures below (SS with 5% derate and
-21 ps setup uncertainty; FF for hold).
+21 ps setup uncertainty, and FF for hold).
 
 ==============  ===========  ==========  ==========  ==========
 Stage           Setup WNS    Setup TNS   Hold WNS    Router DRC
