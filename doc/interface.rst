@@ -387,12 +387,13 @@ Matrix and report streams             Independent, each in UE order.
 ``rst_n`` is registered at the pin and distributed through two further
 register stages, so the internal reset follows the pin by three cycles in
 both directions. The minimum reset pulse is 8 cycles. Counting the edge at
-which ``rst_n`` is first sampled low as edge 0, every register is reset at
-edge 4 and at each later edge while the internal reset is asserted. From
-edge 4 on, ``s_axis_tready``, ``m_axis_mat_tvalid`` and
+which ``rst_n`` is first sampled low as edge 0, the control registers are
+reset at edge 3 and at each later edge while the internal reset is asserted.
+From edge 4 on at the latest, ``s_axis_tready``, ``m_axis_mat_tvalid`` and
 ``m_axis_rpt_tvalid`` are low, every pipeline and queue is empty, the
 configuration registers hold their reset values and all restart flags are
-clear. After it, the drift tracker writes zero to all 256 state words in
+clear. Data outputs, ``m_axis_mat_tlast`` included, are undefined while their
+``tvalid`` is low. After it, the drift tracker writes zero to all 256 state words in
 256 cycles, and ``s_axis_tready`` rises at most 300 cycles after ``rst_n``
 is sampled high. A reset in mid-traffic drops every UE in flight without a
 report.
