@@ -10,24 +10,55 @@ set dbu   [[$block getTech] getDbUnitsPerMicron]
 # SRAM clock pins
 # ------------------------------------------------------------------------------
 
-# Each SRAM joins the leaf net of the nearest flop that shared its clock net
-# before the tree was built.
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the
+# branch that feeds the nearest leaf buffer of its former clock net. Hung
+# straight on a leaf, its 25 fF pin and the wire to it slowed the leaf's far
+# flops past the 60 ps clock slew limit at the typical corner.
+set sram_buffer_master BUFx12_ASAP7_75t_L
+set sram_buffer_width  [[[ord::get_db] findMaster $sram_buffer_master] getWidth]
+set sram_buffer_gap    [expr {round(1.5 * $dbu)}]
 dict for {name peers} $::sram_clock_pins {
     set sram [$block findInst $name]
-    set sram_x [expr {([[$sram getBBox] xMin] + [[$sram getBBox] xMax]) / 2}]
-    set sram_y [expr {([[$sram getBBox] yMin] + [[$sram getBBox] yMax]) / 2}]
-    set best ""
+    set clock_pin [$sram findITerm clk]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    if {!$found} {
+        error "cts: [$sram getName] has no clock pin shape"
+    }
+
+    set leaf_buffers {}
     foreach peer $peers {
-        set flop [$block findInst $peer]
-        lassign [$flop getLocation] x y
-        set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+        set driver [[[[$block findInst $peer] findITerm CLK] getNet] getFirstOutput]
+        if {$driver ne "NULL"} {
+            dict set leaf_buffers [$driver getInst] 1
+        }
+    }
+    set best ""
+    foreach buffer [dict keys $leaf_buffers] {
+        lassign [$buffer getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $flop
+            set best $buffer
             set best_distance $distance
         }
     }
-    [$sram findITerm clk] connect [[$best findITerm CLK] getNet]
+    if {$best eq "" || ![string match BUF* [[$best getMaster] getName]]} {
+        error "cts: no leaf buffer found for [$sram getName]"
+    }
+    set branch [[$best findITerm A] getNet]
+
+    # The buffer sits just outside the keep-out, on the side the pin faces.
+    set box [$sram getBBox]
+    if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
+        set buffer_x [expr {[$box xMax] + $sram_buffer_gap}]
+    } else {
+        set buffer_x [expr {[$box xMin] - $sram_buffer_gap - $sram_buffer_width}]
+    }
+    $clock_pin connect $branch
+    insert_buffer -buffer_cell $sram_buffer_master -load_pins [sta::db_to_sta_pin $clock_pin] \
+        -location [list [expr {double($buffer_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+        -buffer_name clkbuf_sram -net_name clknet_sram
 }
+puts "Clock: [dict size $::sram_clock_pins] SRAM clock buffers inserted"
 
 # ------------------------------------------------------------------------------
 # Root nets

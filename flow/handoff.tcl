@@ -1,0 +1,45 @@
+# ==============================================================================
+# handoff.tcl
+# Abstract, timing model and parasitics at one corner
+# ==============================================================================
+#
+# Run in a session that has read the final layout, with corner set to SS or
+# FF and handoff_dir and views_sdc set. Each corner needs a session of its own,
+# because a model written with two corners loaded mixes their delays.
+
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# ------------------------------------------------------------------------------
+# Corner
+# ------------------------------------------------------------------------------
+
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
+    }
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeram_256x64.lib
+
+# The model's arcs must not include the driving cell of the block's own
+# constraints, or the top would count that delay twice.
+set ::clock_tree_built 1
+read_sdc $views_sdc
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+write_spef $handoff_dir/olingo_sre_$corner.spef
+read_spef $handoff_dir/olingo_sre_$corner.spef
+write_timing_model -library_name olingo_sre_$corner $handoff_dir/olingo_sre_$corner.lib
+
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $handoff_dir/olingo_sre.lef
+}
+
+puts "Handoff: $corner views written"
