@@ -36,6 +36,7 @@ flow_session = printf '%s\n' $(2) > $(FLOW_BUILD)/$(1).tcl && \
     $(FLOW_LAYOUT_RUN) $(FLOW_BUILD)/$(1).tcl > $(FLOW_BUILD)/$(1).txt 2>&1
 
 .PHONY: synth floorplan place cts route final check-floorplan check-floorplan-bad \
+        check-physical check-physical-bad equivalence equivalence-bad handoff picture \
         report-place report-cts report-route flow-clean
 
 # ------------------------------------------------------------------------------
@@ -142,5 +143,135 @@ check-floorplan-bad: place
 	        echo "check-floorplan-bad: the check did not fail on the flipped macro"; exit 1; \
 	    fi
 
+# The placed layout for utilization, then the final one at each corner for
+# all checks. A session that stops early leaves no CHECK PASS line.
+check-physical: final
+	@cd $(FLOW_ROOT) && $(call flow_session,check_physical_placed,"read_db $(FLOW_RESULTS)/3_place.odb" \
+	    "set layout placed" "source flow/check_physical.tcl") || true
+	@cd $(FLOW_ROOT) && $(call flow_session,check_physical_SS,"read_db $(FLOW_RESULTS)/6_final.odb" \
+	    "set layout final" "set corner SS" "source flow/check_physical.tcl") || true
+	@cd $(FLOW_ROOT) && $(call flow_session,check_physical_FF,"read_db $(FLOW_RESULTS)/6_final.odb" \
+	    "set layout final" "set corner FF" "source flow/check_physical.tcl") || true
+	@cd $(FLOW_BUILD) && for part in placed SS FF; do \
+	        echo "$$part layout:"; grep -E "^(PASS|FAIL|INFO|CHECK|Error)" check_physical_$$part.txt; \
+	    done > check_physical.txt; \
+	    cat check_physical.txt; \
+	    for part in placed SS FF; do grep -q "^CHECK PASS" check_physical_$$part.txt || exit 1; done
+
+# The same check on a copy of the final layout with a slowed clock leaf, SLVT
+# in place of RVT, a fifth of the core added and overloaded freeze and phasor
+# registers. Each of the four checks must fail.
+check-physical-bad: final
+	@cd $(FLOW_ROOT) && $(call flow_session,check_physical_bad,"read_db $(FLOW_RESULTS)/6_final.odb" \
+	    "set layout final" "set corner SS" "source flow/check_physical_faults.tcl" \
+	    "source flow/check_physical.tcl") || true
+	@cd $(FLOW_BUILD) && grep -E "^(PASS|FAIL|INFO|CHECK|Faults)" check_physical_bad.txt; \
+	    for item in clock_ threshold_mix utilization/ setup/; do \
+	        if ! grep -q "^FAIL $$item" check_physical_bad.txt; then \
+	            echo "check-physical-bad: the $$item check did not fail"; exit 1; \
+	        fi; \
+	    done; \
+	    echo "check-physical-bad: every check failed on its fault, as it must"
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+FLOW_EQUIV   = $(FLOW_BUILD)/equiv
+FLOW_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FLOW_LIBS_SS = $(foreach vt,LVT RVT SLVT,\
+                   $(foreach group,SIMPLE INVBUF AO OA,\
+                       $(firstword $(wildcard $(FLOW_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz))) \
+                   $(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+               $(FLOW_LIB_DIR)/fakeram_256x128.lib $(FLOW_LIB_DIR)/fakeram_256x64.lib
+
+flow_comma := ,
+flow_empty :=
+flow_space := $(flow_empty) $(flow_empty)
+
+# $(call flow_equiv_job,NETLIST): the job that proves equiv/NETLIST against
+# the reference, run from the real build folder with the synthesis stages
+# as hints and scan held off.
+flow_equiv_job = printf '%s\n' \
+    "input_paths:" \
+    "  - ['equiv/ref.v', 'equiv/ref.v.boxes']" \
+    "  - ['equiv/$(1)', 'equiv/ref.v.boxes']" \
+    "verilog_design1_top: 'olingo_sre'" \
+    "verilog_design2_top: 'olingo_sre'" \
+    "liberty_files: [$(subst $(flow_space),$(flow_comma) ,$(strip $(foreach lib,$(FLOW_LIBS_SS),'$(lib)')))]" \
+    "mode: replace" \
+    "golden_x: free" \
+    "coarse_cells: true" \
+    "clock: ['clk']" \
+    "constants: {scan_en: 0}" \
+    "hints: ['synth/stages']" \
+    "threads: $(FLOW_THREADS)" \
+    "budget_wall_s: 1800" \
+    "report_json: 'equiv/$(basename $(1)).json'"
+
+# The scan outputs are tied low in the RTL and stitched in the layout, so
+# they leave the reference and a copy of the netlist.
+equivalence: final
+	@rm -rf $(FLOW_EQUIV) && mkdir -p $(FLOW_EQUIV)
+	@cd $(FLOW_ROOT) && $(FLOW_SYNTH_TOOL) ref --top olingo_sre $(addprefix --lib ,$(FLOW_LIBS_SS)) \
+	    --remove-port scan_out --findings $(FLOW_EQUIV)/findings.txt -o $(FLOW_EQUIV)/ref.v $(FLOW_RTL) \
+	    > $(FLOW_EQUIV)/ref.log 2>&1 || { tail -20 $(FLOW_EQUIV)/ref.log; exit 1; }
+	@perl -0pe 's/,(\s*)scan_out\)/)/; s/\(\s*scan_out,/(/; s/,\s*scan_out,/,/; \
+	    s/\boutput\s+\[15:0\]\s+scan_out;/wire [15:0] scan_out;/' \
+	    $(FLOW_BUILD)/final/olingo_sre.v > $(FLOW_EQUIV)/net.v
+	@$(call flow_equiv_job,net.v) > $(FLOW_EQUIV)/net.yaml
+	@cd $$(readlink -f $(FLOW_BUILD)) && \
+	    /usr/bin/time -f "equivalence: %e s elapsed, %M kB peak memory" -o logs/equivalence.time \
+	        eqcheck --config equiv/net.yaml > logs/equivalence.log 2>&1; \
+	    status=$$?; cat logs/equivalence.time; grep "Verdict" logs/equivalence.log || tail -5 logs/equivalence.log; \
+	    exit $$status
+
+# The same proof on a copy of the netlist whose driver of
+# m_axis_mat_tdata[0] is an inverter. It must end as not equivalent.
+equivalence-bad: equivalence
+	@perl -0pe 's/\bBUF\w+ (\w+) (\(\.A\(\w+\),\s*\.Y\(m_axis_mat_tdata\[0\]\)\))/INVx2_ASAP7_75t_L $$1 $$2/' \
+	    $(FLOW_EQUIV)/net.v > $(FLOW_EQUIV)/net_bad.v
+	@cmp -s $(FLOW_EQUIV)/net.v $(FLOW_EQUIV)/net_bad.v && { echo "equivalence-bad: no driver to invert"; exit 1; } || true
+	@$(call flow_equiv_job,net_bad.v) > $(FLOW_EQUIV)/net_bad.yaml
+	@cd $$(readlink -f $(FLOW_BUILD)) && eqcheck --config equiv/net_bad.yaml > logs/equivalence_bad.log 2>&1; \
+	    status=$$?; grep "Verdict" logs/equivalence_bad.log || tail -5 logs/equivalence_bad.log; \
+	    if [ $$status -eq 1 ]; then echo "equivalence-bad: the inverted output was found, as it must"; \
+	    else echo "equivalence-bad: exit $$status, where 1 was expected"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Hand-off views and picture
+# ------------------------------------------------------------------------------
+
+FLOW_HANDOFF = $(FLOW_ROOT)/build/handoff
+FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# Each corner's views come from a session of their own, timed from the
+# functional constraints less their driving cell.
+handoff: final
+	@rm -rf $(FLOW_HANDOFF) && mkdir -p $(FLOW_HANDOFF)
+	@grep -v '^set_driving_cell' $(FLOW_ROOT)/constraints/olingo_sre_func.sdc > $(FLOW_BUILD)/olingo_sre_views.sdc
+	@cd $(FLOW_ROOT) && $(call flow_session,handoff_SS,"read_db $(FLOW_RESULTS)/6_final.odb" "set corner SS" \
+	    "set handoff_dir $(FLOW_HANDOFF)" "set views_sdc $(FLOW_BUILD)/olingo_sre_views.sdc" \
+	    "source flow/handoff.tcl") || { tail -20 $(FLOW_BUILD)/handoff_SS.txt; exit 1; }
+	@cd $(FLOW_ROOT) && $(call flow_session,handoff_FF,"read_db $(FLOW_RESULTS)/6_final.odb" "set corner FF" \
+	    "set handoff_dir $(FLOW_HANDOFF)" "set views_sdc $(FLOW_BUILD)/olingo_sre_views.sdc" \
+	    "source flow/handoff.tcl") || { tail -20 $(FLOW_BUILD)/handoff_FF.txt; exit 1; }
+	@grep -h "^Handoff:" $(FLOW_BUILD)/handoff_SS.txt $(FLOW_BUILD)/handoff_FF.txt
+	@cp $(FLOW_BUILD)/final/olingo_sre.gds $(FLOW_BUILD)/final/olingo_sre.v $(FLOW_HANDOFF)/
+	@cp $(FLOW_ROOT)/constraints/olingo_sre_func.sdc $(FLOW_ROOT)/constraints/olingo_sre_shift.sdc $(FLOW_HANDOFF)/
+	@for view in olingo_sre.gds olingo_sre.lef olingo_sre.v olingo_sre_SS.lib olingo_sre_FF.lib \
+	        olingo_sre_SS.spef olingo_sre_FF.spef olingo_sre_func.sdc olingo_sre_shift.sdc; do \
+	    test -s $(FLOW_HANDOFF)/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
+	done
+	@ls -l $(FLOW_HANDOFF)
+
+picture: final
+	@rm -f $(FLOW_BUILD)/layout.png
+	@cd $(FLOW_ROOT) && $(FLOW_PYTHON) flow/picture.py $(FLOW_BUILD)/final/olingo_sre.def $(FLOW_BUILD)/layout.png 800 \
+	    > $(FLOW_LOGS)/picture.log 2>&1 || { grep -v '^Warning' $(FLOW_LOGS)/picture.log | tail -10; exit 1; }
+	@size=$$(stat -c %s $(FLOW_BUILD)/layout.png) && test $$size -lt 300000 || { echo "picture: over 300 kB"; exit 1; }
+	@cp $(FLOW_BUILD)/layout.png $(FLOW_ROOT)/doc/layout.png
+	@echo "picture: doc/layout.png, $$(stat -c %s $(FLOW_ROOT)/doc/layout.png) bytes"
+
 flow-clean:
-	rm -rf $(FLOW_WORK) $(FLOW_STAMPS) $(FLOW_LOGS) $(FLOW_BUILD)/synth
+	rm -rf $(FLOW_WORK) $(FLOW_STAMPS) $(FLOW_LOGS) $(FLOW_BUILD)/synth $(FLOW_EQUIV)

@@ -58,7 +58,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Build and reports
 # ------------------------------------------------------------------------------
 
-synthesize -effort high
+synthesize -effort high -stages $out_dir/stages
 
 report_results              > $out_dir/synth_results.txt
 report_cell_usage           > $out_dir/synth_cells.txt
