@@ -66,7 +66,7 @@ layout-checks: final
 	    --out $(BUILD)/signoff/layout
 
 # Every check on a full rebuild
-signoff: final handoff check-floorplan check-physical equivalence scan-sim xprop lanes1
+signoff: final handoff picture check-floorplan check-physical equivalence scan-sim xprop lanes1
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/olingo_sre
 
 release: signoff
@@ -77,7 +77,8 @@ release: signoff
 # ------------------------------------------------------------------------------
 
 ci: check-generated function lanes1 final check-floorplan check-floorplan-bad early \
-    layout-checks check-physical equivalence scan-sim xprop
+    layout-checks check-physical check-physical-bad equivalence scan-sim scan-sim-bad \
+    xprop xprop-bad
 	@echo "ci: every step passed"
 
 clean:
