@@ -79,7 +79,7 @@ release: signoff
 ci: check-generated function lanes1 final check-floorplan check-floorplan-bad early \
     layout-checks check-physical check-physical-bad equivalence scan-sim scan-sim-bad \
     xprop xprop-bad
-	@echo "ci: every step passed"
+	@echo "ci: $(words $^) passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)/*

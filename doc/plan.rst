@@ -194,3 +194,11 @@ Its workload run measures the rate with both readies high and prints
 backpressure, repeated UEs and clears, malformed packets, configuration
 changes and resets in mid-traffic. The one-lane build is run by a separate
 project test, because the sign-off bench cannot override parameters.
+
+11. Status
+==========
+
+The RTL was frozen at commit e2999ce, once the routed timing, the scan
+stitching and the first whole sign-off run (run 04) called for no further
+RTL change. A later RTL change needs a reason from a report, a review or a
+failing test, and the same review as the plan.

@@ -48,3 +48,27 @@ Synthesized cells           76,008
 Equivalence, gate simulation from random starts, LVS, the routing trace and
 the static drop all passed. The rtl check rested 1,377 of 42,852 compare
 points in the lanes' Gram products on 20,000 random cycles, as it notes.
+
+Mutant survivors
+================
+
+The run caught 28 of 30 drawn mutants and 18 of 20 in control logic after
+the cases of commit d20126e. Four survivors remain. Each was probed with an
+assertion in a copy of the RTL over all ten bench runs, and none of the
+conditions below was ever seen to fail.
+
+=========================================  =================================================
+Survivor                                   Why no port shows it
+=========================================  =================================================
+``u_gram_acc.current_info`` bit 46         The bit is loaded at a UE's first Gram beat and
+inverted on every gated edge               read at the last beat of each group, an even
+                                           number of gated edges later.
+``u_ramp.issue_valid`` stuck at 1 after    Each phase change restarts the table sequence,
+a sequence start                           which rewrites all six values before the phasor
+                                           register next loads.
+``u_ldl.group_pending`` reset to 1         The extra decomposition after reset ends within
+                                           51 cycles, long before the first group, and its
+                                           result is overwritten before any report.
+``u_ldl.exponent`` loaded in every cycle   The source matrix does not change between its
+                                           normalization and the result.
+=========================================  =================================================
