@@ -32,7 +32,7 @@ covers it.
      - Serious
      - The occasion 0 bank is read 12 words ahead into a 12-word queue, and
        the tracker latency is bounded at 40 cycles.
-     - SRAM wrapper assertion (no read with a write); bench run workload
+     - SRAM wrapper assertion (no read with a write), and bench run workload
        (cycles_per_ue at most 1,028, s_axis_tready assertion).
    * - 2
      - A freeze between an SRAM read and its capture drops the word, because
@@ -104,7 +104,7 @@ They are covered in the same way.
      - Serious
      - Bank-wise release. A bank is filled only after the last read of its
        previous UE has been issued, and s_axis_tready falls until then.
-     - SRAM wrapper assertion in every run; bench runs backpressure and the
+     - SRAM wrapper assertion in every run, and bench runs backpressure and the
        one-lane project test.
    * - 9
      - The output register, moved on by a one-cycle-old copy of tready,

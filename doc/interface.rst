@@ -72,7 +72,7 @@ bitlen(v)          number of bits of a non-negative v (bitlen(0) = 0)
 
 Every product that is narrowed is rounded with rnd. A complex product is
 formed exactly, component by component, and each component is rounded once.
-Accumulators hold their sums exactly; where a sum is narrowed it is
+Accumulators hold their sums exactly, and where a sum is narrowed it is
 truncated with ``>>``. Angles are 16-bit binary angles, in which 2^16 is a
 full turn, and wrap modulo 2^16.
 
@@ -93,7 +93,7 @@ Bits        Name   Meaning
 3:0         type   1 occasion, 2 filter gain, 3 score offsets, 4 clear state
 15:8        ue     UE number, 0 to 255 (types 1 and 4)
 17:16       occ    Occasion number, 0 to 3 (type 1)
-40:32       gain   Filter gain g, 0 to 256; larger values are taken as 256 (type 2)
+40:32       gain   Filter gain g, 0 to 256, larger values taken as 256 (type 2)
 47:32       off1   Score offset for rank 1, unsigned (type 3)
 63:48       off2   Score offset for rank 2, unsigned (type 3)
 79:64       off3   Score offset for rank 3, unsigned (type 3)
@@ -131,9 +131,9 @@ below.
 ================================================  ==========================================
 Case                                              Outcome
 ================================================  ==========================================
-Occasion packet with fewer than 256 sample beats  Missing words are zero; status bit short
+Occasion packet with fewer than 256 sample beats  Missing words are zero, status bit short
                                                   (a header alone included)
-Occasion packet with more than 256 sample beats   Beats after the 256th are dropped; status bit long
+Occasion packet with more than 256 sample beats   Beats after the 256th are dropped, status bit long
 Occasion header with ``occ`` = 0 while a UE       The open UE closes with status bit sequence,
 is open                                           and the header starts a new UE
 Occasion header with ``occ`` > 0 that is not the  The open UE closes with status bit sequence,
