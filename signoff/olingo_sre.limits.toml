@@ -94,3 +94,10 @@ load_ff   = 4.0
 [[goal]]
 figure = "bench_cycles_per_ue"
 max    = 1028
+
+# Outline at the specified 62% starting utilization of the frozen design:
+# 28,284 um2 of synthesized cells and macros give a 45,620 um2 core, and a
+# 2:1 die with a 1.08 um core margin comes to 305.3 x 152.6 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 46600
