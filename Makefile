@@ -13,7 +13,7 @@ THREADS  ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
-.PHONY: all tables cases check-generated bench lanes1 function layout-checks early \
+.PHONY: all tables cases check-generated bench bench-bad lanes1 function layout-checks early \
         ci signoff release clean
 
 all: ci
@@ -44,6 +44,11 @@ bench:
 
 lanes1:
 	bash tb/run_lanes1.sh
+
+# The bench on expected data with one matrix beat and one report repeated
+# must report both as lost.
+bench-bad:
+	sh tb/run_bench_bad.sh
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -76,7 +81,7 @@ release: signoff
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: check-generated function lanes1 final check-floorplan check-floorplan-bad early \
+ci: check-generated function bench-bad lanes1 final check-floorplan check-floorplan-bad early \
     layout-checks check-physical check-physical-bad equivalence scan-sim scan-sim-bad \
     xprop xprop-bad
 	@echo "ci: $(words $^) passed, 0 failed"

@@ -5,7 +5,7 @@
 # ==============================================================================
 
 # Usage: tb/build_bench.sh TOP WORK. The top is tb/TOP.sv, and the binary is
-# WORK/obj/VTOP.
+# WORK/obj/VTOP. THREADS sets the compile jobs (8 by default).
 
 set -eu
 cd "$(dirname "$0")/.."
@@ -36,7 +36,7 @@ test -f "$cell_models" || { echo "missing $cell_models"; exit 1; }
 # Build
 # shellcheck disable=SC2046
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-      --x-initial unique --x-assign unique -j 8 --top-module "$top" -Mdir "$work/obj" \
+      --x-initial unique --x-assign unique -j "${THREADS:-8}" --top-module "$top" -Mdir "$work/obj" \
       $(cat "$work/sources.txt") sim/fakeram_256x128.v sim/fakeram_256x64.v \
       "$work/clock_gate_lvt.v" -v "$cell_models" \
       tb/sre_tb_sink.sv tb/sre_tb_monitor.sv tb/sre_tb_harness.sv "tb/$top.sv" \

@@ -5,12 +5,13 @@
 # ==============================================================================
 
 # Sources and runs are taken from design.json. Arguments are added to every run.
+# BENCH_BUILD moves the build folder from build/tb.
 
 set -eu
 cd "$(dirname "$0")/.."
-root=$(pwd)
-work=build/tb/bench
+work=${BENCH_BUILD:-build/tb}/bench
 mkdir -p "$work"
+work=$(cd "$work" && pwd)
 
 # ------------------------------------------------------------------------------
 # Build
@@ -54,6 +55,6 @@ while IFS= read -r plusargs; do
     grep -m 3 '^ERROR' "$log" | cut -c 1-240 | sed 's/^/    /'
   fi
 done < "$work/runs.txt"
-printf 'all runs %.2f s, logs in %s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)" "$root/$work"
+printf 'all runs %.2f s, logs in %s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)" "$work"
 
 exit "$failed"

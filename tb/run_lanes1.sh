@@ -6,7 +6,7 @@
 
 set -eu
 cd "$(dirname "$0")/.."
-work=build/tb/lanes1
+work=${BENCH_BUILD:-build/tb}/lanes1
 mkdir -p "$work"
 
 # Build

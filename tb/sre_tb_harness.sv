@@ -122,6 +122,14 @@ module sre_tb_harness #(
   int   mat_printed;
   int   rpt_printed;
   int   extra_printed;
+  int   mat_compared;
+  int   rpt_compared;
+  int   mat_mismatches;
+  int   rpt_mismatches;
+  int   mat_lost;
+  int   rpt_lost;
+  int   mat_repeated;
+  int   rpt_repeated;
 
   int   close_cycle     [MAX_RPT];
   int   last_mat_cycle  [MAX_RPT];
@@ -140,6 +148,12 @@ module sre_tb_harness #(
   int   ingress_errors;
   int   matrix_errors;
   int   report_errors;
+  int   matrix_cycles;
+  int   matrix_ready_low;
+  int   matrix_stall_longest;
+  int   report_cycles;
+  int   report_ready_low;
+  int   report_stall_longest;
 
   // ============================================================================
   // Error reporting
@@ -533,38 +547,51 @@ module sre_tb_harness #(
   // ============================================================================
 
   sre_tb_monitor #(.WIDTH(257), .NAME("s_axis")) u_ingress_monitor (
-    .clk     (clk),
-    .active  (ingress_active),
-    .cycle   (cycle),
-    .tvalid  (s_axis_tvalid),
-    .tready  (s_axis_tready),
-    .payload ({s_axis_tlast, s_axis_tdata}),
-    .errors  (ingress_errors)
+    .clk           (clk),
+    .active        (ingress_active),
+    .cycle         (cycle),
+    .tvalid        (s_axis_tvalid),
+    .tready        (s_axis_tready),
+    .payload       ({s_axis_tlast, s_axis_tdata}),
+    .errors        (ingress_errors),
+    .cycles        (),
+    .ready_low     (),
+    .stall_longest ()
   );
 
   sre_tb_monitor #(.WIDTH(257), .NAME("m_axis_mat")) u_matrix_monitor (
-    .clk     (clk),
-    .active  (egress_active),
-    .cycle   (cycle),
-    .tvalid  (m_axis_mat_tvalid),
-    .tready  (m_axis_mat_tready),
-    .payload ({m_axis_mat_tlast, m_axis_mat_tdata}),
-    .errors  (matrix_errors)
+    .clk           (clk),
+    .active        (egress_active),
+    .cycle         (cycle),
+    .tvalid        (m_axis_mat_tvalid),
+    .tready        (m_axis_mat_tready),
+    .payload       ({m_axis_mat_tlast, m_axis_mat_tdata}),
+    .errors        (matrix_errors),
+    .cycles        (matrix_cycles),
+    .ready_low     (matrix_ready_low),
+    .stall_longest (matrix_stall_longest)
   );
 
   sre_tb_monitor #(.WIDTH(128), .NAME("m_axis_rpt")) u_report_monitor (
-    .clk     (clk),
-    .active  (egress_active),
-    .cycle   (cycle),
-    .tvalid  (m_axis_rpt_tvalid),
-    .tready  (m_axis_rpt_tready),
-    .payload (m_axis_rpt_tdata),
-    .errors  (report_errors)
+    .clk           (clk),
+    .active        (egress_active),
+    .cycle         (cycle),
+    .tvalid        (m_axis_rpt_tvalid),
+    .tready        (m_axis_rpt_tready),
+    .payload       (m_axis_rpt_tdata),
+    .errors        (report_errors),
+    .cycles        (report_cycles),
+    .ready_low     (report_ready_low),
+    .stall_longest (report_stall_longest)
   );
 
   // ============================================================================
   // Scoreboards
   // ============================================================================
+
+  function automatic real share(input int part, input int whole);
+    return (whole > 0) ? 100.0 * real'(part) / real'(whole) : 0.0;
+  endfunction
 
   function automatic string ue_label(input int ordinal);
     if (ordinal < rpt_total)
@@ -586,6 +613,7 @@ module sre_tb_harness #(
     if (actual === expected)
       return;
     errors++;
+    mat_mismatches++;
     if (mat_printed >= PRINT_LIMIT)
       return;
     mat_printed++;
@@ -622,6 +650,7 @@ module sre_tb_harness #(
     if (actual === expected)
       return;
     errors++;
+    rpt_mismatches++;
     if (rpt_printed >= PRINT_LIMIT)
       return;
     rpt_printed++;
@@ -653,6 +682,14 @@ module sre_tb_harness #(
     mat_printed        = 0;
     rpt_printed        = 0;
     extra_printed      = 0;
+    mat_compared       = 0;
+    rpt_compared       = 0;
+    mat_mismatches     = 0;
+    rpt_mismatches     = 0;
+    mat_lost           = 0;
+    rpt_lost           = 0;
+    mat_repeated       = 0;
+    rpt_repeated       = 0;
     matrix_latency_max = 0;
     report_latency_max = 0;
     for (int i = 0; i < MAX_RPT; i++) begin
@@ -664,9 +701,15 @@ module sre_tb_harness #(
     end
   end
 
+  // A beat that equals the next expected one counts as a lost beat, and one
+  // that equals the previous as a repeat. The index then steps past the lost
+  // beat or stays, so that one slip is not reported as a run of mismatches.
+
   // matrix stream
   always @(posedge clk) begin : matrix_score
     int ue;
+    int advance;
+    logic [256:0] actual;
     if (score_restart) begin
       mat_index <= 0;
     end else if (egress_active) begin
@@ -675,9 +718,24 @@ module sre_tb_harness #(
           $display("ERROR: cycle %0d: matrix beat offered after all %0d expected beats", cycle, mat_limit);
         extra_printed++;
         errors++;
+        if (m_axis_mat_tready === 1'b1)
+          mat_repeated++;
       end
       if (m_axis_mat_tvalid === 1'b1 && m_axis_mat_tready === 1'b1 && mat_index < mat_limit) begin
-        compare_matrix(mat_index, {m_axis_mat_tlast, m_axis_mat_tdata});
+        actual  = {m_axis_mat_tlast, m_axis_mat_tdata};
+        advance = 1;
+        mat_compared++;
+        if (actual !== mat_mem[mat_index] && mat_index + 1 < mat_limit && actual === mat_mem[mat_index + 1]) begin
+          fail($sformatf("matrix beat %0d, %s, was lost", mat_index, ue_label(mat_index / BEATS_PER_UE)));
+          mat_lost++;
+          advance = 2;
+        end else if (actual !== mat_mem[mat_index] && mat_index > 0 && actual === mat_mem[mat_index - 1]) begin
+          fail($sformatf("matrix beat %0d, %s, was repeated", mat_index - 1, ue_label((mat_index - 1) / BEATS_PER_UE)));
+          mat_repeated++;
+          advance = 0;
+        end else begin
+          compare_matrix(mat_index, actual);
+        end
         ue = mat_index / BEATS_PER_UE;
         if (mat_index % BEATS_PER_UE == 0) begin
           if (ue < close_count && cycle - close_cycle[ue] > matrix_latency_max)
@@ -688,13 +746,14 @@ module sre_tb_harness #(
         end
         if (mat_index % BEATS_PER_UE == BEATS_PER_UE - 1)
           last_mat_cycle[ue] <= cycle;
-        mat_index <= mat_index + 1;
+        mat_index <= mat_index + advance;
       end
     end
   end
 
   // report stream
   always @(posedge clk) begin : report_score
+    int advance;
     if (score_restart) begin
       rpt_index <= 0;
     end else if (egress_active) begin
@@ -703,9 +762,23 @@ module sre_tb_harness #(
           $display("ERROR: cycle %0d: report offered after all %0d expected reports", cycle, rpt_limit);
         extra_printed++;
         errors++;
+        if (m_axis_rpt_tready === 1'b1)
+          rpt_repeated++;
       end
       if (m_axis_rpt_tvalid === 1'b1 && m_axis_rpt_tready === 1'b1 && rpt_index < rpt_limit) begin
-        compare_report(rpt_index, m_axis_rpt_tdata);
+        advance = 1;
+        rpt_compared++;
+        if (m_axis_rpt_tdata !== rpt_mem[rpt_index] && rpt_index + 1 < rpt_limit && m_axis_rpt_tdata === rpt_mem[rpt_index + 1]) begin
+          fail($sformatf("report %0d, %s, was lost", rpt_index, ue_label(rpt_index)));
+          rpt_lost++;
+          advance = 2;
+        end else if (m_axis_rpt_tdata !== rpt_mem[rpt_index] && rpt_index > 0 && m_axis_rpt_tdata === rpt_mem[rpt_index - 1]) begin
+          fail($sformatf("report %0d, %s, was repeated", rpt_index - 1, ue_label(rpt_index - 1)));
+          rpt_repeated++;
+          advance = 0;
+        end else begin
+          compare_report(rpt_index, m_axis_rpt_tdata);
+        end
         rpt_cycle[rpt_index] <= cycle;
         if (mat_index >= BEATS_PER_UE * (rpt_index + 1) && cycle - last_mat_cycle[rpt_index] > report_latency_max)
           report_latency_max <= cycle - last_mat_cycle[rpt_index];
@@ -713,7 +786,7 @@ module sre_tb_harness #(
             && cycle - last_mat_cycle[rpt_index] > REPORT_LATENCY)
           fail($sformatf("report of %s left %0d cycles after its last matrix beat (limit %0d)",
                          ue_label(rpt_index), cycle - last_mat_cycle[rpt_index], REPORT_LATENCY));
-        rpt_index <= rpt_index + 1;
+        rpt_index <= rpt_index + advance;
       end
     end
   end
@@ -922,11 +995,28 @@ module sre_tb_harness #(
         if (interval > real'(UE_INTERVAL_MAX))
           fail($sformatf("mean report interval %0.2f cycles exceeds %0d", interval, UE_INTERVAL_MAX));
       end
+    end else if (test_name == "lanes1" && rpt_index == rpt_limit && rpt_limit >= 2) begin
+      interval = real'(rpt_cycle[rpt_limit - 1] - rpt_cycle[0]) / real'(rpt_limit - 1);
+      $display("mean report interval %0.2f cycles over %0d reports, not judged", interval, rpt_limit);
     end
 
     if (check_latency)
       $display("largest latencies: %0d cycles to a first matrix beat, %0d cycles to a report",
                matrix_latency_max, report_latency_max);
+
+    // Every expected beat and report must arrive exactly once and in order.
+    mat_lost += mat_limit - mat_index;
+    rpt_lost += rpt_limit - rpt_index;
+    $display("m_axis_mat: %0d beats compared, %0d mismatched, %0d lost, %0d repeated, ready low in %0.2f%% of %0d cycles, longest stall %0d cycles",
+             mat_compared, mat_mismatches, mat_lost, mat_repeated, share(matrix_ready_low, matrix_cycles),
+             matrix_cycles, matrix_stall_longest);
+    $display("m_axis_rpt: %0d reports compared, %0d mismatched, %0d lost, %0d repeated, ready low in %0.2f%% of %0d cycles, longest stall %0d cycles",
+             rpt_compared, rpt_mismatches, rpt_lost, rpt_repeated, share(report_ready_low, report_cycles),
+             report_cycles, report_stall_longest);
+    if (mat_lost != 0 || mat_repeated != 0)
+      fail($sformatf("m_axis_mat lost %0d and repeated %0d beats", mat_lost, mat_repeated));
+    if (rpt_lost != 0 || rpt_repeated != 0)
+      fail($sformatf("m_axis_rpt lost %0d and repeated %0d reports", rpt_lost, rpt_repeated));
 
     errors += ingress_errors + matrix_errors + report_errors;
     $display("FIGURE cycles %0d", cycle);

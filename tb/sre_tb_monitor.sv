@@ -1,6 +1,6 @@
 // ==============================================================================
 // sre_tb_monitor.sv
-// AXI4-Stream source rules on one stream
+// AXI4-Stream source rules and stall counts on one stream
 // ==============================================================================
 
 module sre_tb_monitor #(
@@ -13,7 +13,10 @@ module sre_tb_monitor #(
   input  logic             tvalid,
   input  logic             tready,
   input  logic [WIDTH-1:0] payload,
-  output int               errors
+  output int               errors,
+  output int               cycles,
+  output int               ready_low,
+  output int               stall_longest
 );
   timeunit 1ns;
   timeprecision 1ps;
@@ -22,11 +25,16 @@ module sre_tb_monitor #(
 
   logic             pending;
   logic [WIDTH-1:0] held;
+  int               stall;
 
   initial begin
-    pending = 1'b0;
-    held    = '0;
-    errors  = 0;
+    pending       = 1'b0;
+    held          = '0;
+    errors        = 0;
+    cycles        = 0;
+    ready_low     = 0;
+    stall         = 0;
+    stall_longest = 0;
   end
 
   task automatic complain(input string text);
@@ -52,6 +60,24 @@ module sre_tb_monitor #(
 
       pending <= (tvalid === 1'b1) && (tready !== 1'b1);
       held    <= payload;
+    end
+  end
+
+  // ready low and stall lengths
+  always @(posedge clk) begin
+    if (!active) begin
+      stall <= 0;
+    end else begin
+      cycles <= cycles + 1;
+      if (tready !== 1'b1)
+        ready_low <= ready_low + 1;
+      if (tvalid === 1'b1 && tready !== 1'b1) begin
+        stall <= stall + 1;
+        if (stall + 1 > stall_longest)
+          stall_longest <= stall + 1;
+      end else begin
+        stall <= 0;
+      end
     end
   end
 
