@@ -17,14 +17,3 @@ unset_case_analysis [get_ports scan_en]
 # paths get seven functional cycles for setup and keep the hold check at zero.
 set_multicycle_path -setup 7 -from [get_ports scan_en]
 set_multicycle_path -hold  6 -from [get_ports scan_en]
-
-# ------------------------------------------------------------------------------
-# Input hold
-# ------------------------------------------------------------------------------
-
-# The layout fixes its reference register at the tree, on estimated wires and
-# both corners, while sign-off picks one per corner on extracted wires. The
-# two were seen up to 35 ps apart, so the layout pads the hold of the
-# registered inputs against data 40 ps early. The two readies are left out:
-# their load enables fan out through a buffer tree and need the setup time.
-set_input_delay {*}$outside -min -40 [concat $ingress_in $control_in]

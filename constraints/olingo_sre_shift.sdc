@@ -11,9 +11,9 @@ create_clock -name clk -period 5000 [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
-# Scan enable is high throughout shift, so every flop loads its scan input
-# and every clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is timed as a live input with the scan ports' budget. It falls
+# after the last shift edge for capture, so it must reach every scan enable
+# pin and clock gate within one shift cycle.
 
 # ------------------------------------------------------------------------------
 # Variation
@@ -45,16 +45,16 @@ set_load 10 [get_ports {m_axis_rpt_tdata[*] m_axis_rpt_tvalid}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Scan chains
-set scan_in  [get_ports {scan_in[*]}]
+# Scan chains and enable
+set scan_inputs [get_ports {scan_in[*] scan_en}]
 set scan_out [get_ports {scan_out[*]}]
-set_input_delay  {*}$outside -max 2500 $scan_in
-set_input_delay  {*}$outside -min 0    $scan_in
+set_input_delay  {*}$outside -max 2500 $scan_inputs
+set_input_delay  {*}$outside -min 0    $scan_inputs
 set_output_delay {*}$outside -max 2500 $scan_out
 set_output_delay {*}$outside -min 0    $scan_out
 
 # Stream and control ports
-set other_in  [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_mat_tready m_axis_rpt_tready rst_n scan_en}]
+set other_in  [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_mat_tready m_axis_rpt_tready rst_n}]
 set other_out [get_ports {s_axis_tready m_axis_mat_tdata[*] m_axis_mat_tvalid m_axis_mat_tlast m_axis_rpt_tdata[*] m_axis_rpt_tvalid}]
 set_input_delay  {*}$outside -max 357 $other_in
 set_input_delay  {*}$outside -min 0   $other_in

@@ -10,8 +10,8 @@ Olingo-SRE Design Review
 1. Findings
 ===========
 
-The architecture plan was reviewed before design work by reviewers who had
-only the requirements and the plan. Each finding below was shown with a
+The architecture plan was reviewed before design work, from the
+requirements and the plan alone. Each finding below was shown with a
 worked case, and the plan was fixed before the RTL was written. The table
 gives the failing case, its severity, the fix and the test or run that
 covers it.

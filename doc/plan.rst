@@ -124,7 +124,7 @@ Item                   Value
 Clock                  ``clk`` on port ``clk``, 714 ps in ``func``, 5.0 ns in ``shift``
 Uncertainty            setup 21 ps, hold 8 ps
 Derate                 5% early and late on cells and nets
-Modes                  ``func`` (``scan_en`` = 0), ``shift`` (``scan_en`` = 1)
+Modes                  ``func`` (``scan_en`` = 0), ``shift`` (``scan_en`` timed as a live input)
 Reset                  ``rst_n``, synchronous, active low, minimum 8 cycles
 Insertion delay        at most 380 ps at SS
 Skew                   at most 60 ps at SS, port registers within 30 ps of the mean
@@ -175,15 +175,62 @@ three slopes of each UE cross the field. The east region holds the ramp
 generators, the lanes, the accumulators, the rank scorer and the egress, with
 the port registers along the east edge, so the phasor broadcast stays short.
 
-9. Power
-========
+9. Spare cells
+==============
+
+The layout carries spare cells, so that a logic fix after release can be
+made in the metal layers alone. They are an ECO provision, not part of the
+function, and are not counted among the synthesized cells. Each group holds
+the cells that a typical fix needs, in the RVT flavour of most of the logic,
+since a change of flavour would need new base layers. The library has no
+multiplexer, so an AO22 with one of the inverters stands in for one. The
+table below gives one group.
+
+=================  =====  =============================================
+Cell               Count  Use
+=================  =====  =============================================
+``INVx2``          2      inversion, multiplexer select
+``NAND2x1``        2      gating, decoding
+``NOR2x1``         2      gating, decoding
+``AOI21x1``        1      and-or terms
+``OAI21x1``        1      or-and terms
+``AOI22x1``        1      and-or terms
+``OAI22x1``        1      or-and terms
+``AO22x1``         1      multiplexer with an inverter
+``XOR2x1``         1      parity, comparison
+``BUFx4``          1      a repeater or a delay on a changed net
+``SDFHx1``         1      a register, on a scan chain
+``TIELOx1``        1      holds every other input of the group low
+=================  =====  =============================================
+
+The count is 1% of the cells present after the first global placement,
+rounded up to whole groups of 15. With 82,042 cells that gives 55 groups and
+825 cells. The groups sit on a regular grid over the rows, which the macro
+keep-outs cut, so they land only in the west column, the channels and the
+east region. The pitch starts from the row area shared among the groups and
+shrinks in 2% steps until every group has a grid point, which gave 19.3 um,
+so no cell is more than about 14 um from a group.
+
+The groups are placed after the first global placement, before the scan
+chains are stitched. Their flops then join the chains by location, so they
+are tested with the rest and every flop of the block is on a chain, and the
+detailed placer legalizes the groups together with the logic. The gates,
+tie cells and tie nets are dont_touch, so that repair leaves them alone. The
+flops take the free-running clock and ``scan_en`` and are not dont_touch,
+because the tree builder stops at a dont_touch clock sink. Their data inputs
+are tied, so no functional path reaches them. The cells are named
+``spare_NNN_CELL_SLOT`` and the tie cells ``spare_NNN_tie``, so a fix finds
+them with ``get_cells spare_*``.
+
+10. Power
+=========
 
 The grid uses M1 and M2 rails, an M5 and M6 mesh, M5 straps over each macro
 joined to its M4 supply pins, and M7 straps that are the block's supply pins.
 The static drop must stay within 3% on each rail, with 2.5 mW for each
 256x128 and 1.5 mW for each 256x64.
 
-10. Verification
+11. Verification
 ================
 
 The Python reference model defines every format and table, and a committed
@@ -195,7 +242,7 @@ backpressure, repeated UEs and clears, malformed packets, configuration
 changes and resets in mid-traffic. The one-lane build is run by a separate
 project test, because the sign-off bench cannot override parameters.
 
-11. Status
+12. Status
 ==========
 
 The RTL was frozen at commit e2999ce, once the routed timing, the scan

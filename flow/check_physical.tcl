@@ -97,6 +97,64 @@ if {$corner eq "SS"} {
 }
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Each cell of a spare group is named after its cell type, so a changed
+# master shows. Every gate input must still be on the group's tie net, and
+# gates and ties must keep dont_touch. The threshold flavour is judged above.
+if {$corner eq "SS"} {
+    item spare_cells {
+        set groups {}
+        set cells 0
+        set spare 0
+        set problems {}
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master getType] eq "CORE"} {
+                incr cells
+            }
+            if {![regexp {^spare_(\d+)_(.+)$} [$inst getName] -> group slot]} continue
+            incr spare
+            dict lappend groups $group $slot
+            set type [expr {$slot eq "tie" ? "tielox1" : [regsub {_\d+$} $slot {}]}]
+            if {![string equal -nocase ${type}_ASAP7_75t [regsub {_(L|R|SL)$} [$master getName] {}]]} {
+                lappend problems "[$inst getName] is a [$master getName]"
+            }
+            if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED}} {
+                lappend problems "[$inst getName] is not placed"
+            }
+            if {[string match SDFH* [$master getName]]} continue
+            if {![$inst isDoNotTouch]} {
+                lappend problems "[$inst getName] has lost dont_touch"
+            }
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getName] ne "spare_${group}_low"} {
+                    lappend problems "[$inst getName]/[[$iterm getMTerm] getName] is not tied to spare_${group}_low"
+                }
+            }
+        }
+        if {![dict size $groups]} {
+            error "no spare cells found"
+        }
+        set first [lsort [lindex [dict values $groups] 0]]
+        dict for {group slots} $groups {
+            if {[lsort $slots] ne $first} {
+                lappend problems "group $group holds [llength $slots] cells, not the [llength $first] of the others"
+            }
+        }
+        if {[llength $problems]} {
+            list fail "[llength $problems] faults, first [lindex $problems 0]"
+        } else {
+            list pass [format "%d groups of %d cells, %d cells, %.2f%% of %d cells, tied and dont_touch" \
+                [dict size $groups] [llength $first] $spare [expr {100.0 * $spare / $cells}] $cells]
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Corner
 # ------------------------------------------------------------------------------
 

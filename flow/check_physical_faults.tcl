@@ -30,8 +30,9 @@ foreach net [$block getNets] {
 # Threshold mix
 # ------------------------------------------------------------------------------
 
-# Every RVT cell becomes its SLVT twin.
+# Every RVT cell becomes its SLVT twin, but for the dont_touch spare cells.
 foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} continue
     set name [[$inst getMaster] getName]
     if {[regsub {_ASAP7_75t_R$} $name _ASAP7_75t_SL twin]} {
         $inst swapMaster [$db findMaster $twin]
@@ -69,4 +70,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-puts "Faults: leaf [$leaf getName] of $most pins slowed, RVT cells made SLVT, $count buffers added, $index loads added"
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# One spare NAND2 input is taken off its tie net, which needs dont_touch off
+# on both.
+set spare [$block findInst spare_001_nand2x1_2]
+$spare setDoNotTouch 0
+[$block findNet spare_001_low] setDoNotTouch 0
+[$spare findITerm A] connect [odb::dbNet_create $block fault_spare_input]
+
+puts "Faults: leaf [$leaf getName] of $most pins slowed, RVT cells made SLVT, $count buffers added, $index loads added, [$spare getName] untied"

@@ -74,8 +74,9 @@ export CTS_ARGS = -buf_list "BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7
                   -root_buf BUFx24_ASAP7_75t_L -max_skew 40
 
 # Repair margins in ps. The hold margin covers the step from estimated to
-# extracted wires.
-export HOLD_SLACK_MARGIN  = 10
+# extracted wires, seen up to 6 ps, and leaves about 10 ps at sign-off for
+# the top's flat timing.
+export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100
 

@@ -5,6 +5,9 @@
 
 source [file join [file dirname [info script]] scan_common.tcl]
 
+# Spare cells go in first, so that their flops join the chains.
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 set block [ord::get_db_block]
 set chains 16
 
