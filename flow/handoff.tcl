@@ -1,11 +1,12 @@
 # ==============================================================================
 # handoff.tcl
-# Abstract, timing model and parasitics at one corner
+# Abstract and timing model at one corner
 # ==============================================================================
 #
 # Run in a session that has read the final layout, with corner set to SS or
-# FF and handoff_dir and views_sdc set. Each corner needs a session of its own,
-# because a model written with two corners loaded mixes their delays.
+# FF and handoff_dir and views_sdc set, once the corner's parasitics are in
+# handoff_dir. Each corner needs a session of its own, because a model written
+# with two corners loaded mixes their delays.
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -21,21 +22,18 @@ foreach vt {RVT LVT SLVT} {
 }
 read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeram_256x64.lib
+read_spef $handoff_dir/olingo_sre_$corner.spef
 
 # The model's arcs must not include the driving cell of the block's own
 # constraints, or the top would count that delay twice.
 set ::clock_tree_built 1
 read_sdc $views_sdc
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 # ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
 
-write_spef $handoff_dir/olingo_sre_$corner.spef
-read_spef $handoff_dir/olingo_sre_$corner.spef
 write_timing_model -library_name olingo_sre_$corner $handoff_dir/olingo_sre_$corner.lib
 
 if {$corner eq "SS"} {

@@ -1,6 +1,6 @@
 # ==============================================================================
 # picture.py
-# Picture of the final layout
+# Picture of the final layout by unit
 # ==============================================================================
 #
 # Usage: python picture.py DEF PNG WIDTH
@@ -15,57 +15,157 @@ import klayout.lay as lay
 
 def_file, image_file, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
 lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
-lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
-lef_files += sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_220121a.lef")))
+lef_files = sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_220121a.lef")))
 lef_files += [os.path.join(lef_dir, name + ".lef") for name in ("fakeram_256x128", "fakeram_256x64")]
+
+# ------------------------------------------------------------------------------
+# Unit groups
+# ------------------------------------------------------------------------------
+
+# Legend columns, each a title and its entries: key, label, colour and the
+# units drawn in it. Cells outside every unit go to "other".
+LEGEND = (
+    ("West", (("ingress",    "Ingress parser",   0x1f4e9c, ("u_ingress",)),
+              ("correlator", "Delay correlator", 0x4f94d4, ("u_correlator",)),
+              ("tracker",    "Drift tracker",    0x9cc8ee, ("u_tracker",)))),
+    ("Macro field", (("obuf", "Occasion buffer", 0x2f9e48, ("u_obuf",)),
+                     ("sram", "SRAM macro",      0xe4e9f2, ()))),
+    ("East", (("ramp",   "Ramp generators",  0xe8c020, ("u_ramp",)),
+              ("lanes",  "Lanes",            0xee7d2a, ("gen_lane[0].u_lane", "gen_lane[1].u_lane")),
+              ("gram",   "Gram accumulator", 0xc8372d, ("u_gram_acc",)),
+              ("scorer", "Rank scorer",      0x8e4aa8, ("u_ldl", "u_scorer")),
+              ("egress", "Egress",           0x5c3a21, ("u_egress",)))),
+    ("Other", (("other", "Buffers, reset, top", 0xc4c4c4, ()),
+               ("pins",  "Signal pins",         0x000000, ()))),
+)
+UNIT_KEYS = {unit: entry[0] for _, entries in LEGEND for entry in entries for unit in entry[3]}
+COLOURS = {entry[0]: entry[2] for _, entries in LEGEND for entry in entries}
 
 # ------------------------------------------------------------------------------
 # Cell sizes
 # ------------------------------------------------------------------------------
 
 sizes = {}
-for lef_file in lef_files[1:]:
+for lef_file in lef_files:
     with open(lef_file) as lef:
         text = lef.read()
     for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
         found = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
         if found:
             sizes[name] = (float(found.group(1)), float(found.group(2)))
+if not sizes:
+    sys.exit("picture: no cell sizes in " + lef_dir)
 
 # ------------------------------------------------------------------------------
-# Layout
+# Components and pins
 # ------------------------------------------------------------------------------
 
-# Signal routing only, so that the supply mesh does not cover the cells.
-options = db.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = lef_files
-config.read_lef_with_def = False
-config.produce_special_routing = False
-config.produce_via_geometry = False
-config.produce_pins = False
-config.produce_lef_pins = False
-config.produce_obstructions = False
-config.produce_labels = False
-config.produce_lef_labels = False
-options.lefdef_config = config
+# Only the header, components and pins are read, so the routing is left out.
+units = None
+die = None
+components = []
+pins = []
+section = None
+with open(def_file) as handle:
+    for line in handle:
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "UNITS":
+            units = float(words[3])
+        elif words[0] == "DIEAREA":
+            points = [float(value) for value in re.findall(r"-?\d+", line)]
+            die = db.DBox(points[0] / units, points[1] / units, points[2] / units, points[3] / units)
+        elif words[0] in ("COMPONENTS", "PINS"):
+            section = words[0]
+        elif words[0] == "END" and words[1] in ("COMPONENTS", "PINS"):
+            section = None
+            if words[1] == "PINS":
+                break
+        elif section == "COMPONENTS" and words[0] == "-":
+            placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", line)
+            if not placed:
+                sys.exit("picture: no placement on one line with component " + words[1])
+            components.append((words[1].replace("\\", ""), words[2],
+                               int(placed.group(1)) / units, int(placed.group(2)) / units, placed.group(3)))
+        elif section == "PINS" and words[0] == "+" and words[1] in ("PLACED", "FIXED"):
+            pins.append((int(words[3]) / units, int(words[4]) / units))
+if die is None or not components or not pins:
+    sys.exit("picture: no die area, components or pins found in " + def_file)
+
+# ------------------------------------------------------------------------------
+# Shapes
+# ------------------------------------------------------------------------------
 
 layout = db.Layout()
-layout.read(def_file, options)
-top = layout.top_cell()
+layout.dbu = 0.001
+top = layout.create_cell("olingo_sre")
+layers = {key: layout.layer(number, 0) for number, key in enumerate(list(COLOURS) + ["frame", "text"])}
 
-# Every cell and SRAM becomes a box in the top cell, and the instances go.
-# Fill, decap and tap cells are left out, so that empty rows stay white.
-cell_layer = layout.layer(1000, 0)
-macro_layer = layout.layer(1001, 0)
-for instance in list(top.each_inst()):
-    name = instance.cell.name
-    if name in sizes and not name.startswith(("FILLER", "DECAP", "TAPCELL")):
-        box = instance.dcplx_trans * db.DBox(0, 0, *sizes[name])
-        top.shapes(macro_layer if name.startswith("fakeram") else cell_layer).insert(box)
-    instance.delete()
-if top.shapes(macro_layer).is_empty() or top.shapes(cell_layer).is_empty():
-    sys.exit("picture: no SRAMs or no cells found in " + def_file)
+
+# Text as polygons, so that it scales with the picture. The default font's
+# capitals are 0.7 of its magnification high.
+def text(string, x, y, height, centred=False):
+    glyphs = db.TextGenerator.default_generator().text(string, layout.dbu, height / 0.7)
+    if centred:
+        x -= glyphs.bbox().width() * layout.dbu / 2
+    top.shapes(layers["text"]).insert(glyphs.moved(int(round(x / layout.dbu)), int(round(y / layout.dbu))))
+
+
+# Fill, decap and tap cells are left out, so that free rows stay white.
+srams = []
+for name, master, x, y, orientation in components:
+    if master.startswith(("FILLER", "DECAP", "TAPCELL")):
+        continue
+    if master not in sizes:
+        sys.exit("picture: no size for cell %s of %s" % (master, name))
+    cell_width, cell_height = sizes[master]
+    if orientation in ("E", "W", "FE", "FW"):
+        cell_width, cell_height = cell_height, cell_width
+    box = db.DBox(x, y, x + cell_width, y + cell_height)
+    if master.startswith("fakeram"):
+        srams.append((name, box))
+        top.shapes(layers["sram"]).insert(box)
+        top.shapes(layers["frame"]).insert(box)
+        continue
+    unit = re.match(r"^((?:[^.]*\.)*?u_[^.]+)\.", name)
+    top.shapes(layers[UNIT_KEYS.get(unit.group(1), "other") if unit else "other"]).insert(box)
+if not srams:
+    sys.exit("picture: no SRAMs found in " + def_file)
+
+# Bank name inside each macro, from u_bank_a0_high and the like
+for name, box in srams:
+    bank = re.search(r"u_bank_(\w\d)_", name)
+    if bank:
+        text(bank.group(1).upper(), box.center().x, box.top - 8, 4.0, centred=True)
+    else:
+        text("state", box.center().x, box.top - 8, 3.0, centred=True)
+
+# Signal pins as ticks outside the die edge. The supply pins are the M7
+# straps, which lie inside the die and are left out.
+for x, y in pins:
+    if x - die.left < 0.5:
+        top.shapes(layers["pins"]).insert(db.DBox(die.left - 2.5, y - 0.2, die.left, y + 0.2))
+    elif die.right - x < 0.5:
+        top.shapes(layers["pins"]).insert(db.DBox(die.right, y - 0.2, die.right + 2.5, y + 0.2))
+    elif y - die.bottom < 0.5:
+        top.shapes(layers["pins"]).insert(db.DBox(x - 0.5, die.bottom - 2.5, x + 0.5, die.bottom))
+    elif die.top - y < 0.5:
+        top.shapes(layers["pins"]).insert(db.DBox(x - 0.5, die.top, x + 0.5, die.top + 2.5))
+top.shapes(layers["frame"]).insert(die)
+
+# Legend below the die, one column a group
+column_width = die.width() / len(LEGEND)
+for column, (title, entries) in enumerate(LEGEND):
+    left = die.left + column * column_width
+    row = die.bottom - 12
+    text(title, left, row, 3.6)
+    for key, label, _, _ in entries:
+        row -= 7
+        top.shapes(layers[key]).insert(db.DBox(left, row, left + 5, row + 4))
+        if key == "sram":
+            top.shapes(layers["frame"]).insert(db.DBox(left, row, left + 5, row + 4))
+        text(label, left + 7, row, 3.6)
 
 # ------------------------------------------------------------------------------
 # Picture
@@ -76,26 +176,20 @@ view.show_layout(layout, False)
 view.clear_layers()
 
 # Layers later in the list are drawn on top.
-sources = {}
-for index in layout.layer_indexes():
-    info = layout.get_info(index)
-    sources[info.name] = "%d/%d" % (info.layer, info.datatype)
-sources.update({"cells": "1000/0", "macros": "1001/0"})
-for name, color, dither in (("cells",  0xb8b8b8, 0),
-                            ("macros", 0x2f5597, 0),
-                            ("M7",     0xc00000, 1),
-                            ("OUTLINE", 0x000000, 1)):
+for key in list(COLOURS) + ["frame", "text"]:
     node = lay.LayerPropertiesNode()
-    node.source = sources[name]
-    node.fill_color = color
-    node.frame_color = color
-    node.dither_pattern = dither
+    node.source = "%d/0" % layout.get_info(layers[key]).layer
+    colour = {"frame": 0x303030, "text": 0x000000}.get(key, COLOURS.get(key))
+    node.fill_color = colour
+    node.frame_color = colour
+    node.dither_pattern = 1 if key == "frame" else 0
+    node.width = 2 if key == "frame" else 1
     view.insert_layer(view.end_layers(), node)
 
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.zoom_fit()
-box = top.dbbox()
+box = top.dbbox().enlarged(4, 4)
+view.zoom_box(box)
 height = int(round(width * box.height() / box.width()))
 view.save_image(image_file, width, height)
