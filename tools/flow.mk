@@ -37,7 +37,7 @@ flow_session = printf '%s\n' $(2) > $(FLOW_BUILD)/$(1).tcl && \
 
 .PHONY: synth floorplan place cts route final check-floorplan check-floorplan-bad \
         check-physical check-physical-bad equivalence equivalence-bad handoff picture \
-        report-place report-cts report-route flow-clean
+        report-place report-cts report-route report-hold report-paths flow-clean
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -71,7 +71,7 @@ floorplan: synth
 
 place: floorplan
 	@cd $(FLOW_ROOT) && $(FLOW_STAGE) place $(FLOW_BUILD) $(FLOW_RESULTS)/3_place.odb \
-	    $(FLOW_STAMPS)/floorplan flow/scan_stitch.tcl flow/place_repair.tcl -- \
+	    $(FLOW_STAMPS)/floorplan flow/scan_stitch.tcl flow/spare_cells.tcl flow/place_repair.tcl -- \
 	    sh -c '$(FLOW_ORFS) do-place > $(FLOW_LOGS)/place.log 2>&1 || { tail -30 $(FLOW_LOGS)/place.log; exit 1; }'
 	@mkdir -p $(FLOW_BUILD)/placed
 	@$(call flow_session,placed_def,"read_db $(FLOW_RESULTS)/3_place.odb" "write_def $(FLOW_BUILD)/placed/olingo_sre.def")
@@ -125,6 +125,23 @@ report-route:
 	    || { tail -20 $(FLOW_BUILD)/timing_route_fast.txt; exit 1; }
 	@sed -n '/^Timing summary/,/^$$/p' $(FLOW_BUILD)/timing_route.txt $(FLOW_BUILD)/timing_route_fast.txt
 
+# Hold buffers of the final layout by class
+report-hold: final
+	@cd $(FLOW_ROOT) && $(call flow_session,hold_report,"read_db $(FLOW_RESULTS)/6_final.odb" \
+	    "source flow/hold_report.tcl") || { tail -20 $(FLOW_BUILD)/hold_report.txt; exit 1; }
+	@sed -n '/^Hold buffers/,$$p' $(FLOW_BUILD)/hold_report.txt
+
+# Worst paths of each mode and corner, on the parasitics of a sign-off run
+FLOW_PATHS_SPEF ?= $(FLOW_ROOT)/build/signoff/olingo_sre/parasitics
+report-paths: final
+	@for mode in func shift; do for corner in SS FF; do \
+	    test -s $(FLOW_PATHS_SPEF)/$$corner.spef || { echo "report-paths: no $(FLOW_PATHS_SPEF)/$$corner.spef"; exit 1; }; \
+	    cd $(FLOW_ROOT) && $(call flow_session,paths_$${mode}_$$corner,"read_db $(FLOW_RESULTS)/6_final.odb" \
+	        "set mode $$mode" "set corner $$corner" "set spef $(FLOW_PATHS_SPEF)/$$corner.spef" \
+	        "source flow/path_report.tcl") || { tail -20 $(FLOW_BUILD)/paths_$${mode}_$$corner.txt; exit 1; }; \
+	    grep -h "^PATH" $(FLOW_BUILD)/paths_$${mode}_$$corner.txt; \
+	done; done
+
 check-floorplan: place
 	@cd $(FLOW_ROOT) && $(call flow_session,check_floorplan,"read_db $(FLOW_RESULTS)/3_place.odb" \
 	    "source flow/check_floorplan.tcl"); \
@@ -159,14 +176,14 @@ check-physical: final
 	    for part in placed SS FF; do grep -q "^CHECK PASS" check_physical_$$part.txt || exit 1; done
 
 # The same check on a copy of the final layout with a slowed clock leaf, SLVT
-# in place of RVT, a fifth of the core added and overloaded freeze and phasor
-# registers. Each of the four checks must fail.
+# in place of RVT, a fifth of the core added, overloaded freeze and phasor
+# registers and one spare input untied. Each of the five checks must fail.
 check-physical-bad: final
 	@cd $(FLOW_ROOT) && $(call flow_session,check_physical_bad,"read_db $(FLOW_RESULTS)/6_final.odb" \
 	    "set layout final" "set corner SS" "source flow/check_physical_faults.tcl" \
 	    "source flow/check_physical.tcl") || true
 	@cd $(FLOW_BUILD) && grep -E "^(PASS|FAIL|INFO|CHECK|Faults)" check_physical_bad.txt; \
-	    for item in clock_ threshold_mix utilization/ setup/; do \
+	    for item in clock_ threshold_mix utilization/ setup/ spare_cells; do \
 	        if ! grep -q "^FAIL $$item" check_physical_bad.txt; then \
 	            echo "check-physical-bad: the $$item check did not fail"; exit 1; \
 	        fi; \
@@ -242,36 +259,157 @@ equivalence-bad: equivalence
 # Hand-off views and picture
 # ------------------------------------------------------------------------------
 
-FLOW_HANDOFF = $(FLOW_ROOT)/build/handoff
+FLOW_HANDOFF        ?= $(FLOW_ROOT)/build/handoff
+FLOW_HANDOFF_ODB    ?= $(FLOW_RESULTS)/6_final.odb
+FLOW_HANDOFF_FINAL  ?= $(FLOW_BUILD)/final
+FLOW_SIGNOFF_REPORT ?= $(FLOW_ROOT)/build/signoff/olingo_sre/report.json
+FLOW_HANDOFF_MODES   = func shift
+FLOW_HANDOFF_BAD     = $(FLOW_BUILD)/handoff_bad
 FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-# Each corner's views come from a session of their own, timed from the
-# functional constraints less their driving cell.
+.PHONY: handoff-check handoff-check-bad
+
+# laypnr times the inputs of a gate that carry one signal as switching
+# together, and the sign-off's timer does not. Every hand-off session turns
+# that off, so that the views and the check time paths as the sign-off does.
+flow_handoff_session = $(call flow_session,$(1),"set_joint_inputs 0" $(2))
+
+# $(call flow_signed_off,FILE): true if the sign-off run read this very file.
+flow_signed_off = grep -q "\"$$(sha256sum $(1) | cut -d' ' -f1)\"" $(FLOW_SIGNOFF_REPORT)
+
+# The parasitics are the sign-off run's own, because the layout tool's
+# extraction gives about 9% more capacitance. Each corner's views come from
+# a session of their own, timed from the functional constraints less their
+# driving cell, and so does each mode's SDC at each corner.
 handoff: final
 	@rm -rf $(FLOW_HANDOFF) && mkdir -p $(FLOW_HANDOFF)
+	@$(call flow_signed_off,$(FLOW_HANDOFF_FINAL)/olingo_sre.def) || \
+	    { echo "handoff: the sign-off run of $(FLOW_SIGNOFF_REPORT) is not of $(FLOW_HANDOFF_FINAL)/olingo_sre.def"; exit 1; }
+	@for corner in SS FF; do \
+	    cp $(dir $(FLOW_SIGNOFF_REPORT))parasitics/$$corner.spef $(FLOW_HANDOFF)/olingo_sre_$$corner.spef || exit 1; \
+	done
 	@grep -v '^set_driving_cell' $(FLOW_ROOT)/constraints/olingo_sre_func.sdc > $(FLOW_BUILD)/olingo_sre_views.sdc
-	@cd $(FLOW_ROOT) && $(call flow_session,handoff_SS,"read_db $(FLOW_RESULTS)/6_final.odb" "set corner SS" \
-	    "set handoff_dir $(FLOW_HANDOFF)" "set views_sdc $(FLOW_BUILD)/olingo_sre_views.sdc" \
-	    "source flow/handoff.tcl") || { tail -20 $(FLOW_BUILD)/handoff_SS.txt; exit 1; }
-	@cd $(FLOW_ROOT) && $(call flow_session,handoff_FF,"read_db $(FLOW_RESULTS)/6_final.odb" "set corner FF" \
-	    "set handoff_dir $(FLOW_HANDOFF)" "set views_sdc $(FLOW_BUILD)/olingo_sre_views.sdc" \
-	    "source flow/handoff.tcl") || { tail -20 $(FLOW_BUILD)/handoff_FF.txt; exit 1; }
-	@grep -h "^Handoff:" $(FLOW_BUILD)/handoff_SS.txt $(FLOW_BUILD)/handoff_FF.txt
-	@cp $(FLOW_BUILD)/final/olingo_sre.gds $(FLOW_BUILD)/final/olingo_sre.v $(FLOW_HANDOFF)/
-	@cp $(FLOW_ROOT)/constraints/olingo_sre_func.sdc $(FLOW_ROOT)/constraints/olingo_sre_shift.sdc $(FLOW_HANDOFF)/
+	@cd $(FLOW_ROOT) && for corner in SS FF; do \
+	    $(call flow_handoff_session,handoff_$$corner,"read_db $(FLOW_HANDOFF_ODB)" "set corner $$corner" \
+	        "set handoff_dir $(FLOW_HANDOFF)" "set views_sdc $(FLOW_BUILD)/olingo_sre_views.sdc" \
+	        "source flow/handoff.tcl") || { tail -20 $(FLOW_BUILD)/handoff_$$corner.txt; exit 1; }; \
+	done
+	@cd $(FLOW_ROOT) && for mode in $(FLOW_HANDOFF_MODES); do for corner in SS FF; do \
+	    $(call flow_handoff_session,handoff_sdc_$${mode}_$$corner,"read_db $(FLOW_HANDOFF_ODB)" "set mode $$mode" \
+	        "set corner $$corner" "set handoff_dir $(FLOW_HANDOFF)" \
+	        "set raw_sdc $(FLOW_BUILD)/handoff_sdc_$${mode}_$$corner.raw.sdc" \
+	        "set signoff_sdc $(dir $(FLOW_SIGNOFF_REPORT))timing/$$mode/$$corner/effective.sdc" \
+	        "source flow/handoff_sdc.tcl") || { tail -20 $(FLOW_BUILD)/handoff_sdc_$${mode}_$$corner.txt; exit 1; }; \
+	done; done
+	@cd $(FLOW_BUILD) && grep -h "^Handoff:" handoff_SS.txt handoff_FF.txt \
+	    $(foreach mode,$(FLOW_HANDOFF_MODES),handoff_sdc_$(mode)_SS.txt handoff_sdc_$(mode)_FF.txt)
+	@cp $(FLOW_HANDOFF_FINAL)/olingo_sre.gds $(FLOW_HANDOFF_FINAL)/olingo_sre.v $(FLOW_HANDOFF)/
 	@for view in olingo_sre.gds olingo_sre.lef olingo_sre.v olingo_sre_SS.lib olingo_sre_FF.lib \
-	        olingo_sre_SS.spef olingo_sre_FF.spef olingo_sre_func.sdc olingo_sre_shift.sdc; do \
+	        olingo_sre_SS.spef olingo_sre_FF.spef \
+	        $(foreach mode,$(FLOW_HANDOFF_MODES),olingo_sre_$(mode)_SS.sdc olingo_sre_$(mode)_FF.sdc); do \
 	    test -s $(FLOW_HANDOFF)/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 	done
 	@ls -l $(FLOW_HANDOFF)
 
+# Each mode at each corner is timed from the hand-off views alone, in a fresh
+# session, and must come within 1 ps of the sign-off run that read the same
+# layout and mode constraints.
+handoff-check: handoff
+	@cd $(FLOW_ROOT) && failed=0; for mode in $(FLOW_HANDOFF_MODES); do \
+	    if ! $(call flow_signed_off,constraints/olingo_sre_$$mode.sdc); then \
+	        echo "FAIL $$mode: the sign-off run of $(FLOW_SIGNOFF_REPORT) did not read constraints/olingo_sre_$$mode.sdc"; \
+	        failed=1; continue; \
+	    fi; \
+	    for corner in SS FF; do \
+	        $(call flow_handoff_session,handoff_check_$${mode}_$$corner,"set mode $$mode" "set corner $$corner" \
+	            "set handoff_dir $(FLOW_HANDOFF)" "set signoff_report $(FLOW_SIGNOFF_REPORT)" \
+	            "source flow/handoff_check.tcl"); \
+	        grep -E "^(Hand-off|PASS|FAIL|CHECK)" $(FLOW_BUILD)/handoff_check_$${mode}_$$corner.txt; \
+	        grep -q "^CHECK PASS" $(FLOW_BUILD)/handoff_check_$${mode}_$$corner.txt || failed=1; \
+	    done; \
+	done; \
+	exit $$failed
+
+# The same check on copies of the functional SDCs with the input delays of
+# m_axis_mat_tready dropped. It must fail at both corners.
+handoff-check-bad: handoff
+	@rm -rf $(FLOW_HANDOFF_BAD) && mkdir -p $(FLOW_HANDOFF_BAD)
+	@for corner in SS FF; do \
+	    sdc=olingo_sre_func_$$corner.sdc; \
+	    perl -ne 'if (/^set_input_delay/) { s/([{\s])m_axis_mat_tready(?=[\s}])/$$1/; s/\{\s+/{/; next if /\[get_ports \{\}\]/; } print' \
+	        $(FLOW_HANDOFF)/$$sdc > $(FLOW_HANDOFF_BAD)/$$sdc; \
+	    if grep -q '^set_input_delay.*m_axis_mat_tready' $(FLOW_HANDOFF_BAD)/$$sdc || \
+	            cmp -s $(FLOW_HANDOFF)/$$sdc $(FLOW_HANDOFF_BAD)/$$sdc; then \
+	        echo "handoff-check-bad: the input delays of m_axis_mat_tready could not be dropped from $$sdc"; exit 1; \
+	    fi; \
+	done
+	@cd $(FLOW_ROOT) && for corner in SS FF; do \
+	    $(call flow_handoff_session,handoff_check_bad_$$corner,"set mode func" "set corner $$corner" \
+	        "set handoff_dir $(FLOW_HANDOFF)" "set signoff_report $(FLOW_SIGNOFF_REPORT)" \
+	        "set sdc_file $(FLOW_HANDOFF_BAD)/olingo_sre_func_$$corner.sdc" "source flow/handoff_check.tcl"); \
+	    grep -E "^(Hand-off|PASS|FAIL|CHECK)" $(FLOW_BUILD)/handoff_check_bad_$$corner.txt; \
+	    if ! grep -q "^CHECK FAIL" $(FLOW_BUILD)/handoff_check_bad_$$corner.txt || \
+	            ! grep -q "^FAIL constraints:.*m_axis_mat_tready" $(FLOW_BUILD)/handoff_check_bad_$$corner.txt; then \
+	        echo "handoff-check-bad: the check did not fail on the missing input delay at $$corner"; exit 1; \
+	    fi; \
+	done; \
+	echo "handoff-check-bad: the check failed on the missing input delay, as it must"
+
+FLOW_FINAL_DEF ?= $(FLOW_BUILD)/final/olingo_sre.def
+FLOW_PICTURE   ?= $(FLOW_ROOT)/doc/layout.png
+
 picture: final
+	@mkdir -p $(FLOW_LOGS)
 	@rm -f $(FLOW_BUILD)/layout.png
-	@cd $(FLOW_ROOT) && $(FLOW_PYTHON) flow/picture.py $(FLOW_BUILD)/final/olingo_sre.def $(FLOW_BUILD)/layout.png 800 \
+	@cd $(FLOW_ROOT) && $(FLOW_PYTHON) flow/picture.py $(FLOW_FINAL_DEF) $(FLOW_BUILD)/layout.png 800 \
 	    > $(FLOW_LOGS)/picture.log 2>&1 || { grep -v '^Warning' $(FLOW_LOGS)/picture.log | tail -10; exit 1; }
 	@size=$$(stat -c %s $(FLOW_BUILD)/layout.png) && test $$size -lt 300000 || { echo "picture: over 300 kB"; exit 1; }
-	@cp $(FLOW_BUILD)/layout.png $(FLOW_ROOT)/doc/layout.png
-	@echo "picture: doc/layout.png, $$(stat -c %s $(FLOW_ROOT)/doc/layout.png) bytes"
+	@cp $(FLOW_BUILD)/layout.png $(FLOW_PICTURE)
+	@echo "picture: $(FLOW_PICTURE), $$(stat -c %s $(FLOW_PICTURE)) bytes"
+
+# ------------------------------------------------------------------------------
+# Hand-off view checks
+# ------------------------------------------------------------------------------
+
+FLOW_VIEWS     ?= $(FLOW_HANDOFF)
+FLOW_SIGNOFF   ?= $(FLOW_ROOT)/build/signoff/olingo_sre
+FLOW_PINS_BAD   = $(FLOW_BUILD)/handoff_pins_bad
+
+.PHONY: interface-table handoff-pins handoff-pins-bad
+
+# These read the views and layout already built, and fail if they are missing.
+interface-table:
+	@cd $(FLOW_ROOT) && python3 flow/liberty_table.py $(FLOW_VIEWS) $(FLOW_SIGNOFF)
+
+handoff-pins:
+	@mkdir -p $(FLOW_BUILD)
+	@cd $(FLOW_ROOT) && python3 flow/lef_pins.py $(FLOW_VIEWS)/olingo_sre.lef $(FLOW_FINAL_DEF) \
+	    > $(FLOW_BUILD)/handoff_pins.txt 2>&1; \
+	    status=$$?; cat $(FLOW_BUILD)/handoff_pins.txt; exit $$status
+
+# The same check on three copies of the LEF, with s_axis_tvalid moved to M5,
+# m_axis_rpt_tvalid moved to the west edge and scan_en deleted. Each copy
+# must fail on its own item.
+handoff-pins-bad:
+	@rm -rf $(FLOW_PINS_BAD) && mkdir -p $(FLOW_PINS_BAD)
+	@perl -0pe 's/(PIN s_axis_tvalid\n(?:.*\n)*?\s*LAYER )M4/$${1}M5/' \
+	    $(FLOW_VIEWS)/olingo_sre.lef > $(FLOW_PINS_BAD)/layer.lef
+	@perl -0pe 's/(PIN m_axis_rpt_tvalid\n(?:.*\n)*?\s*RECT\s+)(\S+) (\S+) (\S+) /$$1 . "0 $$3 " . ($$4 - $$2) . " "/e' \
+	    $(FLOW_VIEWS)/olingo_sre.lef > $(FLOW_PINS_BAD)/edge.lef
+	@perl -0pe 's/^\s*PIN scan_en\n(?:.*\n)*?\s*END scan_en\n//m' \
+	    $(FLOW_VIEWS)/olingo_sre.lef > $(FLOW_PINS_BAD)/names.lef
+	@cd $(FLOW_ROOT) && for item in layer edge names; do \
+	    if cmp -s $(FLOW_PINS_BAD)/$$item.lef $(FLOW_VIEWS)/olingo_sre.lef; then \
+	        echo "handoff-pins-bad: no $$item fault could be made"; exit 1; \
+	    fi; \
+	    python3 flow/lef_pins.py $(FLOW_PINS_BAD)/$$item.lef $(FLOW_FINAL_DEF) > $(FLOW_PINS_BAD)/$$item.txt 2>&1; \
+	    status=$$?; \
+	    echo "$$item fault:"; grep -E "^(FAIL|CHECK)" $(FLOW_PINS_BAD)/$$item.txt; \
+	    if [ $$status -ne 1 ] || ! grep -q "^FAIL $$item:" $(FLOW_PINS_BAD)/$$item.txt; then \
+	        echo "handoff-pins-bad: the check did not fail on the $$item fault"; exit 1; \
+	    fi; \
+	done; \
+	echo "handoff-pins-bad: the check failed on each fault, as it must"
 
 flow-clean:
 	rm -rf $(FLOW_WORK) $(FLOW_STAMPS) $(FLOW_LOGS) $(FLOW_BUILD)/synth $(FLOW_EQUIV)
