@@ -14,7 +14,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
 .PHONY: all tables cases check-generated bench bench-bad lanes1 function layout-checks early \
-        ci signoff release clean
+        handoff-views handoff-ci ci signoff release clean
 
 all: ci
 
@@ -70,9 +70,21 @@ layout-checks: final
 	    --only lock,structure,placement,macros,grid,routing,sdc,constrained,exceptions,slack,clocks,electrical \
 	    --out $(BUILD)/signoff/layout
 
-# Every check on a full rebuild
-signoff: final handoff picture check-floorplan check-physical equivalence scan-sim xprop lanes1
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/olingo_sre
+# Every check on a full rebuild. The sign-off run records its figures in
+# runs/signoff.csv, and the hand-off views take its parasitics.
+signoff: final picture check-floorplan check-physical equivalence scan-sim xprop lanes1 bench-bad
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --record --out $(BUILD)/signoff/olingo_sre
+	$(MAKE) --no-print-directory handoff-views report-hold report-paths
+
+# The hand-off views and their checks, against the sign-off run of the same
+# layout
+handoff-views: handoff-check handoff-check-bad handoff-pins handoff-pins-bad interface-table
+
+# In CI the views take the parasitics and figures of the layout checks.
+handoff-ci: layout-checks
+	$(MAKE) --no-print-directory handoff-views \
+	    FLOW_SIGNOFF_REPORT=$(abspath $(BUILD))/signoff/layout/report.json \
+	    FLOW_SIGNOFF=$(abspath $(BUILD))/signoff/layout
 
 release: signoff
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff/release
@@ -82,7 +94,7 @@ release: signoff
 # ------------------------------------------------------------------------------
 
 ci: check-generated function bench-bad lanes1 final check-floorplan check-floorplan-bad early \
-    layout-checks check-physical check-physical-bad equivalence scan-sim scan-sim-bad \
+    layout-checks handoff-ci check-physical check-physical-bad equivalence scan-sim scan-sim-bad \
     xprop xprop-bad
 	@echo "ci: $(words $^) passed, 0 failed"
 
