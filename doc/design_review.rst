@@ -129,3 +129,57 @@ They are covered in the same way.
        by that UE's next occasion 0 header. Clears need no queue.
      - Bench run repeat (30 clears in a burst, a clear between occasions 1
        and 2).
+
+3. Implementation review
+========================
+
+A reading of the landed implementation, against the requirements and the
+project's own rules, gave the cases below. Nothing was run for the reading
+itself. Each case was fixed at its cause and is covered by run 08, the one
+``make signoff`` from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - Both modes held ``scan_en`` by case analysis, so the net from
+       ``scan_en`` to the scan enable pins of 13,559 flops and the clock
+       gates was timed only by the layout's own multicycle. A slow or
+       unbuffered tree, which must settle within one 5 ns shift cycle before
+       capture, would have passed every sign-off check.
+     - Serious
+     - The shift SDC times ``scan_en`` as a live input. Its budget is the
+       2.5 ns of the scan ports, whose entry of the limits matches it in the
+       shift mode.
+     - Run 08: sign-off slack and sdc checks in the shift mode, worst
+       ``scan_en`` path +659.7 ps setup at SS and +22.6 ps hold at FF.
+   * - 13
+     - The run records gave the worst slack but not the paths, so a reader
+       could not tell what limits the setup margin.
+     - Moderate
+     - ``make report-paths`` lists the five worst setup paths at SS, the
+       worst hold path at FF and the worst shift and ``scan_en`` paths, on
+       sign-off's parasitics, and ``make signoff`` runs it.
+     - Run 08, section 2 of its record.
+   * - 14
+     - Hold buffers were not accounted for. Run 02 inserted 3,854, and the
+       layout of run 06 held 5,605, 6.4% of its cells.
+     - Moderate
+     - ``make report-hold`` sorts them by class. The 40 ps padding of the
+       registered inputs came from a setting and was removed, which took
+       742 port buffers out. The other classes rest on real paths.
+     - Run 08, section 3 of its record (5,474 hold buffers).
+   * - 15
+     - The README called the block signed off, while the project's rule
+       asks for one ``make signoff`` from a clean checkout that gives
+       SIGNOFF PASS, and that run had not been made.
+     - Serious
+     - The README said that the run was still to be made until run 08, and
+       its status and targets now name run 08 and its commit.
+     - Run 08 (SIGNOFF PASS, every own check passing).

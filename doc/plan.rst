@@ -148,7 +148,8 @@ Interface          Edge        Outside delay    Left inside
 Ingress            west        285 ps           714 - 285 - 21 = 408 ps
 Matrix egress      east        390 ps           714 - 390 - 21 = 303 ps
 Report egress      east        355 ps           714 - 355 - 21 = 338 ps
-rst_n, scan_en     southwest   357 ps           714 - 357 - 21 = 336 ps
+rst_n              southwest   357 ps           714 - 357 - 21 = 336 ps
+scan_en            southwest   2.5 ns (shift)   5,000 - 2,500 - 21 = 2,479 ps
 Scan data          west, east  2.5 ns (shift)   5,000 - 2,500 - 21 = 2,479 ps
 =================  ==========  ===============  =========================
 
@@ -174,6 +175,9 @@ and the tracker, with the tracker's SRAM flush with the north edge. Only the
 three slopes of each UE cross the field. The east region holds the ramp
 generators, the lanes, the accumulators, the rank scorer and the egress, with
 the port registers along the east edge, so the phasor broadcast stays short.
+The placer also puts part of the lanes into the field, in the channels of
+occasions 1 and 2 and in the south band below them. The layout picture
+shows the cells by unit.
 
 9. Spare cells
 ==============

@@ -20,9 +20,12 @@ Run  Purpose          Commit   Stage      WNS (ps)       TNS (ps)  Hold (ps)  DR
 04   First sign-off   e2999ce  sign-off   +4.7           0         +4.3       0    not read  12,469
 05   Clock slew fix   9895f43  route      +5.9           0         +9.0       0    0         12,399
 06   Sign-off pass    0980ed7  sign-off   +5.9           0         +9.0       0    0         12,399
+07   Backpressure     1e468b6  RTL        n/a            n/a       n/a        n/a  n/a       n/a
+08   Make signoff     c550d6c  sign-off   +16.0          0         +7.8       0    0         12,497
 ===  ===============  =======  =========  =============  ========  =========  ===  ========  ========
 
 Area in runs 01 and 02 includes the 17,556 um2 of macros, and later runs
 give sign-off's standard-cell area alone. Overflow is the global router's
 count of gcell edges short of tracks. In runs 05 and 06 it was 0, with 11
-edges over the router's adjusted capacity but within their real tracks.
+edges over the router's adjusted capacity but within their real tracks,
+and in run 08 it was 0 with 2 such edges.
