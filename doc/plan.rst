@@ -159,7 +159,9 @@ buffer, 257 loads, within its 303 ps.
 8. Floorplan
 ============
 
-The die is a 2:1 rectangle, wider than tall, and data flows west to east.
+The die is a 2:1 rectangle, wider than tall, of 304.56 x 152.28 um
+(46,378 um2), which puts the synthesized cells and macros at 62.3% of the
+core, and data flows west to east.
 The macro field in the middle holds four facing pairs of bank stacks, one
 pair per occasion, flush with the north core edge. Each stack is a 256x128
 (16.72 x 84 um) above a 256x64 (16.72 x 42 um). In each pair the half A stack
@@ -252,4 +254,6 @@ project test, because the sign-off bench cannot override parameters.
 The RTL was frozen at commit e2999ce, once the routed timing, the scan
 stitching and the first whole sign-off run (run 04) called for no further
 RTL change. A later RTL change needs a reason from a report, a review or a
-failing test, and the same review as the plan.
+failing test, and the same review as the plan. Release 1.0 is commit
+2885af2, whose layout passed ``make release`` from a clean checkout
+(run 09).

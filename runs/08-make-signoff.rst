@@ -51,6 +51,7 @@ lines are below::
     PASS  drc          3 of 3 items passed, 1138 s
     PASS  rtl          7 of 7 items passed, 1174 s
     PASS  mutants      2 of 2 items passed, 1204 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       14 figures were written to runs/signoff.csv, not compared

@@ -22,6 +22,7 @@ Run  Purpose          Commit   Stage      WNS (ps)       TNS (ps)  Hold (ps)  DR
 06   Sign-off pass    0980ed7  sign-off   +5.9           0         +9.0       0    0         12,399
 07   Backpressure     1e468b6  RTL        n/a            n/a       n/a        n/a  n/a       n/a
 08   Make signoff     c550d6c  sign-off   +16.0          0         +7.8       0    0         12,497
+09   Release 1.0      2885af2  release    +16.0          0         +7.8       0    0         12,497
 ===  ===============  =======  =========  =============  ========  =========  ===  ========  ========
 
 Area in runs 01 and 02 includes the 17,556 um2 of macros, and later runs
