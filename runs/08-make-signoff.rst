@@ -13,17 +13,16 @@ ran the project's own checks, ran the whole sign-off with ``--record`` and
 then wrote and checked the hand-off views. It ended in SIGNOFF PASS and
 every own check passed. The whole job took 24 minutes 44 seconds, of which
 the sign-off run took 20 minutes. GNU time gave 9.3 GB as the largest
-resident set of any one process of the job; the sum over the processes
+resident set of any one process of the job. The sum over the processes
 that sign-off runs side by side was not measured. The clone did not lie
 beside the folder of the locked limits, so the lock check had nothing to
-compare and ended N/A. The limits that the run read are the project's
-copy, and the lock check passed on the same copy in the working tree
-before the run. The verdict
-lines are below::
+compare and ended N/A. Its line, which names the folder it looked for,
+is left out below. The limits that the run read are the project's copy,
+and the lock check passed on the same copy in the working tree before the
+run. The verdict lines are below::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 43 s
     PASS  size         2 of 2 items passed, 50 s

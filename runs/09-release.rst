@@ -15,7 +15,7 @@ with ``--release``. Both sign-off runs ended in SIGNOFF PASS, the lock check
 passed in both, and the release run's record check found every main figure
 equal to ``runs/signoff.csv``, which the first run had rewritten with the
 same values. The job took 43 minutes 13 seconds. GNU time gave 9.5 GB as
-the largest resident set of any one process; the sum over the processes
+the largest resident set of any one process. The sum over the processes
 that sign-off runs side by side was not measured.
 
 The layout is the one of run 08. Commit 2885af2 changed only records and
