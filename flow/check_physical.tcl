@@ -160,15 +160,8 @@ if {$corner eq "SS"} {
 
 # Libraries, derates and uncertainty as sign-off reads them: one corner, the
 # functional SDC, extracted wires and a propagated clock.
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram_256x64.lib
+source [file join [file dirname [info script]] corner_libraries.tcl]
+read_corner_libraries $corner
 
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints olingo_sre_func.sdc]

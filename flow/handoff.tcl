@@ -8,20 +8,13 @@
 # handoff_dir. Each corner needs a session of its own, because a model written
 # with two corners loaded mixes their delays.
 
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # ------------------------------------------------------------------------------
 # Corner
 # ------------------------------------------------------------------------------
 
-foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram_256x64.lib
+source [file join [file dirname [info script]] corner_libraries.tcl]
+read_corner_libraries $corner
 read_spef $handoff_dir/olingo_sre_$corner.spef
 
 # The model's arcs must not include the driving cell of the block's own

@@ -7,7 +7,6 @@
 # set, and sdc_file where the mode's hand-off SDC is not the one to read.
 # Prints PASS or FAIL for each check, then CHECK PASS or CHECK FAIL.
 
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 if {![info exists sdc_file]} {
     set sdc_file $handoff_dir/olingo_sre_${mode}_$corner.sdc
 }
@@ -31,14 +30,8 @@ proc check {name body} {
 # Views
 # ------------------------------------------------------------------------------
 
-foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram_256x64.lib
+source [file join [file dirname [info script]] corner_libraries.tcl]
+read_corner_libraries $corner
 
 read_verilog $handoff_dir/olingo_sre.v
 link_design olingo_sre

@@ -8,7 +8,6 @@
 # the mode and corner) set. The parasitics in handoff_dir must already be
 # there.
 
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set corners [list $corner]
 set mode_sdc constraints/olingo_sre_$mode.sdc
 set out_sdc  $handoff_dir/olingo_sre_${mode}_$corner.sdc
@@ -19,16 +18,10 @@ set out_sdc  $handoff_dir/olingo_sre_${mode}_$corner.sdc
 
 # One corner is loaded, as in sign-off, so that the constraints are read as
 # sign-off reads them at that corner.
+source [file join [file dirname [info script]] corner_libraries.tcl]
 define_corners {*}$corners
 foreach corner $corners {
-    foreach vt {RVT LVT SLVT} {
-        foreach group {AO INVBUF OA SIMPLE} {
-            read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
-        }
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    }
-    read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
-    read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+    read_corner_libraries $corner 1
     read_spef -corner $corner $handoff_dir/olingo_sre_$corner.spef
 }
 

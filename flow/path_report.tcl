@@ -4,28 +4,16 @@
 # ==============================================================================
 #
 # Run in a session that has read the final layout, with mode (func or shift),
-# corner (SS or FF) and spef (parasitics of that corner, or empty to extract)
-# set. Setup paths are listed at SS and hold paths at FF.
+# corner (SS or FF) and spef (parasitics of that corner) set. Setup paths
+# are listed at SS and hold paths at FF.
 
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram_256x64.lib
+source [file join [file dirname [info script]] corner_libraries.tcl]
+read_corner_libraries $corner
 
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints olingo_sre_$mode.sdc]
 set_propagated_clock [all_clocks]
-if {$spef ne ""} {
-    read_spef $spef
-} else {
-    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-    extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-}
+read_spef $spef
 
 # The unit of a pin is its instance path down to the first u_ level.
 proc unit_of {name} {

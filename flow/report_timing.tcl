@@ -5,7 +5,6 @@
 #
 # Run in a session that has read the layout and set clock_tree_built.
 
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 if {![info exists corner]} {
     set corner SS
 }
@@ -15,14 +14,8 @@ set block [ord::get_db_block]
 # Corner
 # ------------------------------------------------------------------------------
 
-foreach vt {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram_256x64.lib
+source [file join [file dirname [info script]] corner_libraries.tcl]
+read_corner_libraries $corner
 
 read_sdc constraints/olingo_sre_flow.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl

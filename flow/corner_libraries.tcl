@@ -1,0 +1,23 @@
+# ==============================================================================
+# corner_libraries.tcl
+# Cell and SRAM Liberty of one corner
+# ==============================================================================
+
+# Reads the RVT, LVT and SLVT cells and both SRAM views of corner SS, FF or
+# TT. With named set, they go into the timing corner of the same name.
+proc read_corner_libraries {corner {named 0}} {
+    set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+    set files {}
+    foreach vt {RVT LVT SLVT} {
+        foreach group {AO INVBUF OA SIMPLE} {
+            lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
+        }
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    lappend files $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib
+
+    set option [expr {$named ? [list -corner $corner] : {}}]
+    foreach file $files {
+        read_liberty {*}$option $file
+    }
+}
