@@ -21,6 +21,8 @@ Run  Purpose          Commit   Stage      WNS (ps)       TNS (ps)  Hold (ps)  DR
 05   Clock slew fix   9895f43  route      +5.9           0         +9.0       0    0         12,399
 06   Sign-off pass    0980ed7  sign-off   +5.9           0         +9.0       0    0         12,399
 07   Backpressure     1e468b6  RTL        n/a            n/a       n/a        n/a  n/a       n/a
+07a  Partial check    1e468b6  sign-off   +16.6          0         +3.8       n/a  not read  12,403
+07b  Partial check    1e468b6  sign-off   +16.0          0         +7.8       n/a  not read  12,497
 08   Make signoff     c550d6c  sign-off   +16.0          0         +7.8       0    0         12,497
 09   Release 1.0      2885af2  release    +16.0          0         +7.8       0    0         12,497
 ===  ===============  =======  =========  =============  ========  =========  ===  ========  ========
@@ -29,4 +31,5 @@ Area in runs 01 and 02 includes the 17,556 um2 of macros, and later runs
 give sign-off's standard-cell area alone. Overflow is the global router's
 count of gcell edges short of tracks. In runs 05 and 06 it was 0, with 11
 edges over the router's adjusted capacity but within their real tracks,
-and in run 08 it was 0 with 2 such edges.
+and in run 08 it was 0 with 2 such edges. Runs 07a and 07b were made on
+the working tree of 1e468b6 with the changes that ea1cad3 then committed.
