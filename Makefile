@@ -14,7 +14,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
 .PHONY: all tables cases check-generated bench bench-bad lanes1 function layout-checks early \
-        handoff-views handoff-ci ci signoff release clean
+        handoff-views handoff-ci ci signoff release power-breakdown power-breakdown-bad clean
 
 all: ci
 
@@ -88,6 +88,59 @@ handoff-ci: layout-checks
 
 release: signoff
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff/release
+
+# ------------------------------------------------------------------------------
+# Power report
+# ------------------------------------------------------------------------------
+
+POWER_RUN     ?= $(BUILD)/signoff/olingo_sre
+POWER_NETLIST ?= $(BUILD)/flow/final/olingo_sre.v
+POWER_TEXT    ?= $(BUILD)/power/power_breakdown.txt
+POWER_TSV     ?= $(BUILD)/power/power_breakdown.tsv
+POWER_BAD      = $(BUILD)/power_bad
+
+# Workload power of a sign-off run by class and by unit. It reads the run
+# and netlist already built, and fails if they are missing.
+power-breakdown:
+	@mkdir -p $(dir $(POWER_TEXT)) $(dir $(POWER_TSV))
+	@rm -f $(POWER_TEXT) $(POWER_TSV)
+	@$(PYTHON) flow/power_breakdown.py $(POWER_RUN) $(POWER_NETLIST) --text $(POWER_TEXT) --tsv $(POWER_TSV)
+
+# The same report on three damaged copies of its inputs: the power table cut
+# off inside a row, the figures without power_mw and the netlist without its
+# clk port. Each copy must fail on its own item.
+power-breakdown-bad:
+	@rm -rf $(POWER_BAD)
+	@for item in rows figures clock; do \
+	    mkdir -p $(POWER_BAD)/$$item/power && \
+	    ln -s $(abspath $(POWER_RUN))/report.json $(POWER_BAD)/$$item/report.json && \
+	    ln -s $(abspath $(POWER_RUN))/power/instances.tsv $(POWER_BAD)/$$item/power/instances.tsv && \
+	    ln -s $(abspath $(POWER_NETLIST)) $(POWER_BAD)/$$item/olingo_sre.v || exit 1; \
+	done
+	@rows=$$(wc -l < $(POWER_RUN)/power/instances.tsv) && rm $(POWER_BAD)/rows/power/instances.tsv && \
+	    perl -ne 'print if $$. < '$$((rows / 2))'; if ($$. == '$$((rows / 2))') { s/^((?:[^\t]*\t){3}).*/$$1/s; print; last }' \
+	        $(POWER_RUN)/power/instances.tsv > $(POWER_BAD)/rows/power/instances.tsv
+	@rm $(POWER_BAD)/figures/report.json && \
+	    $(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["power_mw"]; \
+	        json.dump(report, open(sys.argv[2], "w"), indent=1)' $(POWER_RUN)/report.json $(POWER_BAD)/figures/report.json || \
+	    { echo "power-breakdown-bad: no figures fault could be made"; exit 1; }
+	@rm $(POWER_BAD)/clock/olingo_sre.v && \
+	    perl -0pe 's/^(module olingo_sre \()clk,\s*/$$1/m; s/^\s*input clk;\n//m' \
+	        $(POWER_NETLIST) > $(POWER_BAD)/clock/olingo_sre.v
+	@awk -F'\t' 'END { exit !(NF < 6) }' $(POWER_BAD)/rows/power/instances.tsv || \
+	    { echo "power-breakdown-bad: no rows fault could be made"; exit 1; }
+	@! grep -qE '^\s*input clk;|\(clk,' $(POWER_BAD)/clock/olingo_sre.v || \
+	    { echo "power-breakdown-bad: no clock fault could be made"; exit 1; }
+	@for item in rows figures clock; do \
+	    $(PYTHON) flow/power_breakdown.py $(POWER_BAD)/$$item $(POWER_BAD)/$$item/olingo_sre.v \
+	        > $(POWER_BAD)/$$item.txt 2>&1; \
+	    status=$$?; \
+	    echo "$$item fault:"; grep -E "^(FAIL|CHECK)" $(POWER_BAD)/$$item.txt; \
+	    if [ $$status -ne 1 ] || ! grep -q "^FAIL $$item:" $(POWER_BAD)/$$item.txt; then \
+	        echo "power-breakdown-bad: the report did not fail on the $$item fault"; exit 1; \
+	    fi; \
+	done; \
+	echo "power-breakdown-bad: the report failed on each fault, as it must"
 
 # ------------------------------------------------------------------------------
 # Continuous integration

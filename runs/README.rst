@@ -33,3 +33,7 @@ count of gcell edges short of tracks. In runs 05 and 06 it was 0, with 11
 edges over the router's adjusted capacity but within their real tracks,
 and in run 08 it was 0 with 2 such edges. Runs 07a and 07b were made on
 the working tree of 1e468b6 with the changes that ea1cad3 then committed.
+
+``power_release_1_0.txt`` gives the workload power of the release 1.0
+layout, from the sign-off run of run 08, by class and by unit. It is written
+by ``make power-breakdown``, and the SRAM figures in it are estimates.
