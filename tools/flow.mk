@@ -37,7 +37,7 @@ flow_session = printf '%s\n' $(2) > $(FLOW_BUILD)/$(1).tcl && \
 
 .PHONY: synth floorplan place cts route final check-floorplan check-floorplan-bad \
         check-physical check-physical-bad equivalence equivalence-bad handoff picture \
-        report-place report-cts report-route report-hold report-paths flow-clean
+        report-place report-cts report-route report-hold report-hold-step report-scan-enable report-paths flow-clean
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -71,7 +71,8 @@ floorplan: synth
 
 place: floorplan
 	@cd $(FLOW_ROOT) && $(FLOW_STAGE) place $(FLOW_BUILD) $(FLOW_RESULTS)/3_place.odb \
-	    $(FLOW_STAMPS)/floorplan flow/scan_stitch.tcl flow/spare_cells.tcl flow/place_repair.tcl -- \
+	    $(FLOW_STAMPS)/floorplan flow/scan_common.tcl flow/scan_stitch.tcl flow/spare_cells.tcl \
+	    flow/scan_enable_tree.tcl flow/place_repair.tcl -- \
 	    sh -c '$(FLOW_ORFS) do-place > $(FLOW_LOGS)/place.log 2>&1 || { tail -30 $(FLOW_LOGS)/place.log; exit 1; }'
 	@mkdir -p $(FLOW_BUILD)/placed
 	@$(call flow_session,placed_def,"read_db $(FLOW_RESULTS)/3_place.odb" "write_def $(FLOW_BUILD)/placed/olingo_sre.def")
@@ -79,7 +80,7 @@ place: floorplan
 
 cts: place
 	@cd $(FLOW_ROOT) && $(FLOW_STAGE) cts $(FLOW_BUILD) $(FLOW_RESULTS)/4_cts.odb \
-	    $(FLOW_STAMPS)/place flow/cts_before.tcl flow/cts_after.tcl -- \
+	    $(FLOW_STAMPS)/place flow/cts_before.tcl flow/cts_after.tcl flow/scan_common.tcl flow/scan_order.tcl -- \
 	    sh -c '$(FLOW_ORFS) do-cts > $(FLOW_LOGS)/cts.log 2>&1 || { tail -30 $(FLOW_LOGS)/cts.log; exit 1; }'
 	@$(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk report-cts
 
@@ -141,6 +142,27 @@ report-paths: final
 	        "source flow/path_report.tcl") || { tail -20 $(FLOW_BUILD)/paths_$${mode}_$$corner.txt; exit 1; }; \
 	    grep -h "^PATH" $(FLOW_BUILD)/paths_$${mode}_$$corner.txt; \
 	done; done
+
+# Cells and delay of the scan enable tree, on a sign-off run's SS parasitics
+report-scan-enable: final
+	@test -s $(FLOW_PATHS_SPEF)/SS.spef || { echo "report-scan-enable: no $(FLOW_PATHS_SPEF)/SS.spef"; exit 1; }
+	@cd $(FLOW_ROOT) && $(call flow_session,scan_enable,"read_db $(FLOW_RESULTS)/6_final.odb" \
+	    "set spef $(FLOW_PATHS_SPEF)/SS.spef" "source flow/scan_enable_report.tcl") \
+	    || { tail -20 $(FLOW_BUILD)/scan_enable.txt; exit 1; }
+	@grep "^Scan enable:" $(FLOW_BUILD)/scan_enable.txt
+
+# Step of each endpoint's FF hold slack from the estimate that repair uses
+# to sign-off's extraction, against the margin of flow/config.mk
+report-hold-step: final
+	@test -s $(FLOW_PATHS_SPEF)/FF.spef || { echo "report-hold-step: no $(FLOW_PATHS_SPEF)/FF.spef"; exit 1; }
+	@cd $(FLOW_ROOT) && $(call flow_session,hold_estimate,"read_db $(FLOW_RESULTS)/6_final.odb" \
+	    "set spef {}" "set out $(FLOW_BUILD)/hold_estimate.slacks" "source flow/hold_step.tcl") \
+	    || { tail -20 $(FLOW_BUILD)/hold_estimate.txt; exit 1; }
+	@cd $(FLOW_ROOT) && $(call flow_session,hold_extracted,"read_db $(FLOW_RESULTS)/6_final.odb" \
+	    "set spef $(FLOW_PATHS_SPEF)/FF.spef" "set out $(FLOW_BUILD)/hold_extracted.slacks" "source flow/hold_step.tcl") \
+	    || { tail -20 $(FLOW_BUILD)/hold_extracted.txt; exit 1; }
+	@python3 $(FLOW_ROOT)/flow/hold_step.py $(FLOW_BUILD)/hold_estimate.slacks $(FLOW_BUILD)/hold_extracted.slacks \
+	    --margin $$(sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' $(FLOW_CONFIG))
 
 check-floorplan: place
 	@cd $(FLOW_ROOT) && $(call flow_session,check_floorplan,"read_db $(FLOW_RESULTS)/3_place.odb" \
