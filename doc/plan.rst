@@ -135,6 +135,129 @@ tree from the clock pin, with clock wires estimated on M5, and balances gated
 and free branches through the clock gates. The SRAM clock pins are taken off
 before the tree is built and joined to the register tree after it.
 
+6.1 Clock gating
+----------------
+
+A group of at least eight registers that loads under one enable takes its
+clock from a clock gate of its own (``sre_clock_gate``) instead of holding
+its value through a multiplexer, and loads at every edge of that clock. The
+test input of every gate is ``scan_en``, so all gates are open in scan
+shift. A group with a synchronous reset has ``|| reset`` in its enable, so
+that it sees the clock while reset is held.
+
+The freeze and these gates form one gate level. In a unit that freezes, the
+freeze gate keeps only the registers without an enable of their own. A
+group with an enable takes its gate from ``clk``, and the freeze gate's
+enable is joined to the group's enable in the same expression (for example
+``(!freeze || reset) && gram_valid``). A gate behind the freeze gate would
+add a second gate delay and a second branch level to those clock paths,
+against the 380 ps insertion delay and 60 ps skew limits. Every enable
+comes from registers through a few gates at most, since the gate's clock
+pin is reached earlier than the registers' and the enable must meet the
+714 ps cycle with no exception.
+
+The table below gives the cell figures that set the smallest group. They
+are read from the LVT Liberty at SS (0.63 V, 100 C) at 20 ps clock slew,
+from the tables of the VDD pin, with each clock pin's charge added at
+0.63 V.
+
+==============================  =========  ================================================
+Item                            Value      Source
+==============================  =========  ================================================
+Gate energy per cycle           1.85 fJ    ``ICGx1``: 1.00 fJ internal with the gate open,
+                                           2.14 fF clock pin
+Register clock energy per edge  0.70 fJ    ``SDFHx1`` holding its value: 0.52 fJ internal,
+                                           0.46 fF clock pin
+Multiplexer energy per change   0.2 fJ     ``AO22x1``: 0.15 fJ internal, 0.37 fF input pin
+Gate area                       0.262 um2  ``ICGx1``
+Multiplexer area per bit        0.131 um2  ``AO22x1``
+==============================  =========  ================================================
+
+The smallest group follows from these figures.
+
+1. A group of N registers whose enable is active in a fraction a of the
+   cycles saves N (1 - a) 0.70 fJ of clock energy per cycle, against 1.85 fJ
+   for its gate. It needs N >= 2.64 / (1 - a), which is 3 bits at a = 0,
+   6 bits at a = 1/2 and 8 bits at a = 2/3.
+2. Each bit also loses its multiplexer, of half the gate's area, so the area
+   is recovered from 3 bits.
+3. The smallest gated group is 8 bits, which pays for its gate whenever its
+   enable is active in at most two cycles of three. Groups with busier
+   enables are far above their bound. The end fields of the parser, for
+   example, load in about 90% of the workload's cycles and hold 88 bits,
+   against a bound of 27.
+4. A group whose enable is active in nearly every cycle saves the
+   multiplexer's 0.2 fJ at each data change instead. At a quarter of its
+   bits changing per cycle that pays for the gate from 37 bits. The groups
+   of this kind (the group sums during a read) hold 396 bits.
+
+The table below lists the gated groups. Where the freeze column says yes,
+the enable is joined to the freeze as described above.
+
+================  =============================================  ========  ======  =====================================
+Unit              Registers                                      Bits      Freeze  Enable
+================  =============================================  ========  ======  =====================================
+``u_ingress``     ``ue_number``, ``ue_half``, ``ue_gain``,       82                ``!ue_open``
+                  ``ue_offsets``
+``u_ingress``     ``end_ue``, ``end_occasion``, ``end_half``,    88                ``!end_outstanding``
+                  ``end_gain``, ``end_status``, ``end_offsets``
+``u_ingress``     ``offsets``                                    64                offsets header at the head, or reset
+``u_ingress``     ``gain``                                       9                 gain header at the head, or reset
+``u_correlator``  ``sum_i``, ``sum_q``                           48                ``port_sum_end``
+``u_tracker``     ``ue_ready_record``, ``ue_ready_half``         125               state ``WRITE``
+``u_tracker``     ``x``, ``y``, ``z``, ``step``                  72                ``start`` or state ``ROTATE``
+``u_tracker``     ``state_word``, per occasion                   4 x 16            reset, restart, read capture or the
+                                                                                   occasion's update
+``u_tracker``     ``ram_address``                                8                 reset, sweep, or a state memory access
+``u_obuf``        ``queue_word[i]``, ``queue_zero[i]``           12 x 193          ``head_token_delayed`` and
+                                                                                   ``queue_write_select[i]``
+``u_obuf``        ``queue_write_select``                         12                ``head_token_delayed``, or reset
+``u_obuf``        ``capture_word[k]``                            3 x 192           ``capture_flag[k]``
+``u_obuf``        ``record[h]``                                  2 x 124           ``ue_ready`` for half h
+``u_obuf``        ``ue_record``                                  124       yes     ``start``
+``u_obuf``        ``queue_read_select``                          12        yes     ``load``, or reset
+``u_obuf``        ``rd_beat[9:2]``                               8         yes     ``load``
+``u_ramp``        ``phasor``, ``phase``                          120       yes     ``ue_start`` or ``subband_end``
+``u_ramp``        ``slope``                                      48        yes     ``ue_start``
+``u_ramp``        ``next_sine[k]``, ``next_cosine[k]``           6 x 12    yes     ``table_valid`` at its table step
+``u_lane``        ``even_port`` (one lane only)                  128       yes     even port of a beat
+``u_gram_acc``    ``group_matrix``, ``group_index``,             475       yes     ``gram_valid`` and ``gram_last``
+                  ``hold_info``
+``u_gram_acc``    ``band_matrix``                                444       yes     ``group_ready``
+``u_gram_acc``    ``diag_sum``, ``off_sum``                      396       yes     ``gram_valid``
+``u_gram_acc``    ``pending_info``                               76        yes     ``ue_start``
+``u_gram_acc``    ``current_info``                               76        yes     first slot of group 0
+``u_gram_acc``    ``band_info``                                  76        yes     ``group_ready`` for group 7
+``u_ldl``         ``diag[k]``, ``off_re[m]``, ``off_im[m]``      16 x 18   yes     state ``LOAD`` or a write-back to
+                                                                                   the entry
+``u_ldl``         ``factor_re[m]`` with ``factor_im[m]``         3 x 36    yes     factor write-back to row m
+``u_ldl``         ``pivots[t]``                                  4 x 17    yes     state ``PIVOT`` at step t
+``u_ldl``         ``pivot``, ``pivot_value``                     19        yes     state ``PIVOT``
+``u_ldl``         ``operand_*``                                  96        yes     state ``FACTOR`` or ``UPDATE``
+``u_ldl``         entry selects, ``reciprocal``                  80        yes     state ``TABLE``
+``u_ldl``         ``shift``, ``seed_index``, ``rest_count``,     21        yes     state ``RECIPROCAL``
+                  ``order``
+``u_ldl``         ``exponent_select``, ``exponent``              15        yes     state ``NORMALIZE``
+``u_scorer``      ``rpt_data``                                   128       yes     ``score_valid`` and ``score_band``
+``u_egress``      ``skid_beat[i]``                               3 x 257           buffer not full and ``skid_tail`` = i
+``u_egress``      ``queue_report[i]``                            4 x 128           queue not full and ``queue_tail`` = i
+================  =============================================  ========  ======  =====================================
+
+Some enabled registers keep their multiplexers. Flags with an enable per
+bit are not gated, because each would need a gate of its own: the 256
+restart flags of the parser, ``bank_free`` and ``bank_generation`` of the
+buffer and the rank pairs of ``group_rank``. The buffer's ``word_count``
+(8 x 9 bits), ``slot`` and ``head_issued`` (9 bits each) and the parser's
+``beat_count`` (9 bits) are above the smallest group, but their enables
+come through the read issue or the header decision, several gates deep,
+and together they hold under 1% of the registers. The egress output
+registers (257 and 128 bits) load under their ready pins, which leave
+303 ps and 338 ps inside the block counted from the registers' clock. A gate
+takes its enable about 180 ps before the registers' clock edge, so these
+registers keep their multiplexers. A layout with them gated missed setup
+from ``m_axis_mat_tready`` to the gate by 0.9 ps, and the workload keeps
+both readies high, so the gates would save almost nothing there.
+
 7. Port budgets
 ===============
 

@@ -129,6 +129,7 @@ module olingo_sre #(
   sre_tracker u_tracker (
     .clk             (clk),
     .reset           (reset_tracker),
+    .scan_en         (scan_en),
     .sum_valid       (sum_valid),
     .sum_i           (sum_i),
     .sum_q           (sum_q),
@@ -325,6 +326,7 @@ module olingo_sre #(
   ) u_egress (
     .clk               (clk),
     .reset             (reset_egress),
+    .scan_en           (scan_en),
     .mat_valid         (beat_valid[0]),
     .mat_data          (mat_data),
     .mat_last          (beat_last[0]),

@@ -140,6 +140,7 @@ module sre_correlator (
   logic [23:0] accumulator_q;
   logic [23:0] total_i;
   logic [23:0] total_q;
+  logic        sum_clock;
 
   assign total_i = accumulator_i + (port_sum_valid ? 24'(port_sum_i) : 24'd0);
   assign total_q = accumulator_q + (port_sum_valid ? 24'(port_sum_q) : 24'd0);
@@ -156,11 +157,16 @@ module sre_correlator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (port_sum_end) begin
-      sum_i <= total_i;
-      sum_q <= total_q;
-    end
+  sre_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (port_sum_end),
+    .test_enable (scan_en),
+    .gated_clock (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
+    sum_i <= total_i;
+    sum_q <= total_q;
   end
 
 endmodule

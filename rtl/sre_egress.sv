@@ -8,6 +8,7 @@ module sre_egress #(
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_en,
 
   // finished beats and reports
   input  logic             mat_valid,
@@ -165,26 +166,42 @@ module sre_egress #(
     end
   end
 
+  // The buffers are read with foreach, so that tools that infer memories
+  // keep them as registers. A memory written under several gated clocks
+  // cannot be mapped.
   always_comb begin
     mat_next = {mat_last, mat_data};
-    for (int i = 0; i < SKID_BEATS; i++) begin
+    foreach (skid_beat[i]) begin
       if ((skid_count != '0) && (skid_head == 2'(i))) begin
         mat_next = skid_beat[i];
       end
     end
   end
 
+  // The output register keeps its multiplexer. Its ready pin leaves 303 ps
+  // inside the block, counted from the registers' clock, and a clock gate's
+  // enable is due some 180 ps earlier.
+
+  always_ff @(posedge clk) begin
+    {m_axis_mat_tlast, m_axis_mat_tdata} <= m_axis_mat_tready ? mat_next : mat_kept;
+  end
+
   // The tail entry is free unless the buffer is full, so it takes the input
   // in every such cycle. Only the tail pointer waits for the accept and the
   // ready pin.
 
-  always_ff @(posedge clk) begin
-    {m_axis_mat_tlast, m_axis_mat_tdata} <= m_axis_mat_tready ? mat_next : mat_kept;
+  for (genvar i = 0; i < SKID_BEATS; i++) begin : gen_skid
+    logic skid_clock;
 
-    for (int i = 0; i < SKID_BEATS; i++) begin
-      if ((skid_count != 2'(SKID_BEATS)) && (skid_tail == 2'(i))) begin
-        skid_beat[i] <= {mat_last, mat_data};
-      end
+    sre_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      ((skid_count != 2'(SKID_BEATS)) && (skid_tail == 2'(i))),
+      .test_enable (scan_en),
+      .gated_clock (skid_clock)
+    );
+
+    always_ff @(posedge skid_clock) begin
+      skid_beat[i] <= {mat_last, mat_data};
     end
   end
 
@@ -196,9 +213,17 @@ module sre_egress #(
   assign rpt_now    = '{valid: m_axis_rpt_tvalid, head: queue_head, tail: queue_tail, count: queue_count};
   assign rpt_moved  = stream_step(rpt_now, 1'b1, rpt_accept, QUEUE_REPORTS);
   assign rpt_held   = stream_step(rpt_now, !m_axis_rpt_tvalid, rpt_accept, QUEUE_REPORTS);
-  assign rpt_next   = (queue_count != '0) ? queue_report[queue_head] : rpt_data;
   assign rpt_kept   = m_axis_rpt_tvalid ? m_axis_rpt_tdata : rpt_next;
   assign rpt_state  = m_axis_rpt_tready ? rpt_moved : rpt_held;
+
+  always_comb begin
+    rpt_next = rpt_data;
+    foreach (queue_report[i]) begin
+      if ((queue_count != '0) && (queue_head == 2'(i))) begin
+        rpt_next = queue_report[i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -216,11 +241,20 @@ module sre_egress #(
 
   always_ff @(posedge clk) begin
     m_axis_rpt_tdata <= m_axis_rpt_tready ? rpt_next : rpt_kept;
+  end
 
-    for (int i = 0; i < QUEUE_REPORTS; i++) begin
-      if ((queue_count != 3'(QUEUE_REPORTS)) && (queue_tail == 2'(i))) begin
-        queue_report[i] <= rpt_data;
-      end
+  for (genvar i = 0; i < QUEUE_REPORTS; i++) begin : gen_queue
+    logic queue_clock;
+
+    sre_clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      ((queue_count != 3'(QUEUE_REPORTS)) && (queue_tail == 2'(i))),
+      .test_enable (scan_en),
+      .gated_clock (queue_clock)
+    );
+
+    always_ff @(posedge queue_clock) begin
+      queue_report[i] <= rpt_data;
     end
   end
 

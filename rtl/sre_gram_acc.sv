@@ -43,16 +43,68 @@ module sre_gram_acc #(
   localparam int BAND_OFF   = 28;
 
   // ----------------------------------------------------------------------------
-  // Clock gate
+  // Clock gates
   // ----------------------------------------------------------------------------
 
+  // The ready flags run on the freeze gate. Every register with a load
+  // enable has a gate of its own from clk, whose enable carries the freeze,
+  // so that no gate stands behind another.
+
   logic gated_clock;
+  logic pending_clock;
+  logic current_clock;
+  logic sum_clock;
+  logic group_clock;
+  logic band_clock;
+  logic band_info_clock;
 
   sre_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (!freeze || reset),
     .test_enable (scan_en),
     .gated_clock (gated_clock)
+  );
+
+  sre_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      ((!freeze || reset) && ue_start),
+    .test_enable (scan_en),
+    .gated_clock (pending_clock)
+  );
+
+  sre_clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      ((!freeze || reset) && gram_valid && gram_first && (gram_group == 3'd0)),
+    .test_enable (scan_en),
+    .gated_clock (current_clock)
+  );
+
+  sre_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      ((!freeze || reset) && gram_valid),
+    .test_enable (scan_en),
+    .gated_clock (sum_clock)
+  );
+
+  sre_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      ((!freeze || reset) && gram_valid && gram_last),
+    .test_enable (scan_en),
+    .gated_clock (group_clock)
+  );
+
+  sre_clock_gate u_band_gate (
+    .clk         (clk),
+    .enable      ((!freeze || reset) && group_ready),
+    .test_enable (scan_en),
+    .gated_clock (band_clock)
+  );
+
+  sre_clock_gate u_band_info_gate (
+    .clk         (clk),
+    .enable      ((!freeze || reset) && group_ready && (group_index == 3'd7)),
+    .test_enable (scan_en),
+    .gated_clock (band_info_clock)
   );
 
   // ----------------------------------------------------------------------------
@@ -65,13 +117,12 @@ module sre_gram_acc #(
   logic [75:0] current_info;
   logic [75:0] hold_info;
 
-  always_ff @(posedge gated_clock) begin
-    if (ue_start) begin
-      pending_info <= ue_info;
-    end
-    if (gram_valid && gram_first && (gram_group == 3'd0)) begin
-      current_info <= pending_info;
-    end
+  always_ff @(posedge pending_clock) begin
+    pending_info <= ue_info;
+  end
+
+  always_ff @(posedge current_clock) begin
+    current_info <= pending_info;
   end
 
   // ----------------------------------------------------------------------------
@@ -98,11 +149,9 @@ module sre_gram_acc #(
     end
   end
 
-  always_ff @(posedge gated_clock) begin
-    if (gram_valid) begin
-      diag_sum <= diag_total;
-      off_sum  <= off_total;
-    end
+  always_ff @(posedge sum_clock) begin
+    diag_sum <= diag_total;
+    off_sum  <= off_total;
   end
 
   always_ff @(posedge gated_clock) begin
@@ -113,16 +162,14 @@ module sre_gram_acc #(
     end
   end
 
-  always_ff @(posedge gated_clock) begin
-    if (gram_valid && gram_last) begin
-      group_index <= gram_group;
-      hold_info   <= current_info;
-      for (int c = 0; c < 4; c++) begin
-        group_matrix[GROUP_DIAG*c +: GROUP_DIAG] <= diag_total[c];
-      end
-      for (int c = 0; c < 12; c++) begin
-        group_matrix[4*GROUP_DIAG + GROUP_OFF*c +: GROUP_OFF] <= off_total[c];
-      end
+  always_ff @(posedge group_clock) begin
+    group_index <= gram_group;
+    hold_info   <= current_info;
+    for (int c = 0; c < 4; c++) begin
+      group_matrix[GROUP_DIAG*c +: GROUP_DIAG] <= diag_total[c];
+    end
+    for (int c = 0; c < 12; c++) begin
+      group_matrix[4*GROUP_DIAG + GROUP_OFF*c +: GROUP_OFF] <= off_total[c];
     end
   end
 
@@ -140,30 +187,29 @@ module sre_gram_acc #(
     end
   end
 
-  always_ff @(posedge gated_clock) begin
-    if (group_ready) begin
-      for (int c = 0; c < 4; c++) begin
-        if (group_index == 3'd0) begin
-          band_matrix[BAND_DIAG*c +: BAND_DIAG] <= BAND_DIAG'(group_matrix[GROUP_DIAG*c +: GROUP_DIAG]);
-        end else begin
-          band_matrix[BAND_DIAG*c +: BAND_DIAG] <= band_matrix[BAND_DIAG*c +: BAND_DIAG]
-                                                 + BAND_DIAG'(group_matrix[GROUP_DIAG*c +: GROUP_DIAG]);
-        end
-      end
-      for (int c = 0; c < 12; c++) begin
-        if (group_index == 3'd0) begin
-          band_matrix[4*BAND_DIAG + BAND_OFF*c +: BAND_OFF] <=
-            BAND_OFF'(signed'(group_matrix[4*GROUP_DIAG + GROUP_OFF*c +: GROUP_OFF]));
-        end else begin
-          band_matrix[4*BAND_DIAG + BAND_OFF*c +: BAND_OFF] <=
-            band_matrix[4*BAND_DIAG + BAND_OFF*c +: BAND_OFF]
-            + BAND_OFF'(signed'(group_matrix[4*GROUP_DIAG + GROUP_OFF*c +: GROUP_OFF]));
-        end
+  always_ff @(posedge band_clock) begin
+    for (int c = 0; c < 4; c++) begin
+      if (group_index == 3'd0) begin
+        band_matrix[BAND_DIAG*c +: BAND_DIAG] <= BAND_DIAG'(group_matrix[GROUP_DIAG*c +: GROUP_DIAG]);
+      end else begin
+        band_matrix[BAND_DIAG*c +: BAND_DIAG] <= band_matrix[BAND_DIAG*c +: BAND_DIAG]
+                                               + BAND_DIAG'(group_matrix[GROUP_DIAG*c +: GROUP_DIAG]);
       end
     end
-    if (group_ready && (group_index == 3'd7)) begin
-      band_info <= hold_info;
+    for (int c = 0; c < 12; c++) begin
+      if (group_index == 3'd0) begin
+        band_matrix[4*BAND_DIAG + BAND_OFF*c +: BAND_OFF] <=
+          BAND_OFF'(signed'(group_matrix[4*GROUP_DIAG + GROUP_OFF*c +: GROUP_OFF]));
+      end else begin
+        band_matrix[4*BAND_DIAG + BAND_OFF*c +: BAND_OFF] <=
+          band_matrix[4*BAND_DIAG + BAND_OFF*c +: BAND_OFF]
+          + BAND_OFF'(signed'(group_matrix[4*GROUP_DIAG + GROUP_OFF*c +: GROUP_OFF]));
+      end
     end
+  end
+
+  always_ff @(posedge band_info_clock) begin
+    band_info <= hold_info;
   end
 
 endmodule

@@ -139,6 +139,10 @@ module sre_ingress (
   logic          flag_update_value;
   logic          end_outstanding;
   logic [7:0]    bank_free_seen;
+  logic          ue_clock;
+  logic          gain_clock;
+  logic          offsets_clock;
+  logic          end_clock;
 
   // The next bank to open depends on flops only: the next occasion of the open
   // UE, or occasion 0 of the next half.
@@ -303,14 +307,21 @@ module sre_ingress (
     ue_status_next[STATUS_SEQUENCE] = ue_status_next[STATUS_SEQUENCE] | close_step;
   end
 
-  always_ff @(posedge clk) begin
-    if (!ue_open) begin
-      ue_number  <= head_ue;
-      ue_half    <= next_half;
-      ue_gain    <= gain;
-      ue_offsets <= offsets;
-    end
+  sre_clock_gate u_ue_gate (
+    .clk         (clk),
+    .enable      (!ue_open),
+    .test_enable (scan_en),
+    .gated_clock (ue_clock)
+  );
 
+  always_ff @(posedge ue_clock) begin
+    ue_number  <= head_ue;
+    ue_half    <= next_half;
+    ue_gain    <= gain;
+    ue_offsets <= offsets;
+  end
+
+  always_ff @(posedge clk) begin
     if (opens_bank) begin
       ue_occasion <= target_occasion;
     end
@@ -355,21 +366,49 @@ module sre_ingress (
   // Configuration and restart flags
   // ============================================================================
 
+  // A configuration header at the head is always taken, so these gates are
+  // enabled from the head's kind without the deeper header decision.
+  logic gain_load;
+  logic offsets_load;
+
+  assign gain_load    = head_valid & expect_header & head_kind[KIND_GAIN];
+  assign offsets_load = head_valid & expect_header & head_kind[KIND_OFFSETS];
+
+  sre_clock_gate u_gain_gate (
+    .clk         (clk),
+    .enable      (gain_load || reset),
+    .test_enable (scan_en),
+    .gated_clock (gain_clock)
+  );
+
+  sre_clock_gate u_offsets_gate (
+    .clk         (clk),
+    .enable      (offsets_load || reset),
+    .test_enable (scan_en),
+    .gated_clock (offsets_clock)
+  );
+
+  always_ff @(posedge gain_clock) begin
+    if (reset) begin
+      gain <= RESET_GAIN;
+    end else begin
+      gain <= head_gain[8] ? 9'd256 : head_gain;
+    end
+  end
+
+  always_ff @(posedge offsets_clock) begin
+    if (reset) begin
+      offsets <= RESET_OFFSETS;
+    end else begin
+      offsets <= head_offsets;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      gain              <= RESET_GAIN;
-      offsets           <= RESET_OFFSETS;
       restart_flags     <= '0;
       flag_update_valid <= 1'b0;
     end else begin
-      if (header_accepted & head_kind[KIND_GAIN]) begin
-        gain <= head_gain[8] ? 9'd256 : head_gain;
-      end
-
-      if (header_accepted & head_kind[KIND_OFFSETS]) begin
-        offsets <= head_offsets;
-      end
-
       if (flag_update_valid) begin
         restart_flags[flag_update_ue] <= flag_update_value;
       end
@@ -429,15 +468,20 @@ module sre_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!end_outstanding) begin
-      end_ue       <= current_ue;
-      end_occasion <= current_occasion;
-      end_half     <= current_half;
-      end_gain     <= current_gain;
-      end_status   <= ue_status_next;
-      end_offsets  <= current_offsets;
-    end
+  sre_clock_gate u_end_gate (
+    .clk         (clk),
+    .enable      (!end_outstanding),
+    .test_enable (scan_en),
+    .gated_clock (end_clock)
+  );
+
+  always_ff @(posedge end_clock) begin
+    end_ue       <= current_ue;
+    end_occasion <= current_occasion;
+    end_half     <= current_half;
+    end_gain     <= current_gain;
+    end_status   <= ue_status_next;
+    end_offsets  <= current_offsets;
   end
 
 endmodule

@@ -211,15 +211,25 @@ module sre_lane #(
   if (LANES == 2) begin : gen_port
     assign beat_data = aligned_port;
   end else begin : gen_pair
-    // The even port of a beat waits here for the odd one
+    // The even port of a beat waits here for the odd one, on a gate whose
+    // enable carries the freeze.
     logic         aligned_second;
     logic [127:0] even_port;
+    logic         even_clock;
+
+    sre_clock_gate u_even_gate (
+      .clk         (clk),
+      .enable      ((!freeze || reset) && aligned_valid && !aligned_second),
+      .test_enable (scan_en),
+      .gated_clock (even_clock)
+    );
 
     always_ff @(posedge gated_clock) begin
       aligned_second <= product_second;
-      if (aligned_valid && !aligned_second) begin
-        even_port <= aligned_port;
-      end
+    end
+
+    always_ff @(posedge even_clock) begin
+      even_port <= aligned_port;
     end
 
     assign beat_data = {aligned_port, even_port};

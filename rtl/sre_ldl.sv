@@ -65,11 +65,18 @@ module sre_ldl
   // Clock gate
   // ----------------------------------------------------------------------------
 
+  // Registers that load in one state or on one write-back target have gates
+  // of their own from clk, further down. Their enables carry the freeze, so
+  // that no gate stands behind another.
+
   logic gated_clock;
+  logic running;
+
+  assign running = !freeze || reset;
 
   sre_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (!freeze || reset),
+    .enable      (running),
     .test_enable (scan_en),
     .gated_clock (gated_clock)
   );
@@ -167,15 +174,22 @@ module sre_ldl
     end
   end
 
-  always_ff @(posedge gated_clock) begin
-    if (state == NORMALIZE) begin
-      exponent_select <= 11'd1;
-      exponent        <= 4'd0;
-      for (int b = 18; b <= BAND_DIAG; b++) begin
-        if (diag_length == 5'(b)) begin
-          exponent_select <= 11'd1 << (b - 17);
-          exponent        <= 4'(b - 17);
-        end
+  logic normalize_clock;
+
+  sre_clock_gate u_normalize_gate (
+    .clk         (clk),
+    .enable      (running && (state == NORMALIZE)),
+    .test_enable (scan_en),
+    .gated_clock (normalize_clock)
+  );
+
+  always_ff @(posedge normalize_clock) begin
+    exponent_select <= 11'd1;
+    exponent        <= 4'd0;
+    for (int b = 18; b <= BAND_DIAG; b++) begin
+      if (diag_length == 5'(b)) begin
+        exponent_select <= 11'd1 << (b - 17);
+        exponent        <= 4'(b - 17);
       end
     end
   end
@@ -266,25 +280,33 @@ module sre_ldl
   logic [3:0] pair_target   [3];
   logic [3:0] row_select    [3];
 
-  always_ff @(posedge gated_clock) begin
-    if (state == TABLE) begin
-      for (int m = 0; m < 3; m++) begin
-        if (order[m] < pivot) begin
-          column_select[m] <= 6'b000001 << pair_slot(order[m], pivot);
-          column_conj[m]   <= 1'b0;
-        end else begin
-          column_select[m] <= 6'b000001 << pair_slot(pivot, order[m]);
-          column_conj[m]   <= 1'b1;
-        end
-        row_select[m] <= 4'b0001 << order[m];
+  logic table_clock;
+
+  sre_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (running && (state == TABLE)),
+    .test_enable (scan_en),
+    .gated_clock (table_clock)
+  );
+
+  always_ff @(posedge table_clock) begin
+    for (int m = 0; m < 3; m++) begin
+      if (order[m] < pivot) begin
+        column_select[m] <= 6'b000001 << pair_slot(order[m], pivot);
+        column_conj[m]   <= 1'b0;
+      end else begin
+        column_select[m] <= 6'b000001 << pair_slot(pivot, order[m]);
+        column_conj[m]   <= 1'b1;
       end
-      pair_select[0] <= 6'b000001 << pair_slot(order[0], order[1]);
-      pair_select[1] <= 6'b000001 << pair_slot(order[0], order[2]);
-      pair_select[2] <= 6'b000001 << pair_slot(order[1], order[2]);
-      pair_target[0] <= 4'd4 + {pair_slot(order[0], order[1]), 1'b0};
-      pair_target[1] <= 4'd4 + {pair_slot(order[0], order[2]), 1'b0};
-      pair_target[2] <= 4'd4 + {pair_slot(order[1], order[2]), 1'b0};
+      row_select[m] <= 4'b0001 << order[m];
     end
+    pair_select[0] <= 6'b000001 << pair_slot(order[0], order[1]);
+    pair_select[1] <= 6'b000001 << pair_slot(order[0], order[2]);
+    pair_select[2] <= 6'b000001 << pair_slot(order[1], order[2]);
+    pair_target[0] <= 4'd4 + {pair_slot(order[0], order[1]), 1'b0};
+    pair_target[1] <= 4'd4 + {pair_slot(order[0], order[2]), 1'b0};
+    pair_target[2] <= 4'd4 + {pair_slot(order[1], order[2]), 1'b0};
+    reciprocal     <= RECIP[seed_index];
   end
 
   // ----------------------------------------------------------------------------
@@ -385,26 +407,12 @@ module sre_ldl
         remain <= 4'b1111;
       end
       PIVOT: begin
-        pivot       <= best;
-        pivot_value <= diag[best][16:0];
-        remain      <= remain & ~(4'b0001 << best);
-        if (best_positive) begin
-          pivots[step] <= diag[best][16:0];
-        end else begin
-          pivots[step] <= 17'd0;
-          step         <= step + 2'd1;
-        end
-      end
-      RECIPROCAL: begin
-        shift      <= pivot_length - 5'd1;
-        seed_index <= pivot_fraction;
-        rest_count <= rest_next;
-        for (int m = 0; m < 3; m++) begin
-          order[m] <= order_next[m];
+        remain <= remain & ~(4'b0001 << best);
+        if (!best_positive) begin
+          step <= step + 2'd1;
         end
       end
       TABLE: begin
-        reciprocal   <= RECIP[seed_index];
         factor_count <= 3'd0;
         row_slot     <= 2'd0;
         column_slot  <= 2'd0;
@@ -452,7 +460,62 @@ module sre_ldl
     endcase
   end
 
-  assign result_pivots = {pivots[3], pivots[2], pivots[1], pivots[0]};
+  // pivot, pivot values and reciprocal seed
+  logic pivot_clock;
+  logic seed_clock;
+
+  sre_clock_gate u_pivot_gate (
+    .clk         (clk),
+    .enable      (running && (state == PIVOT)),
+    .test_enable (scan_en),
+    .gated_clock (pivot_clock)
+  );
+
+  always_ff @(posedge pivot_clock) begin
+    pivot       <= best;
+    pivot_value <= diag[best][16:0];
+  end
+
+  for (genvar t = 0; t < 4; t++) begin : gen_pivots
+    logic pivots_clock;
+
+    sre_clock_gate u_pivots_gate (
+      .clk         (clk),
+      .enable      (running && (state == PIVOT) && (step == 2'(t))),
+      .test_enable (scan_en),
+      .gated_clock (pivots_clock)
+    );
+
+    always_ff @(posedge pivots_clock) begin
+      if (best_positive) begin
+        pivots[t] <= diag[best][16:0];
+      end else begin
+        pivots[t] <= 17'd0;
+      end
+    end
+  end
+
+  sre_clock_gate u_seed_gate (
+    .clk         (clk),
+    .enable      (running && (state == RECIPROCAL)),
+    .test_enable (scan_en),
+    .gated_clock (seed_clock)
+  );
+
+  always_ff @(posedge seed_clock) begin
+    shift      <= pivot_length - 5'd1;
+    seed_index <= pivot_fraction;
+    rest_count <= rest_next;
+    for (int m = 0; m < 3; m++) begin
+      order[m] <= order_next[m];
+    end
+  end
+
+  always_comb begin
+    foreach (pivots[t]) begin
+      result_pivots[17*t +: 17] = pivots[t];
+    end
+  end
 
   // ----------------------------------------------------------------------------
   // Operand fetch
@@ -528,20 +591,30 @@ module sre_ldl
       end
     endcase
 
+    // The working matrix is read with foreach, so that tools that infer
+    // memories keep its entries as registers. A memory written under
+    // several gated clocks cannot be mapped.
     entry_re       = '0;
     entry_im       = '0;
     target_value   = '0;
     diagonal_value = '0;
-    for (int m = 0; m < 6; m++) begin
+    foreach (off_re[m]) begin
       if (entry_select[m]) begin
         entry_re = entry_re | off_re[m];
-        entry_im = entry_im | off_im[m];
       end
-      if (target_select[m]) begin
-        target_value = target_value | (update_imag ? off_im[m] : off_re[m]);
+      if (target_select[m] && !update_imag) begin
+        target_value = target_value | off_re[m];
       end
     end
-    for (int k = 0; k < 4; k++) begin
+    foreach (off_im[m]) begin
+      if (entry_select[m]) begin
+        entry_im = entry_im | off_im[m];
+      end
+      if (target_select[m] && update_imag) begin
+        target_value = target_value | off_im[m];
+      end
+    end
+    foreach (diag[k]) begin
       if (diagonal_select[k]) begin
         diagonal_value = diagonal_value | diag[k];
       end
@@ -571,7 +644,16 @@ module sre_ldl
     end
   end
 
-  always_ff @(posedge gated_clock) begin
+  logic operand_clock;
+
+  sre_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (running && ((state == FACTOR) || (state == UPDATE))),
+    .test_enable (scan_en),
+    .gated_clock (operand_clock)
+  );
+
+  always_ff @(posedge operand_clock) begin
     if (state == FACTOR) begin
       operand_factor   <= 1'b1;
       operand_subtract <= 1'b0;
@@ -581,7 +663,7 @@ module sre_ldl
       operand_y1       <= reciprocal_signed;
       operand_x2       <= entry_im;
       operand_y2       <= entry_conj ? -reciprocal_signed : reciprocal_signed;
-    end else if (state == UPDATE) begin
+    end else begin
       operand_factor   <= 1'b0;
       operand_subtract <= entry_conj ^ update_imag;
       operand_x1       <= update_imag ? row_factor_im : row_factor_re;
@@ -734,51 +816,95 @@ module sre_ldl
   // Write-back
   // ----------------------------------------------------------------------------
 
-  always_ff @(posedge gated_clock) begin
-    if (state == LOAD) begin
-      for (int k = 0; k < 4; k++) begin
+  // Each entry of the working matrix and each factor has its own gate,
+  // since a write-back reaches one target.
+  logic update_write;
+  logic factor_write;
+
+  assign update_write = valid_finish && !finish_factor;
+  assign factor_write = valid_finish && finish_factor;
+
+  for (genvar k = 0; k < 4; k++) begin : gen_diag
+    logic diag_clock;
+
+    sre_clock_gate u_diag_gate (
+      .clk         (clk),
+      .enable      (running && ((state == LOAD) || (update_write && (finish_target == 4'(k))))),
+      .test_enable (scan_en),
+      .gated_clock (diag_clock)
+    );
+
+    always_ff @(posedge diag_clock) begin
+      if (state == LOAD) begin
         diag[k] <= '0;
         for (int e = 0; e <= 10; e++) begin
           if (exponent_select[e]) begin
             diag[k] <= value_t'(source_diag[k] >> e);
           end
         end
-      end
-      for (int m = 0; m < 6; m++) begin
-        off_re[m] <= '0;
-        off_im[m] <= '0;
-        for (int e = 0; e <= 10; e++) begin
-          if (exponent_select[e]) begin
-            off_re[m] <= value_t'(source_off_re[m] >>> e);
-            off_im[m] <= value_t'(source_off_im[m] >>> e);
-          end
-        end
-      end
-    end else if (valid_finish && !finish_factor) begin
-      for (int k = 0; k < 4; k++) begin
-        if (finish_target == 4'(k)) begin
-          diag[k] <= finish_update;
-        end
-      end
-      for (int m = 0; m < 6; m++) begin
-        if (finish_target == 4'(4 + 2*m)) begin
-          off_re[m] <= finish_update;
-        end
-        if (finish_target == 4'(5 + 2*m)) begin
-          off_im[m] <= finish_update;
-        end
+      end else begin
+        diag[k] <= finish_update;
       end
     end
   end
 
-  always_ff @(posedge gated_clock) begin
-    if (valid_finish && finish_factor) begin
-      for (int m = 0; m < 3; m++) begin
-        if (finish_target == 4'(m)) begin
-          factor_re[m] <= finish_factor_re;
-          factor_im[m] <= finish_factor_im;
+  for (genvar m = 0; m < 6; m++) begin : gen_off
+    logic real_clock;
+    logic imag_clock;
+
+    sre_clock_gate u_real_gate (
+      .clk         (clk),
+      .enable      (running && ((state == LOAD) || (update_write && (finish_target == 4'(4 + 2*m))))),
+      .test_enable (scan_en),
+      .gated_clock (real_clock)
+    );
+
+    sre_clock_gate u_imag_gate (
+      .clk         (clk),
+      .enable      (running && ((state == LOAD) || (update_write && (finish_target == 4'(5 + 2*m))))),
+      .test_enable (scan_en),
+      .gated_clock (imag_clock)
+    );
+
+    always_ff @(posedge real_clock) begin
+      if (state == LOAD) begin
+        off_re[m] <= '0;
+        for (int e = 0; e <= 10; e++) begin
+          if (exponent_select[e]) begin
+            off_re[m] <= value_t'(source_off_re[m] >>> e);
+          end
         end
+      end else begin
+        off_re[m] <= finish_update;
       end
+    end
+
+    always_ff @(posedge imag_clock) begin
+      if (state == LOAD) begin
+        off_im[m] <= '0;
+        for (int e = 0; e <= 10; e++) begin
+          if (exponent_select[e]) begin
+            off_im[m] <= value_t'(source_off_im[m] >>> e);
+          end
+        end
+      end else begin
+        off_im[m] <= finish_update;
+      end
+    end
+  end
+
+  for (genvar m = 0; m < 3; m++) begin : gen_factor
+    logic factor_clock;
+
+    sre_clock_gate u_factor_gate (
+      .clk         (clk),
+      .enable      (running && factor_write && (finish_target == 4'(m))),
+      .test_enable (scan_en),
+      .gated_clock (factor_clock)
+    );
+
+    always_ff @(posedge factor_clock) begin
+      {factor_re[m], factor_im[m]} <= {finish_factor_re, finish_factor_im};
     end
   end
 

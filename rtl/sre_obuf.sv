@@ -47,6 +47,10 @@ module sre_obuf #(
   // ============================================================================
 
   logic                   pipeline_clock;
+  logic                   write_select_clock;
+  logic                   read_select_clock;
+  logic                   ue_record_clock;
+  logic                   beat_clock;
 
   // bank ports, bank index is 4 * half + occasion
   logic [7:0]             bank_access;
@@ -92,7 +96,7 @@ module sre_obuf #(
   // capture
   logic [3:1]             capture_flag;
   logic [3:1]             capture_half;
-  logic [191:0]           capture_word [4];
+  logic [191:0]           capture_word [1:3];
   logic                   head_token;
   logic                   head_token_delayed;
   logic                   head_read_delayed;
@@ -111,7 +115,8 @@ module sre_obuf #(
   // ============================================================================
 
   // The reader and the stages after the capture registers run on the gated
-  // clock. Macro ports, captures, fill state and records stay on clk.
+  // clock. Macro ports, captures, fill state and records stay on clk, or on
+  // gates of their own that the freeze does not reach.
 
   sre_clock_gate u_clock_gate (
     .clk         (clk),
@@ -195,9 +200,22 @@ module sre_obuf #(
   // Records
   // ============================================================================
 
-  always_ff @(posedge clk) begin
-    if (ue_ready) begin
-      record[ue_ready_half] <= ue_ready_record;
+  // Arrays whose entries have gates of their own are read with foreach or
+  // written together with another array. Tools that infer memories from
+  // unpacked arrays then keep them as registers, since a memory written
+  // under several clocks cannot be mapped.
+  for (genvar h = 0; h < 2; h++) begin : gen_record
+    logic record_clock;
+
+    sre_clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (ue_ready && (ue_ready_half == 1'(h))),
+      .test_enable (scan_en),
+      .gated_clock (record_clock)
+    );
+
+    always_ff @(posedge record_clock) begin
+      record[h] <= ue_ready_record;
     end
   end
 
@@ -288,8 +306,9 @@ module sre_obuf #(
   // Capture
   // ============================================================================
 
-  // These registers stay on clk and load one cycle after each read, so a
-  // freeze that starts while a read is in flight loses no word.
+  // These registers and their gates take clk without the freeze and load one
+  // cycle after each read, so a freeze that starts while a read is in flight
+  // loses no word.
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -297,7 +316,6 @@ module sre_obuf #(
       head_token          <= 1'b0;
       head_token_delayed  <= 1'b0;
       head_read_delayed   <= 1'b0;
-      queue_write_select  <= QUEUE_WORDS'(1);
     end else begin
       for (int k = 1; k < 4; k++) begin
         capture_flag[k] <= bank_read[k] || bank_read[4 + k];
@@ -305,26 +323,59 @@ module sre_obuf #(
       head_token         <= head_issue && !freeze;
       head_token_delayed <= head_token;
       head_read_delayed  <= bank_read[0] || bank_read[4];
-      if (head_token_delayed) begin
-        queue_write_select <= {queue_write_select[QUEUE_WORDS-2:0], queue_write_select[QUEUE_WORDS-1]};
-      end
     end
   end
 
   always_ff @(posedge clk) begin
+    head_half_delayed <= bank_read[4];
     for (int k = 1; k < 4; k++) begin
       capture_half[k] <= bank_read[4 + k];
-      if (capture_flag[k]) begin
-        capture_word[k] <= capture_half[k] ? read_word[4 + k] : read_word[k];
-      end
     end
+  end
 
-    head_half_delayed <= bank_read[4];
-    for (int i = 0; i < QUEUE_WORDS; i++) begin
-      if (head_token_delayed && queue_write_select[i]) begin
-        queue_zero[i] <= !head_read_delayed;
-        queue_word[i] <= head_half_delayed ? read_word[4] : read_word[0];
-      end
+  for (genvar k = 1; k < 4; k++) begin : gen_capture
+    logic capture_clock;
+
+    sre_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (capture_flag[k]),
+      .test_enable (scan_en),
+      .gated_clock (capture_clock)
+    );
+
+    always_ff @(posedge capture_clock) begin
+      capture_word[k] <= capture_half[k] ? read_word[4 + k] : read_word[k];
+    end
+  end
+
+  // read-ahead queue
+  sre_clock_gate u_write_select_gate (
+    .clk         (clk),
+    .enable      (head_token_delayed || reset),
+    .test_enable (scan_en),
+    .gated_clock (write_select_clock)
+  );
+
+  always_ff @(posedge write_select_clock) begin
+    if (reset) begin
+      queue_write_select <= QUEUE_WORDS'(1);
+    end else begin
+      queue_write_select <= {queue_write_select[QUEUE_WORDS-2:0], queue_write_select[QUEUE_WORDS-1]};
+    end
+  end
+
+  for (genvar i = 0; i < QUEUE_WORDS; i++) begin : gen_queue
+    logic queue_clock;
+
+    sre_clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (head_token_delayed && queue_write_select[i]),
+      .test_enable (scan_en),
+      .gated_clock (queue_clock)
+    );
+
+    always_ff @(posedge queue_clock) begin
+      {queue_zero[i], queue_word[i]} <= {!head_read_delayed, head_half_delayed ? read_word[4] : read_word[0]};
     end
   end
 
@@ -347,7 +398,6 @@ module sre_obuf #(
       phase              <= PHASE_BITS'(LAST_PHASE);
       head_issued        <= '0;
       queue_fill         <= '0;
-      queue_read_select  <= QUEUE_WORDS'(1);
       load               <= 1'b0;
       ue_start           <= 1'b0;
       rd_valid           <= 1'b0;
@@ -384,10 +434,6 @@ module sre_obuf #(
       end else if (load && !head_issue) begin
         queue_fill <= queue_fill - 4'd1;
       end
-
-      if (load) begin
-        queue_read_select <= {queue_read_select[QUEUE_WORDS-2:0], queue_read_select[QUEUE_WORDS-1]};
-      end
     end
   end
 
@@ -395,9 +441,38 @@ module sre_obuf #(
     if (slot_issue) begin
       slot_zero <= ~present[3:1];
     end
+  end
 
-    if (start) begin
-      ue_record <= record[next_index[0]];
+  // Each gate below stands in for the freeze gate of its registers, so
+  // its enable also carries the freeze.
+
+  sre_clock_gate u_read_select_gate (
+    .clk         (clk),
+    .enable      ((!freeze && load) || reset),
+    .test_enable (scan_en),
+    .gated_clock (read_select_clock)
+  );
+
+  always_ff @(posedge read_select_clock) begin
+    if (reset) begin
+      queue_read_select <= QUEUE_WORDS'(1);
+    end else begin
+      queue_read_select <= {queue_read_select[QUEUE_WORDS-2:0], queue_read_select[QUEUE_WORDS-1]};
+    end
+  end
+
+  sre_clock_gate u_ue_record_gate (
+    .clk         (clk),
+    .enable      ((!freeze || reset) && start),
+    .test_enable (scan_en),
+    .gated_clock (ue_record_clock)
+  );
+
+  always_ff @(posedge ue_record_clock) begin
+    foreach (record[h]) begin
+      if (next_index[0] == 1'(h)) begin
+        ue_record <= record[h];
+      end
     end
   end
 
@@ -426,7 +501,7 @@ module sre_obuf #(
         source[0] = source[0] | queue_word[i];
       end
     end
-    for (int k = 1; k < 4; k++) begin
+    foreach (capture_word[k]) begin
       source[k] = slot_zero[k] ? '0 : capture_word[k];
     end
   end
@@ -456,14 +531,25 @@ module sre_obuf #(
   end
 
   // beat index
+  sre_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      ((!freeze || reset) && load),
+    .test_enable (scan_en),
+    .gated_clock (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    rd_beat[9:2] <= slot[7:0];
+  end
+
   generate
     if (LANES == 1) begin : gen_one_lane
       logic odd;
 
       always_ff @(posedge pipeline_clock) begin
         if (load) begin
-          rd_beat <= {slot[7:0], 2'd0};
-          odd     <= 1'b0;
+          rd_beat[1:0] <= 2'd0;
+          odd          <= 1'b0;
         end else begin
           rd_beat[1:0] <= rd_beat[1:0] + {1'b0, odd};
           odd          <= !odd;
@@ -474,7 +560,7 @@ module sre_obuf #(
     end else begin : gen_two_lanes
       always_ff @(posedge pipeline_clock) begin
         if (load) begin
-          rd_beat <= {slot[7:0], 2'd0};
+          rd_beat[1:0] <= 2'd0;
         end else begin
           rd_beat[1:0] <= rd_beat[1:0] + 2'd1;
         end

@@ -63,28 +63,54 @@ module sre_ramp
     end
   end
 
-  always_ff @(posedge gated_clock) begin
+  // These gates stand in for the freeze gate, so their enables carry the
+  // freeze.
+  logic slope_clock;
+  logic subband_clock;
+
+  sre_clock_gate u_slope_gate (
+    .clk         (clk),
+    .enable      ((!freeze || reset) && ue_start),
+    .test_enable (scan_en),
+    .gated_clock (slope_clock)
+  );
+
+  sre_clock_gate u_subband_gate (
+    .clk         (clk),
+    .enable      ((!freeze || reset) && (ue_start || subband_end)),
+    .test_enable (scan_en),
+    .gated_clock (subband_clock)
+  );
+
+  always_ff @(posedge slope_clock) begin
+    for (int k = 0; k < 3; k++) begin
+      slope[k] <= ue_slopes[16*k +: 16];
+    end
+  end
+
+  always_ff @(posedge subband_clock) begin
     if (ue_start) begin
       for (int k = 0; k < 3; k++) begin
-        slope[k] <= ue_slopes[16*k +: 16];
         phase[k] <= ue_slopes[16*k +: 16];
       end
-    end else if (subband_end) begin
+    end else begin
       for (int k = 0; k < 3; k++) begin
         phase[k] <= phase[k] + slope[k];
       end
     end
   end
 
-  always_ff @(posedge gated_clock) begin
+  always_ff @(posedge subband_clock) begin
     if (ue_start) begin
       for (int k = 0; k < 3; k++) begin
         phasor[24*k +: 12]      <= FULL_SCALE;
         phasor[24*k + 12 +: 12] <= 12'sd0;
       end
-    end else if (subband_end) begin
-      for (int k = 0; k < 3; k++) begin
-        phasor[24*k +: 12]      <= next_cosine[k];
+    end else begin
+      foreach (next_cosine[k]) begin
+        phasor[24*k +: 12] <= next_cosine[k];
+      end
+      foreach (next_sine[k]) begin
         phasor[24*k + 12 +: 12] <= next_sine[k];
       end
     end
@@ -176,16 +202,32 @@ module sre_ramp
     end
   end
 
-  always_ff @(posedge gated_clock) begin
-    if (table_valid) begin
-      for (int k = 0; k < 3; k++) begin
-        if (table_step == 3'(2*k)) begin
-          next_sine[k] <= table_negative ? -table_value : table_value;
-        end
-        if (table_step == 3'(2*k + 1)) begin
-          next_cosine[k] <= table_negative ? -table_value : table_value;
-        end
-      end
+  // One gate per table result. The results are read with foreach above, so
+  // that tools that infer memories keep them as registers.
+  for (genvar k = 0; k < 3; k++) begin : gen_next
+    logic sine_clock;
+    logic cosine_clock;
+
+    sre_clock_gate u_sine_gate (
+      .clk         (clk),
+      .enable      ((!freeze || reset) && table_valid && (table_step == 3'(2*k))),
+      .test_enable (scan_en),
+      .gated_clock (sine_clock)
+    );
+
+    sre_clock_gate u_cosine_gate (
+      .clk         (clk),
+      .enable      ((!freeze || reset) && table_valid && (table_step == 3'(2*k + 1))),
+      .test_enable (scan_en),
+      .gated_clock (cosine_clock)
+    );
+
+    always_ff @(posedge sine_clock) begin
+      next_sine[k] <= table_negative ? -table_value : table_value;
+    end
+
+    always_ff @(posedge cosine_clock) begin
+      next_cosine[k] <= table_negative ? -table_value : table_value;
     end
   end
 

@@ -160,11 +160,20 @@ module sre_scorer (
     end
   end
 
-  always_ff @(posedge gated_clock) begin
-    if (score_valid && score_band) begin
-      rpt_data <= {28'd0, score_exponent, score[3], score[2], score[1], score[0],
-                   group_rank, 2'b00, rank, band_info[11:0]};
-    end
+  // The report has a gate of its own from clk, so its enable carries the
+  // freeze.
+  logic report_clock;
+
+  sre_clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      ((!freeze || reset) && score_valid && score_band),
+    .test_enable (scan_en),
+    .gated_clock (report_clock)
+  );
+
+  always_ff @(posedge report_clock) begin
+    rpt_data <= {28'd0, score_exponent, score[3], score[2], score[1], score[0],
+                 group_rank, 2'b00, rank, band_info[11:0]};
   end
 
 endmodule

@@ -6,6 +6,7 @@
 module sre_tracker (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
 
   input  logic         sum_valid,
   input  logic [23:0]  sum_i,
@@ -52,6 +53,9 @@ module sre_tracker (
   logic               ram_write;
   logic [7:0]         ram_address;
   logic [63:0]        ram_read_data;
+  logic               address_clock;
+  logic               cordic_clock;
+  logic               record_clock;
 
   // ============================================================================
   // State memory
@@ -151,7 +155,6 @@ module sre_tracker (
       ue_ready      <= 1'b0;
       ram_read      <= 1'b0;
       ram_write     <= 1'b0;
-      ram_address   <= 8'd0;
       state_pending <= 1'b0;
       read_capture  <= 1'b0;
     end else begin
@@ -168,8 +171,7 @@ module sre_tracker (
       case (state)
         // zero sweep of the state memory, one word per cycle
         SWEEP: begin
-          ram_write   <= !(ram_write & ram_address == 8'd255);
-          ram_address <= ram_address + {7'd0, ram_write};
+          ram_write <= !(ram_write & ram_address == 8'd255);
           if (ram_write & ram_address == 8'd255) begin
             state      <= IDLE;
             sweep_done <= 1'b1;
@@ -181,7 +183,6 @@ module sre_tracker (
             state <= sum_zero ? ERROR : ROTATE;
             if (first_occasion & !restart) begin
               ram_read      <= 1'b1;
-              ram_address   <= end_ue;
               state_pending <= 1'b1;
             end
           end
@@ -218,7 +219,6 @@ module sre_tracker (
           occasion_done <= 1'b1;
           ue_ready      <= 1'b1;
           ram_write     <= 1'b1;
-          ram_address   <= end_ue;
         end
 
         default: begin
@@ -228,17 +228,43 @@ module sre_tracker (
     end
   end
 
+  // The address counts through the sweep and takes the UE for a read or a
+  // write.
+  sre_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (reset || (state == SWEEP) || (start & first_occasion & !restart) || (state == WRITE)),
+    .test_enable (scan_en),
+    .gated_clock (address_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
+    if (reset) begin
+      ram_address <= 8'd0;
+    end else if (state == SWEEP) begin
+      ram_address <= ram_address + {7'd0, ram_write};
+    end else begin
+      ram_address <= end_ue;
+    end
+  end
+
   // ============================================================================
   // Datapath
   // ============================================================================
 
-  always_ff @(posedge clk) begin
+  sre_clock_gate u_cordic_gate (
+    .clk         (clk),
+    .enable      (start || (state == ROTATE)),
+    .test_enable (scan_en),
+    .gated_clock (cordic_clock)
+  );
+
+  always_ff @(posedge cordic_clock) begin
     if (start) begin
       x    <= start_x;
       y    <= start_y;
       z    <= sum_i[23] ? 16'h8000 : 16'h0000;
       step <= 4'd0;
-    end else if (state == ROTATE) begin
+    end else begin
       x    <= turn_down ? x + y_shifted : x - y_shifted;
       y    <= turn_down ? y - x_shifted : y + x_shifted;
       z    <= turn_down ? z + step_angle : z - step_angle;
@@ -251,18 +277,27 @@ module sre_tracker (
     correction <= 16'(gain_product >>> 8);
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      state_word <= 64'd0;
-    end else if (start & first_occasion & restart) begin
-      state_word <= 64'd0;
-    end else if (read_capture) begin
-      state_word <= ram_read_data;
-    end else if (state == UPDATE) begin
-      for (int k = 0; k < 4; k++) begin
-        if (end_occasion == 2'(k)) begin
-          state_word[16*k +: 16] <= filter_state + correction;
-        end
+  // One gate per filter state, since an update writes only its own occasion
+  for (genvar k = 0; k < 4; k++) begin : gen_state_word
+    logic state_clock;
+
+    sre_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (reset || (start & first_occasion & restart) || read_capture
+                    || ((state == UPDATE) && (end_occasion == 2'(k)))),
+      .test_enable (scan_en),
+      .gated_clock (state_clock)
+    );
+
+    always_ff @(posedge state_clock) begin
+      if (reset) begin
+        state_word[16*k +: 16] <= 16'd0;
+      end else if (start & first_occasion & restart) begin
+        state_word[16*k +: 16] <= 16'd0;
+      end else if (read_capture) begin
+        state_word[16*k +: 16] <= ram_read_data[16*k +: 16];
+      end else begin
+        state_word[16*k +: 16] <= filter_state + correction;
       end
     end
   end
@@ -271,11 +306,16 @@ module sre_tracker (
   // UE record
   // ============================================================================
 
-  always_ff @(posedge clk) begin
-    if (state == WRITE) begin
-      ue_ready_half           <= end_half;
-      ue_ready_record <= {slope_3, slope_2, slope_1, end_offsets, end_status, end_ue};
-    end
+  sre_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (state == WRITE),
+    .test_enable (scan_en),
+    .gated_clock (record_clock)
+  );
+
+  always_ff @(posedge record_clock) begin
+    ue_ready_half   <= end_half;
+    ue_ready_record <= {slope_3, slope_2, slope_1, end_offsets, end_status, end_ue};
   end
 
 endmodule
