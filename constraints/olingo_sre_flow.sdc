@@ -17,3 +17,14 @@ unset_case_analysis [get_ports scan_en]
 # paths get seven functional cycles for setup and keep the hold check at zero.
 set_multicycle_path -setup 7 -from [get_ports scan_en]
 set_multicycle_path -hold  6 -from [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# SRAM inputs
+# ------------------------------------------------------------------------------
+
+# Hold slack at the SRAM input pins falls by up to 4 ps more than at the
+# registers from the placement estimate to the extracted layout, so repair
+# aims that much higher there. Sign-off keeps the 8 ps of the clock.
+set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram_*"] \
+    -filter "direction == input && name == clk"]
+set_clock_uncertainty -hold 12 $sram_clocks

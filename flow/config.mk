@@ -73,11 +73,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list "BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L" \
                   -root_buf BUFx24_ASAP7_75t_L -max_skew 40
 
-# Repair margins in ps. The hold margin covers the step from estimated to
-# extracted wires, seen up to 6 ps, and leaves about 10 ps at sign-off for
-# the top's flat timing.
-export HOLD_SLACK_MARGIN  = 15
-export SETUP_SLACK_MARGIN = 0
+# Repair margins in ps, derived in the plan's scan and repair section. The
+# hold margin is the largest step seen from the placement estimate to the
+# extracted layout at a register or port, and the SRAM inputs get 4 ps more
+# in the layout constraints. The setup margin covers the skew between gated
+# branches, which the tree builder balances only coarsely.
+export HOLD_SLACK_MARGIN  = 13
+export SETUP_SLACK_MARGIN = 10
 export TNS_END_PERCENT    = 100
 
 # ------------------------------------------------------------------------------

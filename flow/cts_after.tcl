@@ -46,6 +46,13 @@ dict for {name peers} $::sram_clock_pins {
     }
     set branch [[$best findITerm A] getNet]
 
+    # One buffer further up, so that the SRAM's own buffer does not make it
+    # the latest sink of the tree.
+    set parent [$branch getFirstOutput]
+    if {$parent ne "NULL" && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
+        set branch [[[$parent getInst] findITerm A] getNet]
+    }
+
     # The buffer sits just outside the keep-out, on the side the pin faces.
     set box [$sram getBBox]
     if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
@@ -87,6 +94,21 @@ read_sdc [file join [file dirname [info script]] .. constraints olingo_sre_flow.
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+
+# The chains are restitched now that each flop's leaf and arrival are known.
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+
+# The spare flops are dont_touch from here on, so that repair keeps them as
+# planned. Before the tree was built, that would have stopped the tree
+# builder at them, and before the restitch it would have kept their scan
+# inputs.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

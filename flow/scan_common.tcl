@@ -64,3 +64,51 @@ proc port_registers {block} {
     }
     return $port_flops
 }
+
+# A buffer of the smallest drive stands between each scan port and its
+# chain, placed at the pin, as at every other port.
+proc port_buffer {block in_net out_net load pin} {
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set buffer [odb::dbInst_create $block $master "scan_port_buffer_[$out_net getId]"]
+    [$buffer findITerm A] connect $in_net
+    [$buffer findITerm Y] connect $out_net
+    if {$load ne ""} {
+        $load connect $out_net
+    }
+    set box [$pin getBBox]
+    set x [expr {min(max([$box xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - [$master getWidth])}]
+    $buffer setLocation $x [$box yMin]
+    $buffer setPlacementStatus PLACED
+}
+
+# Moves a scan pin along its edge to the free M4 track nearest the height of
+# its chain's end, two tracks clear of every other pin.
+proc move_scan_pin {block bterm height} {
+    set dbu [[$block getTech] getDbUnitsPerMicron]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pitch 48
+    set used {}
+    foreach other [$block getBTerms] {
+        if {$other eq $bterm} continue
+        set other_box [$other getBBox]
+        if {abs(([$other_box xMin] + [$other_box xMax]) / 2 - $x) > 1000} continue
+        lappend used [expr {([$other_box yMin] + [$other_box yMax]) / 2}]
+    }
+    set grid [$block findTrackGrid [[$block getTech] findLayer M4]]
+    set best ""
+    foreach y [$grid getGridY] {
+        set clear 1
+        foreach other $used {
+            if {abs($other - $y) <= 2 * $pitch} { set clear 0; break }
+        }
+        if {!$clear} continue
+        if {$best eq "" || abs($y - $height) < abs($best - $height)} {
+            set best $y
+        }
+    }
+    set core [$block getCoreArea]
+    set best [expr {min(max($best, [$core yMin]), [$core yMax])}]
+    place_pin -pin_name [$bterm getName] -layer M4 \
+        -location [list [expr {double($x) / $dbu}] [expr {double($best) / $dbu}]] -force_to_die_boundary
+}

@@ -99,8 +99,9 @@ while {[llength [set points [grid_points $core $rows $pitch $group_width]]] < $g
 # ------------------------------------------------------------------------------
 
 # Every input is tied low through the group's own tie cell. Gates and ties
-# are dont_touch, so that repair leaves them alone. The flops stay free,
-# because the tree builder stops at a dont_touch sink.
+# are dont_touch, so that repair leaves them alone. The flops become
+# dont_touch only once the clock tree is built, because the tree builder
+# stops at a dont_touch sink.
 set index 0
 foreach point $points {
     lassign $point x y orient

@@ -1,0 +1,60 @@
+# ==============================================================================
+# scan_enable_report.tcl
+# Scan enable tree cells and delay at SS
+# ==============================================================================
+#
+# Run in a session that has read the final layout, with spef set to sign-off's
+# SS parasitics.
+
+source [file join [file dirname [info script]] corner_libraries.tcl]
+read_corner_libraries SS
+
+set ::clock_tree_built 1
+read_sdc [file join [file dirname [info script]] .. constraints olingo_sre_shift.sdc]
+set_propagated_clock [all_clocks]
+read_spef $spef
+
+# Cells of the tree, found by walking from the port through repeaters
+set block [ord::get_db_block]
+set cells {}
+set pins {}
+set frontier [list [[$block findBTerm scan_en] getNet]]
+while {[llength $frontier]} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+            dict incr cells $master
+            lappend frontier [[$inst findITerm Y] getNet]
+        } else {
+            lappend pins $iterm
+        }
+    }
+}
+if {![llength $pins]} {
+    error "scan enable report: no pin on the scan_en tree"
+}
+
+# Delay from the port to each pin, both edges
+set port_arrival [get_property [get_ports scan_en] arrival_max_rise]
+set latest ""
+foreach iterm $pins {
+    set pin [sta::db_to_sta_pin $iterm]
+    foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_max_$edge]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            error "scan enable report: [get_full_name $pin] has no arrival"
+        }
+        if {$latest eq "" || $arrival > $latest} {
+            set latest $arrival
+            set latest_pin [get_full_name $pin]
+        }
+    }
+}
+set count [tcl::mathop::+ {*}[dict values $cells]]
+puts [format "Scan enable: %d pins, %d cells (%s)" [llength $pins] $count \
+    [join [lmap {master number} $cells { format "%d %s" $number $master }] ", "]]
+puts [format "Scan enable: %.1f ps from the pin to the farthest, %s, at SS" [expr {$latest - $port_arrival}] $latest_pin]
