@@ -74,7 +74,8 @@ layout-checks: final
 # runs/signoff.csv, and the hand-off views take its parasitics.
 signoff: final picture check-floorplan check-physical equivalence scan-sim xprop lanes1 bench-bad
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --record --out $(BUILD)/signoff/olingo_sre
-	$(MAKE) --no-print-directory handoff-views report-hold report-paths
+	$(MAKE) --no-print-directory handoff-views report-hold report-hold-step report-scan-enable \
+	    report-paths power-breakdown
 
 # The hand-off views and their checks, against the sign-off run of the same
 # layout

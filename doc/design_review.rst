@@ -183,3 +183,70 @@ itself. Each case was fixed at its cause and is covered by run 08, the one
      - The README said that the run was still to be made until run 08, and
        its status and targets now name run 08 and its commit.
      - Run 08 (SIGNOFF PASS, every own check passing).
+
+4. Review of release 1.0
+========================
+
+A review of release 1.0, from its sign-off figures, its per-instance power
+and its layout, gave the cases below. Each is covered by run 11, the
+``make signoff`` of the clock-gated design, and by the release run of 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - Only the ten freeze gates stopped a clock. 8,593 of 13,559 registers
+       held their value through a recirculating multiplexer and took the
+       clock at every edge, and registers drew 28.3 mW of the 64.6 mW
+       outside the macros at the workload.
+     - Serious
+     - Every group of eight or more registers that shares an enable has a
+       clock gate of its own, test-enabled by ``scan_en``, with the freeze
+       joined into its enable (93 gates). Groups with a synchronous reset
+       see the clock during reset. The egress output registers keep their
+       multiplexers, since their ready pins cannot reach a gate enable in
+       their budget.
+     - Run 11: 50.0 mW outside the macros (goal at most 58.1 mW), 11,912
+       registers behind a gate, freeze and phasor paths single cycle at SS
+       and FF, four-state reset simulation and sign-off's gate simulation
+       passing.
+   * - 17
+     - The scan chains were stitched by location before the clock tree, so
+       half of the links joined flops of different clock leaves. 3,986 of
+       the 5,474 hold buffers (6.2% of the cells) delayed scan links.
+     - Moderate
+     - The chains are restitched after the tree from whole leaves, with a
+       cost on each step to a later clock, and the hold margin is derived
+       from the measured step from the estimate to the extraction.
+     - Run 11: 802 scan hold buffers (at most 1,993), 13,023 of 13,590
+       links within a leaf, scan shift through all 16 chains.
+   * - 18
+     - The ``scan_en`` tree was what repair made of it: 22 small cells deep,
+       1.56 ns from the pin to the farthest clock gate at SS.
+     - Moderate
+     - A planned tree from the southwest pin, with a trunk of repeaters and
+       four levels of grouped buffers, dont_touch.
+     - Run 11: 489.7 ps to the farthest pin at SS (at most 500 ps), 756
+       cells with the port buffer.
+   * - 19
+     - The README named release 1.0 by a tag that a clone of the main
+       branch does not carry.
+     - Minor
+     - Releases are named by commit, and the README says how release 1.0
+       is rebuilt from commit 2885af2.
+     - README, section 2.
+   * - 20
+     - 6,574 buffers named by repair (6.2 mW) were not accounted for.
+     - Moderate
+     - Traced to the nets that they serve: 1,013 formed the ``scan_en``
+       chain, now the planned tree, and most of the large fan-outs were the
+       enables of recirculating multiplexers, which clock gating removed.
+       The rest serve data-path selects and the occasion buffer's controls
+       across the macro field, which the floorplan cannot shorten.
+     - Run 11, section 4 of its record: 4,244 such buffers.

@@ -133,7 +133,10 @@ Skew                   at most 60 ps at SS, port registers within 30 ps of the m
 The clock enters at the southwest corner. The tree builder builds the whole
 tree from the clock pin, with clock wires estimated on M5, and balances gated
 and free branches through the clock gates. The SRAM clock pins are taken off
-before the tree is built and joined to the register tree after it.
+before the tree is built and joined to the register tree after it, each
+through a buffer of its own, one level above the leaf that clocks its
+nearest registers. Hung from the leaf's own branch, the SRAMs were the
+latest sinks of the tree (381.6 ps against 380 ps, run 10b).
 
 6.1 Clock gating
 ----------------
@@ -282,9 +285,11 @@ buffer, 257 loads, within its 303 ps.
 8. Floorplan
 ============
 
-The die is a 2:1 rectangle, wider than tall, of 304.56 x 152.28 um
-(46,378 um2), which puts the synthesized cells and macros at 62.3% of the
-core, and data flows west to east.
+The die is a 2:1 rectangle, wider than tall, of 300.24 x 150.12 um
+(45,072 um2), which puts the synthesized cells and macros at 61.8% of the
+core, and data flows west to east. The die follows the synthesized area, so
+it shrank from the 304.56 x 152.28 um of release 1.0 when clock gating took
+the recirculating multiplexers out, and the macro field still fits.
 The macro field in the middle holds four facing pairs of bank stacks, one
 pair per occasion, flush with the north core edge. Each stack is a 256x128
 (16.72 x 84 um) above a 256x64 (16.72 x 42 um). In each pair the half A stack
@@ -333,25 +338,121 @@ Cell               Count  Use
 =================  =====  =============================================
 
 The count is 1% of the cells present after the first global placement,
-rounded up to whole groups of 15. With 82,042 cells that gives 55 groups and
-825 cells. The groups sit on a regular grid over the rows, which the macro
+rounded up to whole groups of 15. With 69,650 cells that gives 47 groups and
+705 cells. The groups sit on a regular grid over the rows, which the macro
 keep-outs cut, so they land only in the west column, the channels and the
 east region. The pitch starts from the row area shared among the groups and
-shrinks in 2% steps until every group has a grid point, which gave 19.3 um,
-so no cell is more than about 14 um from a group.
+shrinks in 2% steps until every group has a grid point, which gave 22.6 um,
+so no cell is more than about 16 um from a group.
 
 The groups are placed after the first global placement, before the scan
-chains are stitched. Their flops then join the chains by location, so they
+chains are stitched. Their flops then join the chains, so they
 are tested with the rest and every flop of the block is on a chain, and the
 detailed placer legalizes the groups together with the logic. The gates,
 tie cells and tie nets are dont_touch, so that repair leaves them alone. The
-flops take the free-running clock and ``scan_en`` and are not dont_touch,
-because the tree builder stops at a dont_touch clock sink. Their data inputs
+flops take the free-running clock and ``scan_en``. They become dont_touch
+only once the clock tree is built, because the tree builder stops at a
+dont_touch clock sink, and the chains are restitched after the tree. Their data inputs
 are tied, so no functional path reaches them. The cells are named
 ``spare_NNN_CELL_SLOT`` and the tie cells ``spare_NNN_tie``, so a fix finds
 them with ``get_cells spare_*``.
 
-10. Power
+10. Scan chains and scan enable
+===============================
+
+The 13,606 scan flops, the spare flops included, form 16 chains of 850 or
+851 flops. The chains are first stitched by location after the first global
+placement, which places the scan pins and their port buffers, and are
+stitched again once the clock tree is built, when each flop's leaf net and
+clock arrival are known. A link needs a hold buffer when the capturing
+flop's clock arrives later than the launching flop's by more than the
+link's clock-to-output delay leaves above the hold time, the 8 ps of hold
+uncertainty and the repair margin. Flops on one leaf are clocked within a
+few picoseconds of each other, so the restitch keeps whole leaves together.
+
+1. The leaves are taken from south to north by the centre of their flops,
+   and fill the chains in turn to equal lengths. A leaf that straddles two
+   chains gives its southern flops to the first.
+2. In a chain, the leaves run from the westernmost to the easternmost, and
+   each next leaf is the cheapest one left. The cost is the distance in
+   micrometres, plus 3 um for each picosecond by which the next leaf is
+   clocked later than the present one beyond the first 2 ps.
+3. In a leaf, the flops follow the same rule, from the flop nearest the
+   last one placed.
+4. No chain ends on a port register, so the last other flop moves to the
+   end. The scan pins and their port buffers follow the chain ends along
+   the west and east edges.
+
+The table below compares the links and their hold buffers with release
+1.0 (run 09 and run 11).
+
+==========================  ===========  ===========
+Item                        Release 1.0  Release 1.1
+==========================  ===========  ===========
+Links within a leaf         6,975        13,023
+Links between leaves        6,136        567
+Scan shift hold buffers     3,986        802
+==========================  ===========  ===========
+
+Scan enable reaches the scan enable pins of the 13,606 flops and the 93
+clock gates from its pin at the southwest corner. Placement buffers the net
+as it goes, and in release 1.0 repair had left a chain of 22 small cells,
+1.56 ns deep at SS. The tree is now planned after the first global
+placement, in place of those buffers, and its buffers and nets are
+dont_touch. The pins are split into compact groups by halving each set
+across its wider side, and each group is driven from a buffer at its
+centre, level by level, as the table below gives. The top buffer, near the
+centre of the die, is reached from the pin's port buffer by a trunk with a
+repeater at least every 80 um.
+
+==========  =============  ====================  =======
+Level       Cell           Loads per buffer      Buffers
+==========  =============  ====================  =======
+Leaves      ``BUFx6f``     at most 20 pins       685
+1           ``BUFx12f``    at most 12            58
+2           ``BUFx16f``    at most 8             8
+Top         ``BUFx24``     8                     1
+Trunk       ``BUFx12f``    1                     3
+==========  =============  ====================  =======
+
+The tree must reach its farthest pin within 500 ps at SS, a fifth of the
+2,479 ps that the scan enable budget leaves inside the block, so that the
+shift clock can rise soon after capture. The cells are RVT, since the tree
+is static in functional mode and only leaks there.
+
+11. Repair margins
+==================
+
+Repair works on wires estimated from the placement, and sign-off times the
+extracted layout. Hold repair aims at a margin above zero, which must cover
+the step between the two. ``make report-hold-step`` times every FF hold
+endpoint of the final layout both ways. The table below gives the steps,
+estimate less extraction, at endpoints that the estimate put within 20 ps
+above a 10 ps margin (run 10a).
+
+================  =========  =========  =======
+Endpoint          Count      99%        Largest
+================  =========  =========  =======
+Scan inputs       10,666     2.9 ps     9.3 ps
+Data inputs       590        10.6 ps    12.7 ps
+SRAM inputs       108        12.4 ps    16.4 ps
+================  =========  =========  =======
+
+The hold margin is 13 ps, the largest step at a register, rounded up. The
+SRAM inputs step up to 4 ps further, so the layout constraints give their
+clock pins 12 ps of hold uncertainty in place of 8 ps, and repair aims 4 ps
+higher there alone. Sign-off keeps the 8 ps. On the final layout the step
+at endpoints within 5 ps above the margin was at most 4.7 ps, and the least
+extracted hold slack was 9.9 ps (run 10b).
+
+The setup margin is 10 ps. Each clock gate drives a branch of its own, and
+the tree builder balances those branches against each other only coarsely,
+so a path between two gated groups can lose some tens of picoseconds of
+skew that the placement estimate did not show. Without the margin, the
+routed layout of run 10c missed setup by 7.7 ps from the Gram group sums to
+the band matrix, with 51 ps of skew between the two branches.
+
+12. Power
 =========
 
 The grid uses M1 and M2 rails, an M5 and M6 mesh, M5 straps over each macro
@@ -359,7 +460,7 @@ joined to its M4 supply pins, and M7 straps that are the block's supply pins.
 The static drop must stay within 3% on each rail, with 2.5 mW for each
 256x128 and 1.5 mW for each 256x64.
 
-11. Verification
+13. Verification
 ================
 
 The Python reference model defines every format and table, and a committed
@@ -371,7 +472,7 @@ backpressure, repeated UEs and clears, malformed packets, configuration
 changes and resets in mid-traffic. The one-lane build is run by a separate
 project test, because the sign-off bench cannot override parameters.
 
-12. Status
+14. Status
 ==========
 
 The RTL was frozen at commit e2999ce, once the routed timing, the scan
@@ -380,3 +481,11 @@ RTL change. A later RTL change needs a reason from a report, a review or a
 failing test, and the same review as the plan. Release 1.0 is commit
 2885af2, whose layout passed ``make release`` from a clean checkout
 (run 09).
+
+The review of release 1.0 (the design review, section 4) called for clock
+gating, the one RTL change since, which section 6.1 describes. No separate
+review of the change itself was held. The hazards met while building it,
+a gate enable behind a ready pin and the skew between gated branches, are
+recorded in run 10, and the RTL passed the locked testbench unchanged. The
+RTL freeze was declared again at commit f5229c2, the commit in which the
+egress output registers kept their multiplexers.

@@ -25,6 +25,11 @@ Run  Purpose          Commit   Stage      WNS (ps)       TNS (ps)  Hold (ps)  DR
 07b  Partial check    1e468b6  sign-off   +16.0          0         +7.8       n/a  not read  12,497
 08   Make signoff     c550d6c  sign-off   +16.0          0         +7.8       0    0         12,497
 09   Release 1.0      2885af2  release    +16.0          0         +7.8       0    0         12,497
+10a  Scan order       22b82a7  sign-off   +2.6           0         +1.7       n/a  not read  n/a
+10b  Clock gating     22b82a7  sign-off   +8.9           0         +8.1       n/a  not read  n/a
+10c  SRAM clock       22b82a7  route      -7.7 (flow)    n/a       +8.8       0    not read  n/a
+10d  Setup margin     22b82a7  route      -0.9 (flow)    n/a       +8.8       0    not read  n/a
+11   Make signoff     d06e1ba  sign-off   +26.0          0         +12.5      0    0         11,368
 ===  ===============  =======  =========  =============  ========  =========  ===  ========  ========
 
 Area in runs 01 and 02 includes the 17,556 um2 of macros, and later runs
@@ -33,7 +38,11 @@ count of gcell edges short of tracks. In runs 05 and 06 it was 0, with 11
 edges over the router's adjusted capacity but within their real tracks,
 and in run 08 it was 0 with 2 such edges. Runs 07a and 07b were made on
 the working tree of 1e468b6 with the changes that ea1cad3 then committed.
+Runs 10a to 10d were partial sign-off runs or routed layouts of the working
+tree of 22b82a7 with the changes that commits f80780e to d06e1ba then
+committed, and layout 10e is that of run 11.
 
 ``power_release_1_0.txt`` gives the workload power of the release 1.0
-layout, from the sign-off run of run 08, by class and by unit. It is written
-by ``make power-breakdown``, and the SRAM figures in it are estimates.
+layout, from the sign-off run of run 08, by class and by unit, and
+``power_release_1_1.txt`` that of run 11. Both are written by ``make
+power-breakdown``, and the SRAM figures in them are estimates.

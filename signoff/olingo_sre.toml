@@ -69,3 +69,11 @@ names  = [
   "s_axis_tdata[242]"
 ]
 reason = "the three lowest bits of each sample component cannot change its rounded value, and the header fields do not use these bits"
+
+
+# Workload power outside the SRAM macros, 10% below the 64.6 mW of
+# release 1.0 (run 09), from the clock gating of release 1.1
+[[goal]]
+figure = "power_outside_macros_mw"
+value  = "power_mw - macro_power_mw"
+max    = 58.1
