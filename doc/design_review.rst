@@ -189,7 +189,8 @@ itself. Each case was fixed at its cause and is covered by run 08, the one
 
 A review of release 1.0, from its sign-off figures, its per-instance power
 and its layout, gave the cases below. Each is covered by run 11, the
-``make signoff`` of the clock-gated design, and by the release run of 1.1.
+``make signoff`` of the clock-gated design, and by run 12, the release run
+of 1.1, which repeated its layout and figures.
 
 .. list-table::
    :header-rows: 1

@@ -30,6 +30,7 @@ Run  Purpose          Commit   Stage      WNS (ps)       TNS (ps)  Hold (ps)  DR
 10c  SRAM clock       22b82a7  route      -7.7 (flow)    n/a       +8.8       0    not read  n/a
 10d  Setup margin     22b82a7  route      -0.9 (flow)    n/a       +8.8       0    not read  n/a
 11   Make signoff     d06e1ba  sign-off   +26.0          0         +12.5      0    0         11,368
+12   Release 1.1      4a80d4b  release    +26.0          0         +12.5      0    0         11,368
 ===  ===============  =======  =========  =============  ========  =========  ===  ========  ========
 
 Area in runs 01 and 02 includes the 17,556 um2 of macros, and later runs
