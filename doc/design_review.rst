@@ -134,9 +134,14 @@ They are covered in the same way.
 ========================
 
 A reading of the landed implementation, against the requirements and the
-project's own rules, gave the cases below. Nothing was run for the reading
+project's own rules, gave cases 12 to 15. Nothing was run for the reading
 itself. Each case was fixed at its cause and is covered by run 08, the one
 ``make signoff`` from a clean checkout.
+
+A review of release 1.0, from its sign-off figures, its per-instance power
+and its layout, gave cases 16 to 20. Each is covered by run 11, the ``make
+signoff`` of the clock-gated design, and by run 12, the release run of 1.1,
+which repeated its layout and figures.
 
 .. list-table::
    :header-rows: 1
@@ -183,24 +188,6 @@ itself. Each case was fixed at its cause and is covered by run 08, the one
      - The README said that the run was still to be made until run 08, and
        its status and targets now name run 08 and its commit.
      - Run 08 (SIGNOFF PASS, every own check passing).
-
-4. Review of release 1.0
-========================
-
-A review of release 1.0, from its sign-off figures, its per-instance power
-and its layout, gave the cases below. Each is covered by run 11, the
-``make signoff`` of the clock-gated design, and by run 12, the release run
-of 1.1, which repeated its layout and figures.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 4 30 8 30 28
-
-   * - No.
-     - Failing case
-     - Severity
-     - Fix
-     - Covered by
    * - 16
      - Only the ten freeze gates stopped a clock. 8,593 of 13,559 registers
        held their value through a recirculating multiplexer and took the

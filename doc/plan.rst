@@ -441,9 +441,9 @@ SRAM inputs       108        12.4 ps    16.4 ps
 The hold margin is 13 ps, the largest step at a register, rounded up. The
 SRAM inputs step up to 4 ps further, so the layout constraints give their
 clock pins 12 ps of hold uncertainty in place of 8 ps, and repair aims 4 ps
-higher there alone. Sign-off keeps the 8 ps. On the final layout the step
-at endpoints within 5 ps above the margin was at most 4.7 ps, and the least
-extracted hold slack was 9.9 ps (run 10b).
+higher there alone. Sign-off keeps the 8 ps. On the released layout the
+step at the 557 endpoints within 5 ps above the margin was at most 7.5 ps,
+and sign-off's worst hold slack at FF was +12.5 ps (run 11).
 
 The setup margin is 10 ps. Each clock gate drives a branch of its own, and
 the tree builder balances those branches against each other only coarsely,

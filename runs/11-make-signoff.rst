@@ -3,9 +3,9 @@
 .. Make signoff of the clock-gated design
 .. ============================================================================
 
-=====================================
+======================================
 Run 11: Make Signoff with Clock Gating
-=====================================
+======================================
 
 ``make signoff THREADS=8`` ran once, as one job, in the working tree of
 commit d06e1ba. Synthesis was kept, since its inputs equalled those of
