@@ -291,27 +291,6 @@ check taps {
 # Scan
 # ------------------------------------------------------------------------------
 
-proc repeater_output {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
-    }
-}
-
-# Loads of a net, looking through repeaters
-proc through_buffers {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[is_repeater $inst]} {
-            lappend loads {*}[through_buffers [repeater_output $inst]]
-        } else {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
-
 check scan_chains {
     set faults {}
     set port_flops [port_registers $block]
@@ -386,19 +365,8 @@ check scan_chains {
 check scan_enable {
     set faults {}
     set reached {}
-    set frontier [list [[$block findBTerm scan_en] getNet]]
-    while {[llength $frontier]} {
-        set net [lindex $frontier end]
-        set frontier [lrange $frontier 0 end-1]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[is_repeater $inst]} {
-                lappend frontier [repeater_output $inst]
-            } else {
-                dict set reached $iterm 1
-            }
-        }
+    foreach iterm [through_buffers [[$block findBTerm scan_en] getNet]] {
+        dict set reached $iterm 1
     }
     set pins 0
     foreach inst [$block getInsts] {

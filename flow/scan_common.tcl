@@ -12,6 +12,35 @@ proc is_repeater {inst} {
     regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
 }
 
+proc repeater_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+}
+
+# The repeaters below a net and the loads that they reach, depth first
+proc repeater_tree {net} {
+    set repeaters {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_repeater $inst]} {
+            lassign [repeater_tree [repeater_output $inst]] below_repeaters below_loads
+            lappend repeaters $inst {*}$below_repeaters
+            lappend loads {*}$below_loads
+        } else {
+            lappend loads $iterm
+        }
+    }
+    list $repeaters $loads
+}
+
+# Loads of a net, looking through repeaters
+proc through_buffers {net} {
+    lindex [repeater_tree $net] 1
+}
+
 proc is_boundary {inst} {
     set master [$inst getMaster]
     expr {[$master isBlock] || [string match SDFH* [$master getName]] || [string match ICG* [$master getName]]}
@@ -75,10 +104,28 @@ proc port_buffer {block in_net out_net load pin} {
     if {$load ne ""} {
         $load connect $out_net
     }
-    set box [$pin getBBox]
-    set x [expr {min(max([$box xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - [$master getWidth])}]
-    $buffer setLocation $x [$box yMin]
+    place_at_pin $block $buffer $pin
     $buffer setPlacementStatus PLACED
+}
+
+# Puts a port buffer at its pin, kept inside the core
+proc place_at_pin {block buffer pin} {
+    set box [$pin getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    $buffer setLocation $x [$box yMin]
+}
+
+# The net on a flop's output that carries its chain link, made if the flop
+# has no functional load
+proc link_net {block inst} {
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_link_[$inst getId]"]
+        $output connect $net
+    }
+    return $net
 }
 
 # Moves a scan pin along its edge to the free M4 track nearest the height of

@@ -7,6 +7,7 @@
 # SS parasitics.
 
 source [file join [file dirname [info script]] corner_libraries.tcl]
+source [file join [file dirname [info script]] scan_common.tcl]
 read_corner_libraries SS
 
 set ::clock_tree_built 1
@@ -16,23 +17,10 @@ read_spef $spef
 
 # Cells of the tree, found by walking from the port through repeaters
 set block [ord::get_db_block]
+lassign [repeater_tree [[$block findBTerm scan_en] getNet]] repeaters pins
 set cells {}
-set pins {}
-set frontier [list [[$block findBTerm scan_en] getNet]]
-while {[llength $frontier]} {
-    set net [lindex $frontier end]
-    set frontier [lrange $frontier 0 end-1]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV|HB)} $master]} {
-            dict incr cells $master
-            lappend frontier [[$inst findITerm Y] getNet]
-        } else {
-            lappend pins $iterm
-        }
-    }
+foreach inst $repeaters {
+    dict incr cells [[$inst getMaster] getName]
 }
 if {![llength $pins]} {
     error "scan enable report: no pin on the scan_en tree"

@@ -125,7 +125,6 @@ if {$enable_sinks == 0} {
 # at the group's centre. Buffers and nets are dont_touch, so that repair
 # keeps the tree as planned.
 set level 0
-set enable_cells 0
 set enable_tree {}
 while {[llength $items] > 1} {
     lassign [lindex $enable_levels [expr {min($level, [llength $enable_levels] - 1)}]] master_name limit
@@ -146,7 +145,6 @@ while {[llength $items] > 1} {
         lappend enable_tree $buffer $net
         lappend next [list [$buffer findITerm A] $x $y]
         incr index
-        incr enable_cells
     }
     puts [format "Scan enable: level %d, %d buffers of %s" $level $index $master_name]
     set items $next
@@ -175,7 +173,6 @@ for {set index 0} {$index < $repeaters} {incr index} {
     set driver_net [odb::dbNet_create $block "${name}_net"]
     [$buffer findITerm Y] connect $driver_net
     lappend enable_tree $buffer $driver_net
-    incr enable_cells
 }
 $top_input connect $driver_net
 
@@ -186,4 +183,4 @@ foreach {buffer net} $enable_tree {
 if {$port_buffer ne ""} {
     $port_buffer setDoNotTouch 1
 }
-puts "Scan enable: $enable_sinks pins, $enable_cells buffers, $level levels below a trunk of $repeaters"
+puts "Scan enable: $enable_sinks pins, [expr {[llength $enable_tree] / 2}] buffers, $level levels below a trunk of $repeaters"

@@ -8,7 +8,6 @@
 source [file join [file dirname [info script]] scan_common.tcl]
 
 set block [ord::get_db_block]
-set dbu   [[$block getTech] getDbUnitsPerMicron]
 set chains 16
 
 # A link to a flop clocked later than its source needs hold buffers once the
@@ -41,14 +40,17 @@ foreach inst [$block getInsts] {
     incr flop_count
 }
 
-# The centre and mean arrival of each leaf
+# The centre and mean arrival of a list of {inst x y arrival}
+proc leaf_centre {flops} {
+    set count [llength $flops]
+    lmap index {1 2 3} {
+        expr {[tcl::mathop::+ {*}[lmap flop $flops { lindex $flop $index }]] / double($count)}
+    }
+}
+
 set leaf_rows {}
 dict for {name flops} $leaves {
-    set count [llength $flops]
-    set x [expr {[tcl::mathop::+ {*}[lmap flop $flops { lindex $flop 1 }]] / double($count)}]
-    set y [expr {[tcl::mathop::+ {*}[lmap flop $flops { lindex $flop 2 }]] / double($count)}]
-    set arrival [expr {[tcl::mathop::+ {*}[lmap flop $flops { lindex $flop 3 }]] / double($count)}]
-    lappend leaf_rows [list $name $x $y $arrival $flops]
+    lappend leaf_rows [list $name {*}[leaf_centre $flops] $flops]
 }
 
 # ------------------------------------------------------------------------------
@@ -121,11 +123,7 @@ proc order_chain {flops} {
     }
     set rows {}
     dict for {net group} $groups {
-        set count [llength $group]
-        set x [expr {[tcl::mathop::+ {*}[lmap flop $group { lindex $flop 1 }]] / double($count)}]
-        set y [expr {[tcl::mathop::+ {*}[lmap flop $group { lindex $flop 2 }]] / double($count)}]
-        set arrival [expr {[tcl::mathop::+ {*}[lmap flop $group { lindex $flop 3 }]] / double($count)}]
-        lappend rows [list $group $x $y $arrival]
+        lappend rows [list $group {*}[leaf_centre $group]]
     }
     set rows [lsort -real -index 1 $rows]
     set west [lindex $rows 0]
@@ -200,16 +198,6 @@ foreach inst $scan_flops {
 }
 puts "Scan order: [expr {$dropped_before - [llength [$block getInsts]]}] buffers on old links removed"
 
-proc link_net {block inst} {
-    set output [$inst findITerm QN]
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_link_[$inst getId]"]
-        $output connect $net
-    }
-    return $net
-}
-
 set links_same 0
 set links_cross 0
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -257,11 +245,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     move_scan_pin $block $scan_in  [lindex [[lindex $order 0] getLocation] 1]
     move_scan_pin $block $scan_out [lindex [$previous getLocation] 1]
     set head_buffer [[$head_net getFirstOutput] getInst]
-    foreach {bterm buffer} [list $scan_in $head_buffer $scan_out $tail_buffer] {
-        set box [$bterm getBBox]
-        set x [expr {min(max([$box xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - [[$buffer getMaster] getWidth])}]
-        $buffer setLocation $x [$box yMin]
-    }
+    place_at_pin $block $head_buffer $scan_in
+    place_at_pin $block $tail_buffer $scan_out
 
     puts [format "Scan order: chain %2d  %5d flops  ends at %s" $chain [llength $order] [$previous getName]]
 }

@@ -66,13 +66,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     # Each flop's output to the next one's scan input
     set previous [lindex $order 0]
     foreach inst [lrange $order 1 end] {
-        set output [$previous findITerm QN]
-        set net [$output getNet]
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block "scan_link_[$previous getId]"]
-            $output connect $net
-        }
-        [$inst findITerm SI] connect $net
+        [$inst findITerm SI] connect [link_net $block $previous]
         set previous $inst
     }
 
@@ -89,12 +83,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             odb::dbNet_destroy $tied
         }
     }
-    set output [$previous findITerm QN]
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_link_[$previous getId]"]
-        $output connect $net
-    }
+    set net [link_net $block $previous]
     set port_net [odb::dbNet_create $block "scan_tail_$chain"]
     $scan_out connect $port_net
     move_scan_pin $block $scan_out [lindex [$previous getLocation] 1]
