@@ -5,6 +5,7 @@
 # ==============================================================================
 
 import argparse
+import math
 import sys
 
 
@@ -17,14 +18,22 @@ def read_slacks(path):
     for number, line in enumerate(lines, 1):
         fields = line.split()
         try:
-            slacks[fields[0]] = float(fields[1])
+            slack = float(fields[1])
         except (IndexError, ValueError):
             sys.exit(f"FAIL {path} line {number} does not parse: {line!r}")
-        if len(fields) != 2:
+        if len(fields) != 2 or not math.isfinite(slack):
             sys.exit(f"FAIL {path} line {number} does not parse: {line!r}")
+        if fields[0] in slacks:
+            sys.exit(f"FAIL {path} line {number} repeats endpoint {fields[0]}")
+        slacks[fields[0]] = slack
     if not slacks:
         sys.exit(f"FAIL {path} holds no endpoint")
     return slacks
+
+
+def unmatched(path, names, other, count):
+    if names:
+        sys.exit(f"FAIL {path} lacks {len(names)} of the {count} endpoints in {other}, such as {sorted(names)[0]}")
 
 
 def quantile(values, share):
@@ -40,9 +49,10 @@ arguments = parser.parse_args()
 
 estimate = read_slacks(arguments.estimate)
 extracted = read_slacks(arguments.extracted)
-common = sorted(set(estimate) & set(extracted))
-if len(common) < 0.99 * len(estimate):
-    sys.exit(f"FAIL only {len(common)} of {len(estimate)} estimated endpoints were extracted")
+# Both sessions time the same layout, so every endpoint must be in both.
+unmatched(arguments.extracted, set(estimate) - set(extracted), arguments.estimate, len(estimate))
+unmatched(arguments.estimate, set(extracted) - set(estimate), arguments.extracted, len(extracted))
+common = sorted(estimate)
 
 # The step counts only where repair worked: endpoints that the estimate puts
 # within the window above the margin.
