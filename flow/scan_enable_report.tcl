@@ -26,6 +26,41 @@ if {![llength $pins]} {
     error "scan enable report: no pin on the scan_en tree"
 }
 
+# Every scan flop and clock gate must hang on the tree.
+set reached {}
+foreach iterm $pins {
+    dict set reached $iterm 1
+}
+set missing {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} continue
+    set enable [$inst findITerm SE]
+    if {![dict exists $reached $enable]} {
+        lappend missing "[$inst getName]/SE"
+    }
+}
+if {[llength $missing]} {
+    error "scan enable report: [llength $missing] scan enable pins are off the scan_en tree, such as [lindex $missing 0]"
+}
+
+# Every net of the tree must have its parasitics from the file, since a net
+# that the file lacks would be timed without wires.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unannotated {}
+foreach line [split $annotation \n] {
+    if {[string match " *" $line]} {
+        dict set unannotated [string map {\\ {}} [string trim $line]] 1
+    }
+}
+set drivers [concat [list [get_ports scan_en]] [lmap inst $repeaters { sta::db_to_sta_pin [$inst findITerm Y] }]]
+set bare [lmap driver $drivers {
+    if {![dict exists $unannotated [get_full_name $driver]]} continue
+    get_full_name $driver
+}]
+if {[llength $bare]} {
+    error "scan enable report: [llength $bare] nets of the scan_en tree have no parasitics, such as the net of [lindex $bare 0]"
+}
+
 # Delay from the port to each pin, both edges
 set port_arrival [get_property [get_ports scan_en] arrival_max_rise]
 set latest ""
