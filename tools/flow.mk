@@ -37,7 +37,8 @@ flow_session = printf '%s\n' $(2) > $(FLOW_BUILD)/$(1).tcl && \
 
 .PHONY: synth floorplan place cts route final check-floorplan check-floorplan-bad \
         check-physical check-physical-bad equivalence equivalence-bad handoff picture \
-        report-place report-cts report-route report-hold report-hold-step report-scan-enable report-paths flow-clean
+        report-place report-cts report-route report-hold report-hold-step report-hold-step-bad \
+        report-scan-enable report-scan-enable-bad report-paths flow-clean
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -151,6 +152,35 @@ report-scan-enable: final
 	    || { tail -20 $(FLOW_BUILD)/scan_enable.txt; exit 1; }
 	@grep "^Scan enable:" $(FLOW_BUILD)/scan_enable.txt
 
+# The same report on the final layout with one flop's scan enable moved to a
+# net of its own and with one leaf buffer taken off its branch, and on a copy
+# of the SS parasitics without that leaf's net. Each must fail on its own
+# fault.
+FLOW_SCAN_ENABLE_BAD = $(FLOW_BUILD)/scan_enable_bad
+report-scan-enable-bad: final
+	@test -s $(FLOW_PATHS_SPEF)/SS.spef || { echo "report-scan-enable-bad: no $(FLOW_PATHS_SPEF)/SS.spef"; exit 1; }
+	@rm -rf $(FLOW_SCAN_ENABLE_BAD) && mkdir -p $(FLOW_SCAN_ENABLE_BAD)
+	@perl -ne '$$id = $$1 if /^(\*\d+) scan_enable_0_0$$/; $$skip = $$hit = 1 if /^\*D_NET (\S+) / && ($$1 eq $$id || $$1 eq "scan_enable_0_0"); print unless $$skip; $$skip = 0 if /^\*END/; END { exit !$$hit }' \
+	    $(FLOW_PATHS_SPEF)/SS.spef > $(FLOW_SCAN_ENABLE_BAD)/SS.spef || \
+	    { echo "report-scan-enable-bad: no net scan_enable_0_0 in $(FLOW_PATHS_SPEF)/SS.spef"; exit 1; }
+	@cd $(FLOW_ROOT) && for fault in pin repeater parasitics; do \
+	    if [ $$fault = parasitics ]; then \
+	        spef=$(FLOW_SCAN_ENABLE_BAD)/SS.spef; fault_case=""; \
+	        expected="have no parasitics, such as the net of scan_enable_buffer_0_0/Y"; \
+	    else \
+	        spef=$(FLOW_PATHS_SPEF)/SS.spef; fault_case="source tests/cases/scan_enable_faults.tcl"; \
+	        expected="scan enable pins are off the scan_en tree"; \
+	    fi; \
+	    $(call flow_session,scan_enable_bad/$$fault,"read_db $(FLOW_RESULTS)/6_final.odb" "set fault $$fault" \
+	        "$$fault_case" "set spef $$spef" "source flow/scan_enable_report.tcl"); \
+	    status=$$?; \
+	    echo "$$fault fault:"; grep -E "^(Case|Scan enable|Error)" $(FLOW_SCAN_ENABLE_BAD)/$$fault.txt; \
+	    if [ $$status -eq 0 ] || ! grep -q "$$expected" $(FLOW_SCAN_ENABLE_BAD)/$$fault.txt; then \
+	        echo "report-scan-enable-bad: the report did not fail on the $$fault fault"; exit 1; \
+	    fi; \
+	done; \
+	echo "report-scan-enable-bad: the report failed on each fault, as it must"
+
 # Step of each endpoint's FF hold slack from the estimate that repair uses
 # to sign-off's extraction, against the margin of flow/config.mk
 report-hold-step: final
@@ -163,6 +193,40 @@ report-hold-step: final
 	    || { tail -20 $(FLOW_BUILD)/hold_extracted.txt; exit 1; }
 	@python3 $(FLOW_ROOT)/flow/hold_step.py $(FLOW_BUILD)/hold_estimate.slacks $(FLOW_BUILD)/hold_extracted.slacks \
 	    --margin $$(sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' $(FLOW_CONFIG))
+
+# The step from the estimate to three damaged copies of it: one slack that
+# does not parse, one endpoint dropped and an empty file. The estimate against
+# itself must pass, and each copy must fail on its own fault.
+FLOW_HOLD_STEP_BAD = $(FLOW_BUILD)/hold_step_bad
+report-hold-step-bad: final
+	@rm -rf $(FLOW_HOLD_STEP_BAD) && mkdir -p $(FLOW_HOLD_STEP_BAD)
+	@cd $(FLOW_ROOT) && $(call flow_session,hold_step_bad/estimate,"read_db $(FLOW_RESULTS)/6_final.odb" \
+	    "set spef {}" "set out $(FLOW_HOLD_STEP_BAD)/estimate.slacks" "source flow/hold_step.tcl") \
+	    || { tail -20 $(FLOW_HOLD_STEP_BAD)/estimate.txt; exit 1; }
+	@cd $(FLOW_HOLD_STEP_BAD) && line=$$(( $$(wc -l < estimate.slacks) / 2 )) && \
+	    awk -v line=$$line 'NR == line { $$2 = $$2 "ps" } { print }' estimate.slacks > parse.slacks && \
+	    sed "$${line}d" estimate.slacks > missing.slacks && \
+	    : > empty.slacks
+	@cd $(FLOW_HOLD_STEP_BAD) && ! cmp -s estimate.slacks parse.slacks && \
+	    [ $$(wc -l < missing.slacks) -eq $$(( $$(wc -l < estimate.slacks) - 1 )) ] || \
+	    { echo "report-hold-step-bad: the faults could not be made"; exit 1; }
+	@cd $(FLOW_HOLD_STEP_BAD) && margin=$$(sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' $(FLOW_CONFIG)) && \
+	    python3 $(FLOW_ROOT)/flow/hold_step.py estimate.slacks estimate.slacks --margin $$margin > good.txt 2>&1 || \
+	    { cat good.txt; echo "report-hold-step-bad: the estimate against itself did not pass"; exit 1; }; \
+	    for item in parse missing empty; do \
+	        case $$item in \
+	            parse) expected="line [0-9]+ does not parse" ;; \
+	            missing) expected="lacks 1 of the [0-9]+ endpoints in estimate.slacks" ;; \
+	            empty) expected="holds no endpoint" ;; \
+	        esac; \
+	        python3 $(FLOW_ROOT)/flow/hold_step.py estimate.slacks $$item.slacks --margin $$margin > $$item.txt 2>&1; \
+	        status=$$?; \
+	        echo "$$item fault:"; grep "^FAIL" $$item.txt; \
+	        if [ $$status -ne 1 ] || ! grep -qE "^FAIL $$item.slacks $$expected" $$item.txt; then \
+	            echo "report-hold-step-bad: the step did not fail on the $$item fault"; exit 1; \
+	        fi; \
+	    done; \
+	    echo "report-hold-step-bad: the step failed on each fault, as it must"
 
 check-floorplan: place
 	@cd $(FLOW_ROOT) && $(call flow_session,check_floorplan,"read_db $(FLOW_RESULTS)/3_place.odb" \
