@@ -75,7 +75,7 @@ layout-checks: final
 signoff: final picture check-floorplan check-physical equivalence scan-sim xprop lanes1 bench-bad
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --record --out $(BUILD)/signoff/olingo_sre
 	$(MAKE) --no-print-directory handoff-views report-hold report-hold-step report-scan-enable \
-	    report-paths power-breakdown
+	    report-scan-enable-bad report-paths power-breakdown
 
 # The hand-off views and their checks, against the sign-off run of the same
 # layout
@@ -148,8 +148,8 @@ power-breakdown-bad:
 # ------------------------------------------------------------------------------
 
 ci: check-generated function bench-bad lanes1 final check-floorplan check-floorplan-bad early \
-    layout-checks handoff-ci check-physical check-physical-bad equivalence scan-sim scan-sim-bad \
-    xprop xprop-bad
+    layout-checks handoff-ci check-physical check-physical-bad report-hold-step-bad equivalence \
+    scan-sim scan-sim-bad xprop xprop-bad
 	@echo "ci: $(words $^) passed, 0 failed"
 
 clean:
