@@ -99,6 +99,7 @@ foreach inst [$block getInsts] {
         set class "functional"
     }
     dict incr counts $class
+    dict set hold_classes $inst $class
     dict set areas $class [expr {[dict get $areas $class] + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     dict incr masters [$master getName]
 }
@@ -117,3 +118,12 @@ foreach class $classes {
 puts [format "%-12s %8d %10.1f %8.2f" total $total [tcl::mathop::+ {*}[dict values $areas]] [expr {100.0 * $total / $cells}]]
 puts "Hold: $total buffers of $cells cells, [dict size $scan_ports] scan input ports buffered"
 puts "Masters: $masters"
+
+# With hold_names set, each buffer goes to that file with its class.
+if {[info exists hold_names]} {
+    set channel [open $hold_names w]
+    dict for {inst class} $hold_classes {
+        puts $channel "[$inst getName] $class"
+    }
+    close $channel
+}
