@@ -38,7 +38,7 @@ flow_session = printf '%s\n' $(2) > $(FLOW_BUILD)/$(1).tcl && \
 .PHONY: synth floorplan place cts route final check-floorplan check-floorplan-bad \
         check-physical check-physical-bad equivalence equivalence-bad handoff picture \
         report-place report-cts report-route report-hold report-hold-step report-hold-step-bad \
-        report-scan-enable report-scan-enable-bad report-paths flow-clean
+        report-hold-trace report-scan-enable report-scan-enable-bad report-paths flow-clean
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -227,6 +227,20 @@ report-hold-step-bad: final
 	        fi; \
 	    done; \
 	    echo "report-hold-step-bad: the step failed on each fault, as it must"
+
+# Clock branches of the functional hold buffer chains at FF, on a sign-off
+# run's parasitics, with the buffers that were in place after the clock tree
+report-hold-trace: final
+	@test -s $(FLOW_PATHS_SPEF)/FF.spef || { echo "report-hold-trace: no $(FLOW_PATHS_SPEF)/FF.spef"; exit 1; }
+	@rm -f $(FLOW_BUILD)/hold_trace_cts.names
+	@cd $(FLOW_ROOT) && $(call flow_session,hold_trace_cts,"read_db $(FLOW_RESULTS)/4_cts.odb" \
+	    "set hold_names $(FLOW_BUILD)/hold_trace_cts.names" "source flow/hold_report.tcl") \
+	    || { tail -20 $(FLOW_BUILD)/hold_trace_cts.txt; exit 1; }
+	@cd $(FLOW_ROOT) && $(call flow_session,hold_trace,"read_db $(FLOW_RESULTS)/6_final.odb" \
+	    "set spef $(FLOW_PATHS_SPEF)/FF.spef" "set earlier $(FLOW_BUILD)/hold_trace_cts.names" \
+	    "set margin $$(sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' $(FLOW_CONFIG))" \
+	    "source flow/hold_trace.tcl") || { tail -20 $(FLOW_BUILD)/hold_trace.txt; exit 1; }
+	@sed -n '/^Functional chains/,$$p' $(FLOW_BUILD)/hold_trace.txt
 
 check-floorplan: place
 	@cd $(FLOW_ROOT) && $(call flow_session,check_floorplan,"read_db $(FLOW_RESULTS)/3_place.odb" \
