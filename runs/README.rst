@@ -31,6 +31,7 @@ Run  Purpose          Commit   Stage      WNS (ps)       TNS (ps)  Hold (ps)  DR
 10d  Setup margin     22b82a7  route      -0.9 (flow)    n/a       +8.8       0    not read  n/a
 11   Make signoff     d06e1ba  sign-off   +26.0          0         +12.5      0    0         11,368
 12   Release 1.1      4a80d4b  release    +26.0          0         +12.5      0    0         11,368
+13   Hold trace       11a2624  report     n/a            n/a       n/a        n/a  n/a       n/a
 ===  ===============  =======  =========  =============  ========  =========  ===  ========  ========
 
 Area in runs 01 and 02 includes the 17,556 um2 of macros, and later runs
@@ -41,7 +42,8 @@ and in run 08 it was 0 with 2 such edges. Runs 07a and 07b were made on
 the working tree of 1e468b6 with the changes that ea1cad3 then committed.
 Runs 10a to 10d were partial sign-off runs or routed layouts of the working
 tree of 22b82a7 with the changes that commits f80780e to d06e1ba then
-committed, and layout 10e is that of run 11.
+committed, and layout 10e is that of run 11. Run 13 traced the hold
+buffers of the release 1.1 layout and changed no layout.
 
 ``power_release_1_0.txt`` gives the workload power of the release 1.0
 layout, from the sign-off run of run 08, by class and by unit, and
