@@ -308,6 +308,7 @@ Bits        Field        Meaning
 10          sequence     The UE closed before its occasion 3 packet ended
 11          restart      The filter started from zero after a clear
 13:12       rank         Chosen band rank minus one
+14          clip         A stored sample component was saturated to 12 bits
 31:16       group_rank   Chosen rank minus one of group m in bits 17+2m:16+2m
 47:32       score1       Band score S_1
 63:48       score2       Band score S_2
@@ -315,6 +316,16 @@ Bits        Field        Meaning
 95:80       score4       Band score S_4
 99:96       exponent     Band normalization e
 ==========  ===========  ==================================================
+
+Bit ``clip`` is set when at least one component that the UE stored in the
+occasion buffer had a rounded value rnd(v, 4) outside the 12-bit range, so
+that sat_12 changed it (section 4.2). The stored components are those of the
+first 256 sample beats of each of the UE's occasion packets. Sample beats
+dropped after the 256th, header and configuration beats, the beats of a
+dropped packet and the missing words of a short packet never set it. Like
+the other status bits it belongs to its UE. It is clear when a UE starts,
+and a UE that closes early reports the samples that it stored. In release
+1.1 bit 14 was zero.
 
 7. Flow control
 ===============

@@ -59,6 +59,32 @@ Wrappers            ``sre_sram_256x128``,       SRAM macros and the clock gate
                     ``sre_clock_gate``
 ==================  ==========================  ===============================================
 
+2.1 Status bits
+---------------
+
+The parser forms the status bits of a UE while it assembles the UE. They
+travel with the UE's record (its number, status, offsets and slopes) through
+the tracker, the occasion buffer and the Gram accumulator to the scorer,
+which places them in the report. The report format and the rule of each bit
+are given in the Interface Specification, section 6.2.
+
+The clip bit (report bit 14) is set by a sample beat that is written to the
+occasion buffer with at least one component saturated by the 16 to 12 bit
+rounding. The parser clears the flag when a UE starts and loads it into the
+end fields beside the status, so a UE that closes early carries the flag of
+the samples that it stored. Headers, configuration beats and dropped beats
+pass through the same rounding, because both port slots are rounded before
+the head is chosen, but they are never written and never set the flag.
+
+Which components clip follows from the rounding. A 16-bit component x
+rounds to rnd(x, 4) = floor((x + 8) / 16). This exceeds 2,047 only when
+x + 8 >= 32,768, which holds for the eight values 32,760 to 32,767 (0x7FF8 to
+0x7FFF), and each of them saturates to 2,047. The smallest component,
+-32,768, rounds to floor(-32,760 / 16) = -2,048, the lowest 12-bit value, so
+no negative component clips. The flag of a component is therefore its
+rounded value compared with 2,047, and 32,759, which rounds to 2,047
+exactly, is the largest component that does not clip.
+
 3. Rates
 ========
 
@@ -469,8 +495,11 @@ self-checking testbench compares every matrix beat and report bit for bit.
 Its workload run measures the rate with both readies high and prints
 ``FIGURE cycles_per_ue``, and its other runs apply random and directed
 backpressure, repeated UEs and clears, malformed packets, configuration
-changes and resets in mid-traffic. The one-lane build is run by a separate
-project test, because the sign-off bench cannot override parameters.
+changes and resets in mid-traffic. The clip run places components on both
+sides of the clip boundary and in beats that must not set the clip bit,
+under random backpressure on both streams. The one-lane build is run by a
+separate project test, because the sign-off bench cannot override
+parameters.
 
 14. Status
 ==========
