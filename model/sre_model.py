@@ -30,6 +30,7 @@ STATUS_SHORT = 1 << 8
 STATUS_LONG = 1 << 9
 STATUS_SEQUENCE = 1 << 10
 STATUS_RESTART = 1 << 11
+STATUS_CLIP = 1 << 14
 
 # Gram index pairs, diagonals first
 PAIRS = [(k, l) for k in range(OCCASIONS) for l in range(k, OCCASIONS)]
@@ -74,6 +75,10 @@ def reduce_component(value):
     return sat(rnd(value, 4), 12)
 
 
+def component_clips(value):
+    return not fits(rnd(value, 4), 12)
+
+
 def unpack_beat(tdata):
     samples = []
     for n in range(8):
@@ -85,6 +90,10 @@ def unpack_beat(tdata):
 
 def reduce_beat(tdata):
     return [(reduce_component(i), reduce_component(q)) for i, q in unpack_beat(tdata)]
+
+
+def beat_clips(tdata):
+    return any(component_clips(i) or component_clips(q) for i, q in unpack_beat(tdata))
 
 
 def occasion_samples(words):
@@ -498,6 +507,8 @@ class StreamModel:
         if count > WORDS:
             self.open.status |= STATUS_LONG
         self.open.occasions[occasion] = self.collected[:WORDS]
+        if any(beat_clips(word) for word in self.open.occasions[occasion]):
+            self.open.status |= STATUS_CLIP
         self.open.next_occasion = occasion + 1
         self.collect = None
         self.collected = []
@@ -534,7 +545,8 @@ def format_trace(trace):
     lines = []
     for index, item in enumerate(trace):
         status = [name for name, bit in (("short", STATUS_SHORT), ("long", STATUS_LONG),
-                                         ("sequence", STATUS_SEQUENCE), ("restart", STATUS_RESTART))
+                                         ("sequence", STATUS_SEQUENCE), ("restart", STATUS_RESTART),
+                                         ("clip", STATUS_CLIP))
                   if item["status"] & bit]
         band = item["band"]
         lines.append(f"ue_index {index}  ue {item['ue']}  status {','.join(status) or '-'}")
