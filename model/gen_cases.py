@@ -122,6 +122,21 @@ def pack_word(occasion, w):
     return word
 
 
+def component(word, index):
+    return sre_model.wrap(word >> (16 * index), 16)
+
+
+def with_component(word, index, value):
+    shift = 16 * index
+    return (word & ~(0xFFFF << shift)) | ((value & 0xFFFF) << shift)
+
+
+def limit_word(word, limit):
+    for index in range(16):
+        word = with_component(word, index, max(-limit, min(limit, component(word, index))))
+    return word
+
+
 # ==============================================================================
 # Packet builder
 # ==============================================================================
@@ -133,6 +148,7 @@ class Case:
         self.beats = []
         self.drifts = {}
         self.count = 0
+        self.clips = None
 
     def add(self, tdata, tlast, idle=0):
         self.beats.append((tdata, tlast, idle))
@@ -159,6 +175,15 @@ class Case:
             words.append(word)
         return words
 
+    def sample_words(self, count, limit):
+        words = []
+        for _ in range(count):
+            word = 0
+            for index in range(16):
+                word = with_component(word, index, self.rng.randint(-limit, limit))
+            words.append(word)
+        return words
+
     def occasion(self, ue, occasion, words, junk=False):
         header = sre_model.TYPE_OCCASION | (ue << 8) | (occasion << 16)
         if junk:
@@ -178,6 +203,11 @@ class Case:
             saturate = self.count % 3 == 0
         self.count += 1
         return draw_channel(self.rng, rank, self.drifts[ue], saturate)
+
+    def clean_channel(self, ue, rank=None):
+        """Channel words with every component within FULL_SCALE, so that none clips."""
+        words = self.channel(ue, rank, saturate=False)
+        return [[limit_word(word, FULL_SCALE) for word in occasion] for occasion in words]
 
     def ue(self, ue, rank=None, saturate=None):
         words = self.channel(ue, rank, saturate)
@@ -436,8 +466,133 @@ def case_lanes1():
     return case
 
 
+CLIP_WORD = int("7FFF" * 16, 16)
+
+
+def clip_header(header, first=1):
+    """A header with every component from `first` up set to 32767, in bits that its type does not read."""
+    for index in range(first, 16):
+        header = with_component(header, index, 0x7FFF)
+    return header
+
+
+def case_clip():
+    case = Case("clip", 111)
+    case.clips = []
+
+    def full(ue, words, clip):
+        for k in range(OCCASIONS):
+            case.occasion(ue, k, words[k])
+        case.clips.append(clip)
+
+    # Boundary values, each in a UE of its own. 32759 and -32768 fill every I
+    # or every Q component of four beats per occasion, and 32760 takes one
+    # component alone.
+    for ue, value, half in ((140, 32759, 0), (142, 32760, 0), (144, -32768, 0),
+                            (141, 32759, 1), (143, 32760, 1), (145, -32768, 1)):
+        words = case.clean_channel(ue)
+        if value == 32760:
+            k, w, n = (1, 77, 3) if half == 0 else (2, 130, 4)
+            words[k][w] = with_component(words[k][w], 2 * n + half, value)
+        else:
+            for k in range(OCCASIONS):
+                for w in range(5 + 60 * k, 9 + 60 * k):
+                    for n in range(8):
+                        words[k][w] = with_component(words[k][w], 2 * n + half, value)
+        full(ue, words, value == 32760)
+
+    # clip in the 256th beat of occasion 3, then clips only in dropped beats after the 256th
+    words = case.clean_channel(146)
+    words[3][255] = with_component(words[3][255], 13, 32761)
+    full(146, words, True)
+
+    words = case.clean_channel(147)
+    words[3] = words[3] + [CLIP_WORD] * 3
+    full(147, words, False)
+
+    # clips only in occasion headers and in configuration, clear and unknown packets inside the UE
+    words = case.clean_channel(148)
+    for k in range(OCCASIONS):
+        header = sre_model.TYPE_OCCASION | (148 << 8) | (k << 16)
+        case.packet(clip_header(with_component(header, 1, 0x7FFC | k), 2), words[k])
+        if k == 1:
+            header = sre_model.TYPE_GAIN | (64 << 32) | (0x7FF << 4)
+            case.packet(clip_header(with_component(header, 2, 0x7E40), 3), [CLIP_WORD] * 2)
+            header = sre_model.TYPE_OFFSETS
+            for r, value in enumerate((0x7FF8, 0x7FFA, 0x7FFD, 0x7FFF)):
+                header |= value << (32 + 16 * r)
+            case.packet(clip_header(header, 6) | (0x7FFF << 16), [CLIP_WORD])
+            case.packet(clip_header(sre_model.TYPE_CLEAR | (201 << 8)), [CLIP_WORD])
+            case.packet(clip_header(0x9 | (148 << 8)), [CLIP_WORD] * 3)
+    case.clips.append(False)
+    case.offsets(sre_model.RESET_OFFSETS)
+
+    # short occasions, without and with a clip in the last stored beat
+    words = case.clean_channel(149)
+    words[2] = words[2][:100]
+    full(149, words, False)
+
+    words = case.clean_channel(150)
+    words[1] = words[1][:100]
+    words[1][99] = with_component(words[1][99], 0, 32767)
+    full(150, words, True)
+
+    # Occasion 3 after occasion 1 closes the UE by sequence and is dropped.
+    # The first UE clipped in occasion 1, the second only in the dropped
+    # packet, and a packet with no UE open follows.
+    words = case.clean_channel(151)
+    words[1][200] = with_component(words[1][200], 15, 32760)
+    for k in (0, 1, 3):
+        case.occasion(151, k, words[k])
+    case.clips.append(True)
+
+    words = case.clean_channel(152)
+    case.occasion(152, 0, words[0])
+    case.occasion(152, 1, words[1])
+    case.occasion(152, 3, [CLIP_WORD] * WORDS)
+    case.clips.append(False)
+    case.occasion(153, 2, [CLIP_WORD] * WORDS)
+
+    full(153, case.clean_channel(153), False)
+
+    # clip in the first stored beat, closed by the occasion 0 header of the next, clean UE
+    words = case.clean_channel(154)
+    words[0][0] = with_component(words[0][0], 2, 32764)
+    case.occasion(154, 0, words[0])
+    case.occasion(154, 1, words[1])
+    case.clips.append(True)
+    full(155, case.clean_channel(155), False)
+
+    # clip in the last beat of occasion 2, closed short by a header-only occasion 3
+    words = case.clean_channel(156)
+    words[2][255] = with_component(words[2][255], 11, 32765)
+    words[3] = []
+    full(156, words, True)
+    full(157, case.clean_channel(157), False)
+
+    # One clipped component in a UE of its own, for every component of
+    # either port slot. The slots take alternate beats from reset.
+    ue = 160
+    for slot in range(2):
+        for index in range(16):
+            words = case.sample_words(2, 20000)
+            beat = (slot - len(case.beats) - 1) % 2
+            words[beat] = with_component(words[beat], index, 32760 + (index + slot) % 8)
+            case.occasion(ue, 0, words)
+            for k in range(1, OCCASIONS):
+                case.occasion(ue, k, [])
+            case.clips.append(True)
+            ue += 1
+
+    # idle cycles before some beats
+    for index in sorted(case.rng.sample(range(1, len(case.beats)), 60)):
+        tdata, tlast, _ = case.beats[index]
+        case.beats[index] = (tdata, tlast, case.rng.randint(1, 5))
+    return case
+
+
 BUILDERS = [case_workload, case_backpressure, case_phases, case_repeat, case_report_stall,
-            case_malformed, case_config, case_reset_a, case_reset_b, case_lanes1]
+            case_malformed, case_config, case_reset_a, case_reset_b, case_lanes1, case_clip]
 
 
 # ==============================================================================
@@ -502,9 +657,14 @@ def generate(folder, dump=None, quiet=False):
         band_ranks.update(ranks)
         group_differs += sum(any(g["rank"] != item["band"]["rank"] for g in item["groups"]) for item in trace)
         events |= tracker_events(trace)
+        clips = [bool(item["status"] & sre_model.STATUS_CLIP) for item in trace]
+        if case.clips is not None and clips != case.clips:
+            wrong = [index for index, (got, meant) in enumerate(zip(clips, case.clips)) if got != meant]
+            sys.exit(f"gen_cases: case {case.name} has {len(clips)} UEs against {len(case.clips)} planned, "
+                     f"clip bit differs from the plan in UEs {wrong}")
         if not quiet:
             print(f"{case.name:13s} in {inputs:6d}  mat {outputs:6d}  rpt {reports:3d}  "
-                  f"ranks {''.join(str(r) for r in ranks)}")
+                  f"ranks {''.join(str(r) for r in ranks)}  clip {sum(clips)}")
 
     # coverage of the rank decision
     if band_ranks != {1, 2, 3, 4} or group_differs == 0:
