@@ -13,8 +13,9 @@ THREADS  ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
-.PHONY: all tables cases check-generated bench bench-bad lanes1 function layout-checks early \
-        handoff-views handoff-ci ci signoff release power-breakdown power-breakdown-bad clean
+.PHONY: all tables cases check-generated case-reference case-compare case-compare-bad bench bench-bad \
+        lanes1 function layout-checks early handoff-views handoff-ci ci signoff release power-breakdown \
+        power-breakdown-bad clean
 
 all: ci
 
@@ -34,6 +35,66 @@ check-generated:
 	cmp $(BUILD)/generated/sre_tables_pkg.sv rtl/sre_tables_pkg.sv
 	$(PYTHON) model/gen_cases.py --check
 	$(PYTHON) model/float_check.py
+
+# ------------------------------------------------------------------------------
+# Cases against a reference set
+# ------------------------------------------------------------------------------
+
+REFERENCE        ?= $(BUILD)/reference/tests/cases
+CANDIDATE        ?= tests/cases
+REFERENCE_COMMIT ?= 4a80d4b
+CASE_BAD          = $(BUILD)/case_compare_bad
+
+# The cases of a committed release, as the reference
+case-reference:
+	rm -rf $(BUILD)/reference
+	mkdir -p $(BUILD)/reference
+	git archive $(REFERENCE_COMMIT) tests/cases | tar -x -C $(BUILD)/reference
+
+# Inputs, matrix and counts byte for byte, reports alike but for bit 14
+case-compare:
+	$(PYTHON) model/compare_cases.py $(REFERENCE) $(CANDIDATE)
+
+# The comparison on four damaged copies of the candidate: a report with bit 13
+# flipped, a changed matrix beat, a missing count file and a report line that
+# does not parse. Each copy must fail with its own message.
+case-compare-bad:
+	@rm -rf $(CASE_BAD)
+	@for fault in report matrix missing unparsed; do \
+	    mkdir -p $(CASE_BAD)/$$fault && \
+	    for path in $(abspath $(CANDIDATE))/*.hex; do ln -s $$path $(CASE_BAD)/$$fault/; done || exit 1; \
+	done
+	@rm $(CASE_BAD)/report/backpressure.rpt.hex $(CASE_BAD)/matrix/backpressure.mat.hex \
+	    $(CASE_BAD)/missing/backpressure.cnt.hex $(CASE_BAD)/unparsed/backpressure.rpt.hex
+	@$(PYTHON) -c 'import sys; lines = open(sys.argv[1]).read().splitlines(); \
+	    index = [n for n, line in enumerate(lines) if not line.startswith("//")][2]; \
+	    lines[index] = f"{int(lines[index], 16) ^ (1 << 13):032X}"; \
+	    open(sys.argv[2], "w").write("\n".join(lines) + "\n")' \
+	    $(CANDIDATE)/backpressure.rpt.hex $(CASE_BAD)/report/backpressure.rpt.hex
+	@sed '100s/0$$/1/; t; 100s/.$$/0/' $(CANDIDATE)/backpressure.mat.hex > $(CASE_BAD)/matrix/backpressure.mat.hex
+	@sed '4s/$$/ 0/' $(CANDIDATE)/backpressure.rpt.hex > $(CASE_BAD)/unparsed/backpressure.rpt.hex
+	@for item in report/backpressure.rpt.hex matrix/backpressure.mat.hex unparsed/backpressure.rpt.hex; do \
+	    ! cmp -s $(CASE_BAD)/$$item $(CANDIDATE)/$$(basename $$item) || \
+	        { echo "case-compare-bad: no fault could be made in $$item"; exit 1; }; \
+	done
+	@test ! -e $(CASE_BAD)/missing/backpressure.cnt.hex || \
+	    { echo "case-compare-bad: no missing file fault could be made"; exit 1; }
+	@for fault in report matrix missing unparsed; do \
+	    case $$fault in \
+	        report)   message="^FAIL backpressure.rpt.hex: report 2 differs from the reference outside bit 14, in bits 13$$";; \
+	        matrix)   message="^FAIL backpressure.mat.hex: differs from the reference at line 100$$";; \
+	        missing)  message="^FAIL backpressure.cnt.hex: missing in the candidate$$";; \
+	        unparsed) message="^FAIL backpressure.rpt.hex line 4: cannot parse";; \
+	    esac; \
+	    $(PYTHON) model/compare_cases.py $(REFERENCE) $(CASE_BAD)/$$fault > $(CASE_BAD)/$$fault.txt 2>&1; \
+	    status=$$?; \
+	    echo "$$fault fault:"; grep "^FAIL" $(CASE_BAD)/$$fault.txt; \
+	    if [ $$status -ne 1 ] || ! grep -q "$$message" $(CASE_BAD)/$$fault.txt \
+	        || [ $$(grep -c "^FAIL" $(CASE_BAD)/$$fault.txt) -ne 1 ]; then \
+	        echo "case-compare-bad: the comparison did not fail on the $$fault fault alone"; exit 1; \
+	    fi; \
+	done; \
+	echo "case-compare-bad: the comparison failed on each fault, as it must"
 
 # ------------------------------------------------------------------------------
 # Simulation
