@@ -55,7 +55,8 @@
       "+test=malformed",
       "+test=config",
       "+test=reset",
-      "+test=reset_start"
+      "+test=reset_start",
+      "+test=clip"
     ],
     "timescale": "1ns/1ps"
   },

@@ -64,6 +64,7 @@ module sre_tb_harness #(
   bit    measure_rate;
   bit    mid_reset;
   bit    offer_in_reset;
+  bit    check_freeze;
 
   logic [1:0]  mat_mode;
   int          mat_percent;
@@ -144,6 +145,11 @@ module sre_tb_harness #(
 
   int   matrix_latency_max;
   int   report_latency_max;
+
+  logic mat_ready_registered;
+  int   freeze_cycles;
+  int   freeze_clip_cycles;
+  int   clip_expected;
 
   int   ingress_errors;
   int   matrix_errors;
@@ -226,6 +232,9 @@ module sre_tb_harness #(
       count += (rpt_mem[i] !== '1) ? 1 : 0;
     if (count != rpt_total)
       abort($sformatf("%s.rpt.hex holds %0d reports, its count file says %0d", base, count, rpt_total));
+    for (int i = 0; i < rpt_total; i++)
+      if (rpt_mem[i][15] !== 1'b0 || rpt_mem[i][127:100] !== '0)
+        abort($sformatf("%s.rpt.hex report %0d sets reserved bit 15 or bits 127:100", base, i));
 
     // last beats of UEs that close normally
     ue_closes    = 0;
@@ -257,6 +266,10 @@ module sre_tb_harness #(
     if (check_latency && ue_closes != rpt_total)
       abort($sformatf("case %s closes %0d UEs normally but expects %0d reports", name, ue_closes, rpt_total));
 
+    clip_expected = 0;
+    for (int i = 0; i < rpt_limit; i++)
+      clip_expected += int'(rpt_mem[i][14]);
+
     $display("case %s: %0d ingress beats, %0d matrix beats, %0d reports (run uses %0d, %0d, %0d)",
              name, in_total, mat_total, rpt_total, in_limit, mat_limit, rpt_limit);
   endtask
@@ -273,6 +286,7 @@ module sre_tb_harness #(
     measure_rate       = 1'b0;
     mid_reset          = 1'b0;
     offer_in_reset     = 1'b0;
+    check_freeze       = 1'b0;
     mat_mode           = ALWAYS;
     mat_percent        = 100;
     mat_stall_permille = 0;
@@ -328,6 +342,17 @@ module sre_tb_harness #(
         check_latency    = 1'b1;
       end
       "lanes1": begin
+      end
+      "clip": begin
+        check_freeze       = 1'b1;
+        mat_mode           = RANDOM;
+        rpt_mode           = RANDOM;
+        mat_percent        = 70;
+        mat_stall_permille = 3;
+        mat_stall_max      = 40;
+        rpt_percent        = 60;
+        rpt_stall_permille = 1;
+        rpt_stall_max      = 1500;
       end
       default: abort({"unknown test ", test_name});
     endcase
@@ -658,8 +683,9 @@ module sre_tb_harness #(
     fields = "";
     if (actual[7:0] !== expected[7:0])
       fields = {fields, $sformatf(" ue %0d/%0d", expected[7:0], actual[7:0])};
-    if (actual[11:8] !== expected[11:8])
-      fields = {fields, $sformatf(" status(restart,sequence,long,short) %04b/%04b", expected[11:8], actual[11:8])};
+    if (actual[14] !== expected[14] || actual[11:8] !== expected[11:8])
+      fields = {fields, $sformatf(" status(clip,restart,sequence,long,short) %05b/%05b",
+                                  {expected[14], expected[11:8]}, {actual[14], actual[11:8]})};
     if (actual[13:12] !== expected[13:12])
       fields = {fields, $sformatf(" rank %0d/%0d", expected[13:12], actual[13:12])};
     if (actual[31:16] !== expected[31:16])
@@ -670,7 +696,7 @@ module sre_tb_harness #(
                                     $signed(expected[32 + 16 * r +: 16]), $signed(actual[32 + 16 * r +: 16]))};
     if (actual[99:96] !== expected[99:96])
       fields = {fields, $sformatf(" exponent %0d/%0d", expected[99:96], actual[99:96])};
-    if (actual[15:14] !== expected[15:14] || actual[127:100] !== expected[127:100])
+    if (actual[15] !== expected[15] || actual[127:100] !== expected[127:100])
       fields = {fields, " reserved bits"};
     $display("ERROR: cycle %0d: report %0d, %s, differs (expected/actual):%s",
              cycle, index, ue_label(index), fields);
@@ -692,6 +718,8 @@ module sre_tb_harness #(
     rpt_repeated       = 0;
     matrix_latency_max = 0;
     report_latency_max = 0;
+    freeze_cycles      = 0;
+    freeze_clip_cycles = 0;
     for (int i = 0; i < MAX_RPT; i++) begin
       close_cycle[i]    = 0;
       last_mat_cycle[i] = 0;
@@ -801,6 +829,21 @@ module sre_tb_harness #(
           rpt_ready_lost[i] <= 1'b1;
       end
     end
+  end
+
+  // The pipeline freezes while the matrix output register holds a beat
+  // against a low registered ready, which the bench sees at the ports as a
+  // valid beat in the cycle after a low tready.
+  initial
+    mat_ready_registered = 1'b1;
+
+  always @(posedge clk) begin
+    if (egress_active && m_axis_mat_tvalid === 1'b1 && mat_ready_registered === 1'b0) begin
+      freeze_cycles <= freeze_cycles + 1;
+      if (mat_index < mat_limit && rpt_mem[mat_index / BEATS_PER_UE][14] === 1'b1)
+        freeze_clip_cycles <= freeze_clip_cycles + 1;
+    end
+    mat_ready_registered <= m_axis_mat_tready;
   end
 
   // ============================================================================
@@ -1017,6 +1060,12 @@ module sre_tb_harness #(
       fail($sformatf("m_axis_mat lost %0d and repeated %0d beats", mat_lost, mat_repeated));
     if (rpt_lost != 0 || rpt_repeated != 0)
       fail($sformatf("m_axis_rpt lost %0d and repeated %0d reports", rpt_lost, rpt_repeated));
+
+    $display("clip: %0d of %0d expected reports have bit 14 set", clip_expected, rpt_limit);
+    $display("freeze: a matrix beat held against a low registered ready in %0d cycles, %0d of them in a UE with clip",
+             freeze_cycles, freeze_clip_cycles);
+    if (check_freeze && freeze_clip_cycles == 0)
+      fail("the freeze never held while the matrix of a UE with clip streamed");
 
     errors += ingress_errors + matrix_errors + report_errors;
     $display("FIGURE cycles %0d", cycle);
