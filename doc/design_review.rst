@@ -143,6 +143,11 @@ and its layout, gave cases 16 to 20. Each is covered by run 11, the ``make
 signoff`` of the clock-gated design, and by run 12, the release run of 1.1,
 which repeated its layout and figures.
 
+Cases 21 to 25 are those of the clip status bit of release 1.2 (report bit
+14), which commit aed1a7f adds to the RTL. Each is covered by bench run
+``test=clip``, whose case generator also fails unless the model's clip bit
+of every UE equals the one that the case was built for.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -238,3 +243,57 @@ which repeated its layout and figures.
        The rest serve data-path selects and the occasion buffer's controls
        across the macro field, which the floorplan cannot shorten.
      - Run 11, section 4 of its record: 4,244 such buffers.
+   * - 21
+     - A flag taken from the saturated 12-bit value would also be set by the
+       components 32,744 to 32,759, which round to exactly 2,047. No negative
+       component saturates, since -32,768 rounds to -2,048.
+     - Serious
+     - The flag is the rounded value compared with 2,047, which holds for
+       the components 32,760 to 32,767 alone (block specification,
+       section 2.1).
+     - Bench run ``test=clip``: 32,759, 32,760 and -32,768 in the I and the
+       Q half, each in a UE of its own, and a sweep of 32 UEs with one
+       clipped component each, over the 16 positions of both port slots.
+   * - 22
+     - Both port slots round every beat, so a flag taken from the rounding
+       alone would count headers, configuration beats and beats that are
+       dropped.
+     - Serious
+     - Only a sample beat that is written to the occasion buffer sets the
+       flag.
+     - Bench run ``test=clip``: clips only in occasion headers, in gain,
+       offsets, clear and unknown packets inside a UE, in three beats after
+       the 256th, in a dropped out-of-sequence packet and in a packet with no
+       UE open, each reported without clip.
+   * - 23
+     - A clip in the 256th beat of occasion 3 must reach the report of its
+       own UE, although the UE closes at that beat, and must not reach the
+       next UE, which can start at the next beat.
+     - Serious
+     - The end fields load the next value of the flag beside the status, and
+       a UE start clears it.
+     - Bench run ``test=clip``: a clip in the 256th beat of occasion 3 and
+       one in the first stored beat, each followed at once by a UE without
+       clip.
+   * - 24
+     - A UE that closes early, by sequence, after a short packet or at a
+       header-only occasion 3, ends its missing occasions without sample
+       beats, and must report the flag of what it stored.
+     - Moderate
+     - The close steps write no sample beat, so the flag keeps its value to
+       the end fields.
+     - Bench run ``test=clip``: sequence closes with a stored clip and with a
+       clip only in the dropped packet, short packets with and without a
+       clip in their last stored beat, and a clip closed by a header-only
+       occasion 3.
+   * - 25
+     - The flag travels in the UE record through the tracker, the occasion
+       buffer, the Gram accumulator and the scorer, whose record registers
+       hold under the freeze.
+     - Serious
+     - The record registers carry one more bit, under the same clock gates
+       and freeze as the rest of the record.
+     - Bench run ``test=clip``, under random backpressure on both streams.
+       The bench counts the cycles in which a matrix beat is held against a
+       low registered ready, and fails the run if none falls in a UE with
+       clip.
