@@ -13,7 +13,14 @@ THREADS  ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
-.PHONY: all tables cases check-generated case-reference case-compare case-compare-bad bench bench-bad \
+# Release 1.2 is release 1.1's layout with a metal-only change. Its RTL is
+# release 1.1's, in rtl/, with the patch in eco/ applied to a copy in the
+# build folder, and the bench, simulations and sign-off read that copy.
+ECO_BUILD   = $(BUILD)/eco
+ECO_PATCH   = eco/clip.patch
+export DESIGN_JSON := $(ECO_BUILD)/design.json
+
+.PHONY: all tables cases eco-source check-generated case-reference case-compare case-compare-bad bench bench-bad \
         lanes1 function layout-checks early handoff-views handoff-ci ci signoff release power-breakdown \
         power-breakdown-bad clean
 
@@ -36,6 +43,18 @@ check-generated:
 	$(PYTHON) model/gen_cases.py --check
 	$(PYTHON) model/float_check.py
 
+# The RTL of release 1.2, and a design file that names it
+eco-source: $(DESIGN_JSON)
+
+$(DESIGN_JSON): design.json $(ECO_PATCH) $(wildcard rtl/*.sv)
+	rm -rf $(ECO_BUILD)/rtl
+	mkdir -p $(ECO_BUILD)
+	cp -r rtl $(ECO_BUILD)/rtl
+	patch -s -d $(ECO_BUILD) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    design["files"] = [sys.argv[2] + "/" + path for path in design["files"]]; \
+	    json.dump(design, open(sys.argv[3], "w"), indent=2)' design.json $(ECO_BUILD) $@
+
 # ------------------------------------------------------------------------------
 # Cases against a reference set
 # ------------------------------------------------------------------------------
@@ -52,7 +71,7 @@ case-reference:
 	git archive $(REFERENCE_COMMIT) tests/cases | tar -x -C $(BUILD)/reference
 
 # Inputs, matrix and counts byte for byte, reports alike but for bit 14
-case-compare:
+case-compare: case-reference
 	$(PYTHON) model/compare_cases.py $(REFERENCE) $(CANDIDATE)
 
 # The comparison on four damaged copies of the candidate: a report with bit 13
@@ -100,15 +119,15 @@ case-compare-bad:
 # Simulation
 # ------------------------------------------------------------------------------
 
-bench:
+bench: eco-source
 	bash tb/run_bench.sh
 
-lanes1:
+lanes1: eco-source
 	bash tb/run_lanes1.sh
 
 # The bench on expected data with one matrix beat and one report repeated
 # must report both as lost.
-bench-bad:
+bench-bad: eco-source
 	sh tb/run_bench_bad.sh
 
 # ------------------------------------------------------------------------------
@@ -116,7 +135,7 @@ bench-bad:
 # ------------------------------------------------------------------------------
 
 # RTL, bench, mutants and coverage
-function:
+function: eco-source
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage \
 	    --out $(BUILD)/signoff/function
 
@@ -126,14 +145,15 @@ early: place
 	    --out $(BUILD)/signoff/early
 
 # The routed layout: legality, supplies, routes, constraints and slack
-layout-checks: final
+layout-checks: eco
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) \
 	    --only lock,structure,placement,macros,grid,routing,sdc,constrained,exceptions,slack,clocks,electrical \
 	    --out $(BUILD)/signoff/layout
 
 # Every check on a full rebuild. The sign-off run records its figures in
 # runs/signoff.csv, and the hand-off views take its parasitics.
-signoff: final picture check-floorplan check-physical equivalence scan-sim xprop lanes1 bench-bad
+signoff: eco-source eco report-eco picture check-floorplan check-physical equivalence scan-sim xprop lanes1 \
+         bench-bad case-compare case-compare-bad
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --record --out $(BUILD)/signoff/olingo_sre
 	$(MAKE) --no-print-directory handoff-views report-hold report-hold-step report-scan-enable \
 	    report-scan-enable-bad report-paths power-breakdown
@@ -156,7 +176,7 @@ release: signoff
 # ------------------------------------------------------------------------------
 
 POWER_RUN     ?= $(BUILD)/signoff/olingo_sre
-POWER_NETLIST ?= $(BUILD)/flow/final/olingo_sre.v
+POWER_NETLIST ?= $(BUILD)/flow/eco/final/olingo_sre.v
 POWER_TEXT    ?= $(BUILD)/power/power_breakdown.txt
 POWER_TSV     ?= $(BUILD)/power/power_breakdown.tsv
 POWER_BAD      = $(BUILD)/power_bad
@@ -208,7 +228,8 @@ power-breakdown-bad:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: check-generated function bench-bad lanes1 final check-floorplan check-floorplan-bad early \
+ci: eco-source check-generated case-compare case-compare-bad function bench-bad lanes1 final eco \
+    check-floorplan check-floorplan-bad early \
     layout-checks handoff-ci check-physical check-physical-bad report-hold-step-bad equivalence \
     scan-sim scan-sim-bad xprop xprop-bad
 	@echo "ci: $(words $^) passed, 0 failed"

@@ -4,13 +4,19 @@
 # ==============================================================================
 
 include = "signoff/olingo_sre.limits.toml"
-design  = "design.json"
+design  = "build/eco/design.json"
 patience = 3
 
+# Release 1.2: release 1.1's layout with the clip status bit made on its
+# spare cells, in the metal and via layers alone
 [files]
-synth = "build/flow/synth/olingo_sre.v"
-def   = "build/flow/final/olingo_sre.def"
-gds   = "build/flow/final/olingo_sre.gds"
+synth = "build/flow/eco/synth/olingo_sre.v"
+def   = "build/flow/eco/final/olingo_sre.def"
+gds   = "build/flow/eco/final/olingo_sre.gds"
+
+[frozen]
+start = "build/flow/final/olingo_sre.def"
+keep  = ["ports", "base_layers", "pins", "pin_order", "outline"]
 
 # ------------------------------------------------------------------------------
 # Macros, with the project's own simulation models

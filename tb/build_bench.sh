@@ -15,8 +15,8 @@ mkdir -p "$work"
 
 # Sources
 python3 - > "$work/sources.txt" <<'SCRIPT'
-import json
-design = json.load(open("design.json"))
+import json, os
+design = json.load(open(os.environ.get("DESIGN_JSON", "design.json")))
 for path in design["files"]:
     print(path)
 SCRIPT

@@ -4,7 +4,8 @@
 # Builds the testbench and runs every bench run
 # ==============================================================================
 
-# Sources and runs are taken from design.json. Arguments are added to every run.
+# Sources and runs are taken from design.json, or from the file that
+# DESIGN_JSON names. Arguments are added to every run.
 # BENCH_BUILD moves the build folder from build/tb.
 
 set -eu
@@ -20,8 +21,8 @@ work=$(cd "$work" && pwd)
 sh tb/build_bench.sh olingo_sre_tb "$work"
 
 python3 - > "$work/runs.txt" <<'EOF'
-import json
-for plusargs in json.load(open("design.json"))["bench"]["plusargs"]:
+import json, os
+for plusargs in json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["bench"]["plusargs"]:
     print(plusargs)
 EOF
 
