@@ -103,12 +103,26 @@ if {$corner eq "SS"} {
 # Each cell of a spare group is named after its cell type, so a changed
 # master shows. Every gate input must still be on the group's tie net, and
 # gates and ties must keep dont_touch. The threshold flavour is judged above.
+# A metal-only change lists the spares that it uses in its spare table, and
+# those alone may leave the tie net.
 if {$corner eq "SS"} {
     item spare_cells {
         set groups {}
         set cells 0
         set spare 0
+        set used {}
         set problems {}
+        if {[info exists ::spare_table]} {
+            set table [open $::spare_table]
+            gets $table
+            while {[gets $table line] >= 0} {
+                dict set used [lindex [split $line \t] 0] 1
+            }
+            close $table
+            if {![dict size $used]} {
+                error "spare table $::spare_table lists no spare"
+            }
+        }
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
             if {[$master getType] eq "CORE"} {
@@ -128,6 +142,7 @@ if {$corner eq "SS"} {
             if {![$inst isDoNotTouch]} {
                 lappend problems "[$inst getName] has lost dont_touch"
             }
+            if {[dict exists $used [$inst getName]]} continue
             foreach iterm [$inst getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set net [$iterm getNet]
@@ -148,8 +163,8 @@ if {$corner eq "SS"} {
         if {[llength $problems]} {
             list fail "[llength $problems] faults, first [lindex $problems 0]"
         } else {
-            list pass [format "%d groups of %d cells, %d cells, %.2f%% of %d cells, tied and dont_touch" \
-                [dict size $groups] [llength $first] $spare [expr {100.0 * $spare / $cells}] $cells]
+            list pass [format "%d groups of %d cells, %d cells, %.2f%% of %d cells, %d in use, the rest tied, all dont_touch" \
+                [dict size $groups] [llength $first] $spare [expr {100.0 * $spare / $cells}] $cells [dict size $used]]
         }
     }
 }

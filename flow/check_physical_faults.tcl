@@ -74,11 +74,22 @@ foreach inst [$block getInsts] {
 # Spare cells
 # ------------------------------------------------------------------------------
 
-# One spare NAND2 input is taken off its tie net, which needs dont_touch off
-# on both.
-set spare [$block findInst spare_001_nand2x1_2]
+# One spare NAND2 input that is still tied is taken off its tie net, which
+# needs dont_touch off on both.
+set spare NULL
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_\d+)_nand2x1_\d+$} [$inst getName] -> group]} continue
+    set net [[$inst findITerm A] getNet]
+    if {$net ne "NULL" && [$net getName] eq "${group}_low"} {
+        set spare $inst
+        break
+    }
+}
+if {$spare eq "NULL"} {
+    error "faults: no tied spare NAND2 is left"
+}
 $spare setDoNotTouch 0
-[$block findNet spare_001_low] setDoNotTouch 0
+[[$spare findITerm A] getNet] setDoNotTouch 0
 [$spare findITerm A] connect [odb::dbNet_create $block fault_spare_input]
 
 puts "Faults: leaf [$leaf getName] of $most pins slowed, RVT cells made SLVT, $count buffers added, $index loads added, [$spare getName] untied"

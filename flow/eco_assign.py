@@ -1,0 +1,598 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# eco_assign.py
+# Mapped logic difference onto the nearest spare cells
+# ==============================================================================
+
+import argparse
+import heapq
+import json
+import math
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from eco_diff import clean, liberty_cells, port_name, read_netlist  # noqa: E402
+
+
+def fail(message):
+    sys.exit(f"eco_assign: FAIL {message}")
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def centroid(points):
+    if not points:
+        return None
+    return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--diff", required=True, help="eco_diff.json")
+    parser.add_argument("--mapped", required=True, help="logic difference mapped onto spare types")
+    parser.add_argument("--places", required=True, help="instance centres of the start layout")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--spare-flop", default="SDFHx1_ASAP7_75t_R")
+    parser.add_argument("--arrivals", help="latest arrival at each cut-point net, in ps")
+    parser.add_argument("--cut-wire", type=float, default=2.8, help="delay of a cut point's added wire, in ps per um")
+    parser.add_argument("--buffer-slack", type=float, default=150.0, help="cut points below this slack are buffered, in ps")
+    parser.add_argument("--slack-margin", type=float, default=25.0, help="slack kept on the start layout's paths, in ps")
+    parser.add_argument("--register-arrival", type=float, default=420.0, help="arrival at a new register's output, in ps")
+    parser.add_argument("--required", type=float, default=950.0, help="required time at a register input less a margin, in ps")
+    parser.add_argument("--plan", required=True, help="connection commands for the layout session")
+    parser.add_argument("--table", required=True, help="spare table, tab separated")
+    args = parser.parse_args()
+
+    diff = json.loads(Path(args.diff).read_text())
+    cells = liberty_cells(args.liberty)
+
+    places = {}
+    masters = {}
+    odb_names = {}
+    for line in Path(args.places).read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) != 4:
+            fail(f"{args.places}: a line does not parse: {line!r}")
+        name = plain(fields[0])
+        places[name] = (float(fields[2]), float(fields[3]))
+        masters[name] = fields[1]
+        odb_names[name] = fields[0]
+
+    # Free spares by master
+    spares = {}
+    for name, master in masters.items():
+        match = re.fullmatch(r"spare_(\d+)_\w+_\d+", name)
+        if match:
+            spares.setdefault(master, []).append(name)
+    if not spares:
+        fail("the start layout has no spare cells")
+
+    ports, gates, assigns = read_netlist(args.mapped)
+    for gate, (master, _) in gates.items():
+        if master not in spares:
+            fail(f"mapped gate {gate} is a {master}, which no spare group holds")
+
+    # Ports of the mapped module
+    input_nets = {}
+    for net, entry in diff["inputs"].items():
+        input_nets[port_name(net) + "_in"] = ("cut", entry)
+    for net, entry in diff["state_inputs"].items():
+        input_nets[port_name(net) + "_in"] = ("state", entry)
+    for port, direction in ports.items():
+        if direction == "input" and port not in input_nets:
+            fail(f"mapped port {port} is not in the difference")
+    targets = diff["targets"]
+
+    # Nets of the mapped module: driver and loads
+    driver = {}
+    loads = {}
+    for gate, (master, pins) in gates.items():
+        for pin, net in pins.items():
+            if pin in cells[master]["outputs"]:
+                driver[net] = (gate, pin)
+            else:
+                loads.setdefault(net, []).append((gate, pin))
+    alias = {}
+    for left, right in assigns:
+        alias[left] = right
+
+    def source(net):
+        seen = 0
+        while net in alias:
+            net = alias[net]
+            seen += 1
+            if seen > 100:
+                fail(f"an assign loop at {net}")
+        return net
+
+    # Fixed points
+    fixed = {}
+    for port, (kind, entry) in input_nets.items():
+        if kind == "cut":
+            points = [places[plain(d)] for d in entry["drivers"] if plain(d) in places]
+            if not points:
+                fail(f"cut point {port} has no placed driver")
+            fixed[port] = centroid(points)
+
+    net_arrival = {}
+    net_slack = {}
+    if args.arrivals:
+        for line in Path(args.arrivals).read_text().splitlines():
+            fields = line.split("\t")
+            if len(fields) != 3:
+                fail(f"{args.arrivals}: a line does not parse: {line!r}")
+            net_arrival[fields[0]] = float(fields[1])
+            net_slack[fields[0]] = float(fields[2])
+    cut_arrival = {}
+    cut_slack = {}
+    for port, (kind, entry) in input_nets.items():
+        if kind == "cut":
+            known = [net_arrival[n] for n in entry["start_nets"] if n in net_arrival]
+            if args.arrivals and not known:
+                fail(f"cut point {port} has no arrival")
+            cut_arrival[port] = max(known) if known else args.register_arrival
+            slacks = [net_slack[n] for n in entry["start_nets"] if n in net_slack]
+            cut_slack[port] = min(slacks) if slacks else 1000.0
+
+    # A cut point with little slack of its own and several loads in the patch
+    # feeds them through one spare buffer, so that its own paths see one pin.
+    buffer_master = master_like(spares, "BUF")
+    buffered = 0
+    for port, (kind, entry) in sorted(input_nets.items()):
+        readers = [(gate, pin) for gate, (master, pins) in gates.items() for pin, net in pins.items()
+                   if source(net) == port and pin not in cells[master]["outputs"]]
+        if kind != "cut" or len(readers) < 2 or cut_slack[port] > args.buffer_slack or not buffer_master:
+            continue
+        inner = f"{port}_buffered"
+        for gate, pin in readers:
+            gates[gate][1][pin] = inner
+        gates[f"{port}_buffer"] = (buffer_master, {"A": port, "Y": inner})
+        buffered += 1
+    if buffered:
+        print(f"eco_assign: {buffered} cut points with little slack feed the patch through a spare buffer")
+
+    # Each group holds one AO22 but two inverters, so an AO22 whose inputs lie
+    # far from any free AO22 is built from an AOI22 and an inverter where that
+    # pair is nearer.
+    def group_of(name):
+        return name.split("_")[1]
+
+    reserve = {master: set(names) for master, names in spares.items()}
+    substituted = 0
+    candidates = []
+    for gate, (master, pins) in gates.items():
+        if not master.startswith("AO22"):
+            continue
+        output = next(pin for pin in pins if pin in cells[master]["outputs"])
+        reach = fan_in_ports(pins[output], driver, gates, cells, source)
+        points = [fixed[port] for port in reach if port in fixed]
+        if points:
+            candidates.append((gate, centroid(points)))
+    aoi_master = master_like(spares, "AOI22")
+    inv_master = master_like(spares, "INV")
+    for gate, want in sorted(candidates, key=lambda item: item[1]):
+        master = gates[gate][0]
+        options = []
+        for name in reserve[master]:
+            options.append((distance(places[name], want), "keep", name, None))
+        if aoi_master and inv_master:
+            inverters = {}
+            for name in reserve[inv_master]:
+                inverters.setdefault(group_of(name), name)
+            for name in reserve[aoi_master]:
+                if group_of(name) in inverters:
+                    options.append((distance(places[name], want) + 4.0, "split", name, inverters[group_of(name)]))
+        if not options:
+            continue
+        cost, action, first, second = min(options)
+        reserve[masters[first]].discard(first)
+        if action == "keep":
+            continue
+        reserve[inv_master].discard(second)
+        _, pins = gates.pop(gate)
+        output = next(pin for pin in pins if pin in cells[master]["outputs"])
+        inner = f"{gate}_inverted"
+        gates[f"{gate}_aoi"] = (aoi_master, {**{pin: net for pin, net in pins.items() if pin != output}, "Y": inner})
+        gates[f"{gate}_inv"] = (inv_master, {"A": inner, "Y": pins[output]})
+        substituted += 1
+    if substituted:
+        print(f"eco_assign: {substituted} AO22 cells built from an AOI22 and an inverter")
+    driver = {}
+    loads = {}
+    for gate, (master, pins) in gates.items():
+        for pin, net in pins.items():
+            if pin in cells[master]["outputs"]:
+                driver[net] = (gate, pin)
+            else:
+                loads.setdefault(net, []).append((gate, pin))
+
+    # Spare flops for the new registers, next to their siblings
+    flops_free = list(spares.get(args.spare_flop, []))
+    flop_of = {}
+    for index, target in enumerate(targets):
+        if target["kind"] != "new":
+            continue
+        register = target["register"]
+        stem = re.sub(r"\[\d+\](?=\$|$)", "[*]", register)
+        pattern = re.compile(re.escape(stem).replace(r"\[\*\]", r"\[\d+\]"))
+        siblings = [places[name] for name in places if name != register and pattern.fullmatch(name)]
+        if not siblings and target.get("gate"):
+            siblings = [places[target["gate"]]] if target["gate"] in places else []
+        if not siblings:
+            reach = fan_in_ports(f"target_{index}", driver, gates, cells, source)
+            siblings = [fixed[p] for p in reach if p in fixed]
+        want = centroid(siblings)
+        if want is None:
+            fail(f"no place is known for new register {register}")
+        if not flops_free:
+            fail(f"no spare flop is left for {register}")
+        best = min(flops_free, key=lambda name: distance(places[name], want))
+        flops_free.remove(best)
+        flop_of[register] = best
+        target["spare"] = best
+        target["want"] = want
+    for port, (kind, entry) in input_nets.items():
+        if kind == "state":
+            fixed[port] = places[flop_of[entry["register"]]]
+    target_place = {}
+    for index, target in enumerate(targets):
+        name = f"target_{index}"
+        if target["kind"] == "new":
+            target_place[name] = places[target["spare"]]
+        else:
+            if target["register"] not in places:
+                fail(f"register {target['register']} is not in the start layout")
+            target_place[name] = places[target["register"]]
+
+    # Gate positions by repeated averaging over their neighbours
+    position = {gate: None for gate in gates}
+    neighbours = {gate: [] for gate in gates}
+    for gate, (master, pins) in gates.items():
+        for pin, net in pins.items():
+            net = source(net)
+            if pin in cells[master]["outputs"]:
+                for load, _ in loads.get(net, []):
+                    neighbours[gate].append(("gate", load))
+                for left, right in assigns:
+                    if source(right) == net and left in target_place:
+                        neighbours[gate].append(("fixed", target_place[left]))
+                if net in target_place:
+                    neighbours[gate].append(("fixed", target_place[net]))
+            else:
+                if net in fixed:
+                    neighbours[gate].append(("fixed", fixed[net]))
+                elif net in driver:
+                    neighbours[gate].append(("gate", driver[net][0]))
+    everything = [p for p in fixed.values()] + list(target_place.values())
+    start = centroid(everything)
+    for gate in position:
+        position[gate] = start
+    for _ in range(200):
+        for gate in position:
+            points = [p if kind == "fixed" else position[p] for kind, p in neighbours[gate]]
+            if points:
+                position[gate] = centroid(points)
+
+    # Greedy assignment: the closest gate-to-spare pair first
+    free = {master: set(names) for master, names in spares.items()}
+    free[args.spare_flop] = set(flops_free)
+    chosen = {}
+    heap = []
+
+    def push(gate):
+        master = gates[gate][0]
+        if not free[master]:
+            fail(f"no spare {master} is left for gate {gate}")
+        best = min(free[master], key=lambda name: (distance(places[name], position[gate]), name))
+        heapq.heappush(heap, (distance(places[best], position[gate]), gate, best))
+
+    for gate in sorted(gates):
+        push(gate)
+    while heap:
+        cost, gate, spare = heapq.heappop(heap)
+        if gate in chosen:
+            continue
+        if spare not in free[gates[gate][0]]:
+            push(gate)
+            continue
+        free[gates[gate][0]].discard(spare)
+        chosen[gate] = spare
+        position[gate] = places[spare]
+
+    # Local search over the assignment: a cell moves to a free spare of its
+    # type, or swaps with another cell of its type, while that shortens the
+    # connections. Squared lengths weigh the long wires, since a spare gate or
+    # a small cut-point driver has little drive.
+    slot_of = {("gate", gate): spare for gate, spare in chosen.items()}
+    for index, target in enumerate(targets):
+        if target["kind"] == "new":
+            slot_of[("flop", target["register"])] = target["spare"]
+    state_owner = {port: ("flop", entry["register"]) for port, (kind, entry) in input_nets.items() if kind == "state"}
+    edges = []
+    for net in set(list(driver) + list(input_nets)) | {source(n) for n in loads}:
+        if net in input_nets:
+            start_end = state_owner.get(net, ("cut", net))
+        elif net in driver:
+            start_end = ("gate", driver[net][0])
+        else:
+            continue
+        for gate, _ in loads.get(net, []):
+            edges.append((start_end, ("gate", gate)))
+        for left, right in assigns:
+            if source(right) == net and left.startswith("target_"):
+                index = int(left.split("_")[1])
+                target = targets[index]
+                end = ("flop", target["register"]) if target["kind"] == "new" else ("fixed", target_place[left])
+                edges.append((start_end, end))
+        if net.startswith("target_"):
+            index = int(net.split("_")[1])
+            target = targets[index]
+            end = ("flop", target["register"]) if target["kind"] == "new" else ("fixed", target_place[net])
+            edges.append((start_end, end))
+    incident = {}
+    for number, (a, b) in enumerate(edges):
+        for end in (a, b):
+            if end[0] not in ("fixed", "cut"):
+                incident.setdefault(end, []).append(number)
+
+    def point(end):
+        if end[0] == "fixed":
+            return end[1]
+        if end[0] == "cut":
+            return fixed[end[1]]
+        return places[slot_of[end]]
+
+    # The cost is an estimate of each register input's arrival at SS, from
+    # the start layout's arrival at each cut point and from the clock-to-output
+    # of a new register, with 30 ps a gate and 1.9 ps a micrometre of wire, as
+    # spare gates of drive one showed. Arrivals within a margin of the
+    # required time weigh most, and wire length breaks ties.
+    fan_in = {}
+    for number, (a, b) in enumerate(edges):
+        fan_in.setdefault(b, []).append(a)
+    gate_order = []
+    seen_gates = set()
+
+    def visit_gate(end):
+        if end in seen_gates or end[0] != "gate":
+            return
+        seen_gates.add(end)
+        for a in fan_in.get(end, []):
+            visit_gate(a)
+        gate_order.append(end)
+
+    for end in list(fan_in):
+        visit_gate(end)
+    sinks = [end for end in fan_in if end[0] != "gate"]
+
+    # A cut point's driver is a small cell of the start layout, sized for its
+    # own loads, so the spare's wire costs it more.
+    def wire_delay(end):
+        return args.cut_wire if end[0] == "cut" else 1.9
+
+    def arrival_of(end, arrivals):
+        if end[0] == "gate":
+            return arrivals[end]
+        if end[0] == "flop":
+            return args.register_arrival
+        return cut_arrival.get(end[1], args.register_arrival)
+
+    def total_cost():
+        arrivals = {}
+        for end in gate_order:
+            arrivals[end] = 30.0 + max((arrival_of(a, arrivals) + wire_delay(a) * distance(point(a), point(end))
+                                        for a in fan_in.get(end, [])), default=0.0)
+        cost = 0.0
+        for end in sinks:
+            for a in fan_in[end]:
+                late = arrival_of(a, arrivals) + wire_delay(a) * distance(point(a), point(end)) - args.required
+                if late > 0:
+                    cost += late * late
+        # The added wire also slows the start layout's own paths through a
+        # cut point, which must keep their slack.
+        added = {}
+        for a, b in edges:
+            if a[0] == "cut":
+                added[a[1]] = added.get(a[1], 0.0) + distance(point(a), point(b))
+        for port, length in added.items():
+            late = args.cut_wire * length - (cut_slack.get(port, 1000.0) - args.slack_margin)
+            if late > 0:
+                cost += late * late
+        return cost + sum(distance(point(a), point(b)) for a, b in edges)
+
+    def local_cost(item):
+        return total_cost()
+
+    kind_of = {item: (masters[spare]) for item, spare in slot_of.items()}
+    free_all = {master: set(names) - set(slot_of.values()) for master, names in spares.items()}
+    for _ in range(100):
+        improved = False
+        for item in sorted(slot_of):
+            master = kind_of[item]
+            before = local_cost(item)
+            best = (0.0, None)
+            home = slot_of[item]
+            for spare in sorted(free_all[master]):
+                slot_of[item] = spare
+                gain = before - local_cost(item)
+                if gain > best[0] + 1e-6:
+                    best = (gain, ("move", spare))
+            slot_of[item] = home
+            for other in sorted(slot_of):
+                if other == item or kind_of[other] != master:
+                    continue
+                other_home = slot_of[other]
+                pair_before = before + local_cost(other)
+                slot_of[item], slot_of[other] = other_home, home
+                gain = pair_before - local_cost(item) - local_cost(other)
+                slot_of[item], slot_of[other] = home, other_home
+                if gain > best[0] + 1e-6:
+                    best = (gain, ("swap", other))
+            if best[1] is None:
+                continue
+            improved = True
+            action, what = best[1]
+            if action == "move":
+                free_all[master].discard(what)
+                free_all[master].add(home)
+                slot_of[item] = what
+            else:
+                slot_of[item], slot_of[what] = slot_of[what], home
+        # A register moves together with the gate that drives its D pin,
+        # since neither gains alone.
+        for item in sorted(slot_of):
+            if item[0] != "flop":
+                continue
+            feeders = [edges[n][0] for n in incident.get(item, []) if edges[n][1] == item and edges[n][0][0] == "gate"]
+            if len(feeders) != 1:
+                continue
+            feeder = feeders[0]
+            pair = (item, feeder)
+            homes = (slot_of[item], slot_of[feeder])
+            before = local_cost(item) + local_cost(feeder)
+            best = (0.0, None)
+            flop_master, gate_master = kind_of[item], kind_of[feeder]
+            for flop_spare in sorted(free_all[flop_master]):
+                group = flop_spare.split("_")[1]
+                for gate_spare in sorted(free_all[gate_master]):
+                    if gate_spare.split("_")[1] != group:
+                        continue
+                    slot_of[item], slot_of[feeder] = flop_spare, gate_spare
+                    gain = before - local_cost(item) - local_cost(feeder)
+                    if gain > best[0] + 1e-6:
+                        best = (gain, (flop_spare, gate_spare))
+            slot_of[item], slot_of[feeder] = homes
+            if best[1] is None:
+                continue
+            improved = True
+            for thing, home, new_spare in zip(pair, homes, best[1]):
+                free_all[kind_of[thing]].discard(new_spare)
+                free_all[kind_of[thing]].add(home)
+                slot_of[thing] = new_spare
+        if not improved:
+            break
+    for (kind, name), spare in slot_of.items():
+        if kind == "gate":
+            chosen[name] = spare
+            position[name] = places[spare]
+        else:
+            target = next(t for t in targets if t["register"] == name)
+            target["spare"] = spare
+            flop_of[name] = spare
+    for port, (kind, entry) in input_nets.items():
+        if kind == "state":
+            fixed[port] = places[flop_of[entry["register"]]]
+    longest = max((distance(point(a), point(b)), a, b) for a, b in edges)
+    print(f"eco_assign: longest connection {longest[0]:.1f} um")
+
+    # Nets: mapped internal nets become new nets, cut points take the start
+    # net whose driver is nearest to the gates that read it.
+    net_name = {}
+    for port, (kind, entry) in input_nets.items():
+        if kind == "cut":
+            readers = [position[g] for g, _ in loads.get(port, [])]
+            readers += [target_place[left] for left, right in assigns if source(right) == port and left in target_place]
+            want = centroid(readers) or fixed[port]
+            options = [(n, d) for n, d in zip(entry["start_nets"], entry["drivers"]) if plain(d) in places]
+            net_name[port] = min(options, key=lambda o: distance(places[plain(o[1])], want))[0]
+        else:
+            net_name[port] = f"eco_{flop_of[entry['register']]}_qn"
+    counter = 0
+    for gate, (master, pins) in sorted(gates.items()):
+        for pin, net in sorted(pins.items()):
+            net = source(net)
+            if net not in net_name:
+                net_name[net] = f"eco_net_{counter}"
+                counter += 1
+
+    plan = []
+    table = []
+    for index, target in enumerate(targets):
+        if target["kind"] == "new":
+            spare = target["spare"]
+            output_port = port_name(target["output"]) + "_in"
+            plan.append(f"eco_connect {{{odb_names[spare]}}} QN {{{net_name[output_port]}}}")
+    for gate, (master, pins) in sorted(gates.items()):
+        spare = chosen[gate]
+        for pin, net in sorted(pins.items()):
+            plan.append(f"eco_connect {{{odb_names[spare]}}} {pin} {{{net_name[source(net)]}}}")
+    for index, target in enumerate(targets):
+        net = source(f"target_{index}")
+        if net not in net_name:
+            fail(f"target_{index} ({target['register']}) is driven by nothing in the mapped logic")
+        pin_owner = target["spare"] if target["kind"] == "new" else target["register"]
+        plan.append(f"eco_connect {{{odb_names[pin_owner]}}} D {{{net_name[net]}}}")
+
+    # Which targets each spare serves
+    serves = {gate: set() for gate in gates}
+    for index, target in enumerate(targets):
+        stack = [source(f"target_{index}")]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen or net not in driver:
+                continue
+            seen.add(net)
+            gate = driver[net][0]
+            serves[gate].add(short(target["register"]))
+            stack.extend(source(n) for p, n in gates[gate][1].items() if p not in cells[gates[gate][0]]["outputs"])
+    for index, target in enumerate(targets):
+        if target["kind"] == "new":
+            spare = target["spare"]
+            table.append((spare, masters[spare], spare.split("_")[1], *places[spare],
+                          f"register {short(target['register'])}", distance(places[spare], target["want"])))
+    for gate in sorted(gates, key=lambda g: chosen[g]):
+        spare = chosen[gate]
+        table.append((spare, masters[spare], spare.split("_")[1], *places[spare],
+                      "logic for " + ", ".join(sorted(serves[gate])), distance(places[spare], position[gate])))
+
+    Path(args.plan).write_text("\n".join(plan) + "\n")
+    with open(args.table, "w") as handle:
+        handle.write("spare\tcell\tgroup\tx_um\ty_um\tfunction\tdistance_um\n")
+        for row in sorted(table):
+            handle.write("{}\t{}\t{}\t{:.1f}\t{:.1f}\t{}\t{:.1f}\n".format(*row))
+    used = {}
+    for row in table:
+        used[row[1]] = used.get(row[1], 0) + 1
+    print(f"eco_assign: {len(table)} spares in {len({row[2] for row in table})} groups: "
+          + ", ".join(f"{count} {cell}" for cell, count in sorted(used.items())))
+    print(f"eco_assign: {len(plan)} connections, {counter} new nets")
+
+
+def master_like(spares, stem):
+    found = sorted(master for master in spares if master.startswith(stem + "x"))
+    return found[0] if found else None
+
+
+def short(register):
+    return re.sub(r"\$_\w+$", "", register)
+
+
+def fan_in_ports(net, driver, gates, cells, source):
+    reach = set()
+    stack = [source(net)]
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in driver:
+            gate = driver[net][0]
+            master, pins = gates[gate]
+            stack.extend(source(n) for p, n in pins.items() if p not in cells[master]["outputs"])
+        else:
+            reach.add(net)
+    return reach
+
+
+if __name__ == "__main__":
+    main()
