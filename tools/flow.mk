@@ -103,6 +103,98 @@ final: route
 	@echo "final: $(FLOW_BUILD)/final/olingo_sre.def, .gds and .v"
 
 # ------------------------------------------------------------------------------
+# Metal-only change on release 1.1's layout
+# ------------------------------------------------------------------------------
+
+# The final layout above is the start. The new RTL is synthesized as the
+# base is, its difference from the start's netlist is mapped onto the spare
+# cell types, each gate takes a spare nearby, and the touched nets are routed
+# again. The result is the flow variant eco.
+FLOW_ECO_DESIGN  ?= $(FLOW_ROOT)/build/eco/design.json
+FLOW_ECO_RTL      = $(shell cd $(FLOW_ROOT) && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ECO_DESIGN))
+FLOW_ECO          = $(FLOW_BUILD)/eco
+FLOW_ECO_RESULTS  = $(FLOW_WORK)/results/asap7/olingo_sre/eco
+FLOW_ECO_START    = $(FLOW_RESULTS)/6_final.odb
+FLOW_ECO_WEAK     = *xp33_* *xp5_* INVx1_*
+FLOW_ORFS_ECO     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                    DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco \
+                    OPENROAD_EXE=$(FLOW_LAYOUT_TOOL) NUM_CORES=$(FLOW_THREADS)
+flow_config_value = $$(sed -n 's/^export $(1) *= *//p' $(FLOW_CONFIG))
+
+.PHONY: eco-synth eco eco-steps report-eco
+
+eco-synth:
+	@test -s $(FLOW_ECO_DESIGN) || { echo "eco-synth: no $(FLOW_ECO_DESIGN); make eco-source first"; exit 1; }
+	@mkdir -p $(FLOW_ECO)/synth
+	@cd $(FLOW_ROOT) && $(FLOW_STAGE) eco_synth $(FLOW_BUILD) $(FLOW_ECO)/synth/olingo_sre.v \
+	    $(FLOW_ECO_DESIGN) $(FLOW_ECO_RTL) tools/synth.tcl $(FLOW_SDCS) -- \
+	    sh -c '$(FLOW_SYNTH_TOOL) tools/synth.tcl $(FLOW_ECO)/synth $(FLOW_SDC) $(FLOW_ECO_RTL) \
+	        > $(FLOW_LOGS)/eco_synth.log 2>&1 || { tail -20 $(FLOW_LOGS)/eco_synth.log; exit 1; }'
+
+eco: final eco-synth
+	@cd $(FLOW_ROOT) && $(FLOW_STAGE) eco $(FLOW_BUILD) $(FLOW_ECO)/final/olingo_sre.def \
+	    $(FLOW_STAMPS)/final $(FLOW_STAMPS)/eco_synth flow/eco_diff.py flow/eco_assign.py flow/eco_places.tcl \
+	    flow/eco_arrivals.tcl flow/eco_route.tcl flow/eco_shapes.py tools/eco_map.tcl -- \
+	    sh -c '$(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk eco-steps > $(FLOW_LOGS)/eco.log 2>&1 \
+	        || { tail -30 $(FLOW_LOGS)/eco.log; exit 1; }'
+	@grep -h "^eco_diff: [0-9]\|^eco_assign: [0-9]\|^Eco:\|^eco_shapes:" $(FLOW_LOGS)/eco.log
+	@echo "eco: $(FLOW_ECO)/final/olingo_sre.def, .gds and .v; spare table $(FLOW_ECO)/spares.tsv"
+
+eco-steps:
+	rm -rf $(FLOW_ECO)/diff $(FLOW_ECO)/final $(FLOW_ECO_RESULTS)
+	mkdir -p $(FLOW_ECO)/diff $(FLOW_ECO)/final $(FLOW_ECO_RESULTS) $(FLOW_ECO)/reports
+	cd $(FLOW_ROOT) && python3 flow/eco_diff.py --start $(FLOW_BUILD)/final/olingo_sre.v \
+	    --new $(FLOW_ECO)/synth/olingo_sre.v --liberty $(FLOW_LIBS_SS) --weak $(FLOW_ECO_WEAK) --out $(FLOW_ECO)/diff
+	cd $(FLOW_ROOT) && python3 -c 'import json, sys; inputs = json.load(open(sys.argv[1]))["inputs"]; \
+	    print("\n".join(sorted({net for entry in inputs.values() for net in entry["start_nets"]})))' \
+	    $(FLOW_ECO)/diff/eco_diff.json > $(FLOW_ECO)/diff/cut_nets.txt
+	cd $(FLOW_ROOT) && $(call flow_session,eco/places,"read_db $(FLOW_ECO_START)" \
+	    "set places_file $(FLOW_ECO)/diff/places.tsv" "source flow/eco_places.tcl" \
+	    "set nets_file $(FLOW_ECO)/diff/cut_nets.txt" "set arrivals_file $(FLOW_ECO)/diff/arrivals.tsv" \
+	    "source flow/eco_arrivals.tcl")
+	cd $(FLOW_ROOT) && $(FLOW_SYNTH_TOOL) tools/eco_map.tcl $(FLOW_ECO)/diff/eco_mapped.v $(FLOW_ECO)/diff/eco_patch.v \
+	    $$(awk -F'\t' '$$1 ~ /^spare_/ && $$2 !~ /^(SDF|TIE)/ { print $$2 }' $(FLOW_ECO)/diff/places.tsv | sort -u) \
+	    > $(FLOW_ECO)/diff/eco_map.log 2>&1 || { tail -20 $(FLOW_ECO)/diff/eco_map.log; exit 1; }
+	cd $(FLOW_ROOT) && python3 flow/eco_assign.py --diff $(FLOW_ECO)/diff/eco_diff.json \
+	    --mapped $(FLOW_ECO)/diff/eco_mapped.v --places $(FLOW_ECO)/diff/places.tsv --liberty $(FLOW_LIBS_SS) \
+	    --arrivals $(FLOW_ECO)/diff/arrivals.tsv --plan $(FLOW_ECO)/plan.tcl --table $(FLOW_ECO)/spares.tsv
+	cd $(FLOW_ROOT) && $(call flow_session,eco/route,"read_db $(FLOW_ECO_START)" \
+	    "set ::env(MIN_ROUTING_LAYER) $(call flow_config_value,MIN_ROUTING_LAYER)" \
+	    "set ::env(MAX_ROUTING_LAYER) $(call flow_config_value,MAX_ROUTING_LAYER)" \
+	    "set ::env(MIN_CLK_ROUTING_LAYER) $(call flow_config_value,MIN_CLK_ROUTING_LAYER)" \
+	    "set eco_plan $(FLOW_ECO)/plan.tcl" "set eco_reports $(FLOW_ECO)/reports" \
+	    "source flow/eco_route.tcl" "write_db $(FLOW_ECO_RESULTS)/6_1_fill.odb") \
+	    || { tail -20 $(FLOW_BUILD)/eco/route.txt; exit 1; }
+	grep "^Eco:\|Number of violations" $(FLOW_BUILD)/eco/route.txt | tail -2
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/6_1_fill.sdc
+	$(FLOW_ORFS_ECO) do-6_report do-gds
+	$(call flow_session,eco/final_def,"read_db $(FLOW_ECO_RESULTS)/6_final.odb" \
+	    "write_def $(FLOW_ECO)/final/olingo_sre.def")
+	cp $(FLOW_ECO_RESULTS)/6_final.gds $(FLOW_ECO)/final/olingo_sre.gds
+	cp $(FLOW_ECO_RESULTS)/6_final.v $(FLOW_ECO)/final/olingo_sre.v
+	cd $(FLOW_ROOT) && python3 flow/eco_shapes.py $(FLOW_BUILD)/final/olingo_sre.def $(FLOW_ECO)/final/olingo_sre.def \
+	    --tsv $(FLOW_ECO)/shapes.tsv
+
+# Setup and hold of the new paths, and the worst of the layout, in both modes
+# at both corners, on the layout tool's own extraction
+report-eco: eco
+	@cd $(FLOW_ROOT) && for mode in func shift; do for corner in SS FF; do \
+	    $(call flow_session,eco/timing_$${mode}_$$corner,"read_db $(FLOW_ECO_RESULTS)/6_final.odb" \
+	        "set mode $$mode" "set corner $$corner" "set eco_plan $(FLOW_ECO)/plan.tcl" \
+	        "set spef_file $(FLOW_ECO)/reports/$$corner.spef" "source flow/eco_timing.tcl") \
+	        || { tail -20 $(FLOW_BUILD)/eco/timing_$${mode}_$$corner.txt; exit 1; }; \
+	done; done
+	@cd $(FLOW_BUILD)/eco && for mode in func shift; do for corner in SS FF; do \
+	    sed -n '/^Eco timing/,/^tns/p' timing_$${mode}_$$corner.txt; \
+	    grep "^setup\|^hold\|^worst " timing_$${mode}_$$corner.txt | sort -k2 -g | head -3; \
+	done; done
+
+# Release 1.2 is signed off on the variant eco. The checks and reports below
+# read it, and the floorplan checks read the base placement.
+FLOW_SIGNED_RESULTS = $(FLOW_ECO_RESULTS)
+FLOW_SIGNED         = $(FLOW_ECO)/final
+
+# ------------------------------------------------------------------------------
 # Reports and checks
 # ------------------------------------------------------------------------------
 
@@ -128,26 +220,26 @@ report-route:
 	@sed -n '/^Timing summary/,/^$$/p' $(FLOW_BUILD)/timing_route.txt $(FLOW_BUILD)/timing_route_fast.txt
 
 # Hold buffers of the final layout by class
-report-hold: final
-	@cd $(FLOW_ROOT) && $(call flow_session,hold_report,"read_db $(FLOW_RESULTS)/6_final.odb" \
+report-hold: eco
+	@cd $(FLOW_ROOT) && $(call flow_session,hold_report,"read_db $(FLOW_SIGNED_RESULTS)/6_final.odb" \
 	    "source flow/hold_report.tcl") || { tail -20 $(FLOW_BUILD)/hold_report.txt; exit 1; }
 	@sed -n '/^Hold buffers/,$$p' $(FLOW_BUILD)/hold_report.txt
 
 # Worst paths of each mode and corner, on the parasitics of a sign-off run
 FLOW_PATHS_SPEF ?= $(FLOW_ROOT)/build/signoff/olingo_sre/parasitics
-report-paths: final
+report-paths: eco
 	@for mode in func shift; do for corner in SS FF; do \
 	    test -s $(FLOW_PATHS_SPEF)/$$corner.spef || { echo "report-paths: no $(FLOW_PATHS_SPEF)/$$corner.spef"; exit 1; }; \
-	    cd $(FLOW_ROOT) && $(call flow_session,paths_$${mode}_$$corner,"read_db $(FLOW_RESULTS)/6_final.odb" \
+	    cd $(FLOW_ROOT) && $(call flow_session,paths_$${mode}_$$corner,"read_db $(FLOW_SIGNED_RESULTS)/6_final.odb" \
 	        "set mode $$mode" "set corner $$corner" "set spef $(FLOW_PATHS_SPEF)/$$corner.spef" \
 	        "source flow/path_report.tcl") || { tail -20 $(FLOW_BUILD)/paths_$${mode}_$$corner.txt; exit 1; }; \
 	    grep -h "^PATH" $(FLOW_BUILD)/paths_$${mode}_$$corner.txt; \
 	done; done
 
 # Cells and delay of the scan enable tree, on a sign-off run's SS parasitics
-report-scan-enable: final
+report-scan-enable: eco
 	@test -s $(FLOW_PATHS_SPEF)/SS.spef || { echo "report-scan-enable: no $(FLOW_PATHS_SPEF)/SS.spef"; exit 1; }
-	@cd $(FLOW_ROOT) && $(call flow_session,scan_enable,"read_db $(FLOW_RESULTS)/6_final.odb" \
+	@cd $(FLOW_ROOT) && $(call flow_session,scan_enable,"read_db $(FLOW_SIGNED_RESULTS)/6_final.odb" \
 	    "set spef $(FLOW_PATHS_SPEF)/SS.spef" "source flow/scan_enable_report.tcl") \
 	    || { tail -20 $(FLOW_BUILD)/scan_enable.txt; exit 1; }
 	@grep "^Scan enable:" $(FLOW_BUILD)/scan_enable.txt
@@ -157,7 +249,7 @@ report-scan-enable: final
 # of the SS parasitics without that leaf's net. Each must fail on its own
 # fault.
 FLOW_SCAN_ENABLE_BAD = $(FLOW_BUILD)/scan_enable_bad
-report-scan-enable-bad: final
+report-scan-enable-bad: eco
 	@test -s $(FLOW_PATHS_SPEF)/SS.spef || { echo "report-scan-enable-bad: no $(FLOW_PATHS_SPEF)/SS.spef"; exit 1; }
 	@rm -rf $(FLOW_SCAN_ENABLE_BAD) && mkdir -p $(FLOW_SCAN_ENABLE_BAD)
 	@perl -ne '$$id = $$1 if /^(\*\d+) scan_enable_0_0$$/; $$skip = $$hit = 1 if /^\*D_NET (\S+) / && ($$1 eq $$id || $$1 eq "scan_enable_0_0"); print unless $$skip; $$skip = 0 if /^\*END/; END { exit !$$hit }' \
@@ -171,7 +263,7 @@ report-scan-enable-bad: final
 	        spef=$(FLOW_PATHS_SPEF)/SS.spef; fault_case="source tests/cases/scan_enable_faults.tcl"; \
 	        expected="scan enable pins are off the scan_en tree"; \
 	    fi; \
-	    $(call flow_session,scan_enable_bad/$$fault,"read_db $(FLOW_RESULTS)/6_final.odb" "set fault $$fault" \
+	    $(call flow_session,scan_enable_bad/$$fault,"read_db $(FLOW_SIGNED_RESULTS)/6_final.odb" "set fault $$fault" \
 	        "$$fault_case" "set spef $$spef" "source flow/scan_enable_report.tcl"); \
 	    status=$$?; \
 	    echo "$$fault fault:"; grep -E "^(Case|Scan enable|Error)" $(FLOW_SCAN_ENABLE_BAD)/$$fault.txt; \
@@ -183,12 +275,12 @@ report-scan-enable-bad: final
 
 # Step of each endpoint's FF hold slack from the estimate that repair uses
 # to sign-off's extraction, against the margin of flow/config.mk
-report-hold-step: final
+report-hold-step: eco
 	@test -s $(FLOW_PATHS_SPEF)/FF.spef || { echo "report-hold-step: no $(FLOW_PATHS_SPEF)/FF.spef"; exit 1; }
-	@cd $(FLOW_ROOT) && $(call flow_session,hold_estimate,"read_db $(FLOW_RESULTS)/6_final.odb" \
+	@cd $(FLOW_ROOT) && $(call flow_session,hold_estimate,"read_db $(FLOW_SIGNED_RESULTS)/6_final.odb" \
 	    "set spef {}" "set out $(FLOW_BUILD)/hold_estimate.slacks" "source flow/hold_step.tcl") \
 	    || { tail -20 $(FLOW_BUILD)/hold_estimate.txt; exit 1; }
-	@cd $(FLOW_ROOT) && $(call flow_session,hold_extracted,"read_db $(FLOW_RESULTS)/6_final.odb" \
+	@cd $(FLOW_ROOT) && $(call flow_session,hold_extracted,"read_db $(FLOW_SIGNED_RESULTS)/6_final.odb" \
 	    "set spef $(FLOW_PATHS_SPEF)/FF.spef" "set out $(FLOW_BUILD)/hold_extracted.slacks" "source flow/hold_step.tcl") \
 	    || { tail -20 $(FLOW_BUILD)/hold_extracted.txt; exit 1; }
 	@python3 $(FLOW_ROOT)/flow/hold_step.py $(FLOW_BUILD)/hold_estimate.slacks $(FLOW_BUILD)/hold_extracted.slacks \
@@ -198,9 +290,9 @@ report-hold-step: final
 # does not parse, one endpoint dropped and an empty file. The estimate against
 # itself must pass, and each copy must fail on its own fault.
 FLOW_HOLD_STEP_BAD = $(FLOW_BUILD)/hold_step_bad
-report-hold-step-bad: final
+report-hold-step-bad: eco
 	@rm -rf $(FLOW_HOLD_STEP_BAD) && mkdir -p $(FLOW_HOLD_STEP_BAD)
-	@cd $(FLOW_ROOT) && $(call flow_session,hold_step_bad/estimate,"read_db $(FLOW_RESULTS)/6_final.odb" \
+	@cd $(FLOW_ROOT) && $(call flow_session,hold_step_bad/estimate,"read_db $(FLOW_SIGNED_RESULTS)/6_final.odb" \
 	    "set spef {}" "set out $(FLOW_HOLD_STEP_BAD)/estimate.slacks" "source flow/hold_step.tcl") \
 	    || { tail -20 $(FLOW_HOLD_STEP_BAD)/estimate.txt; exit 1; }
 	@cd $(FLOW_HOLD_STEP_BAD) && line=$$(( $$(wc -l < estimate.slacks) / 2 )) && \
@@ -230,13 +322,13 @@ report-hold-step-bad: final
 
 # Clock branches of the functional hold buffer chains at FF, on a sign-off
 # run's parasitics, with the buffers that were in place after the clock tree
-report-hold-trace: final
+report-hold-trace: eco
 	@test -s $(FLOW_PATHS_SPEF)/FF.spef || { echo "report-hold-trace: no $(FLOW_PATHS_SPEF)/FF.spef"; exit 1; }
 	@rm -f $(FLOW_BUILD)/hold_trace_cts.names
 	@cd $(FLOW_ROOT) && $(call flow_session,hold_trace_cts,"read_db $(FLOW_RESULTS)/4_cts.odb" \
 	    "set hold_names $(FLOW_BUILD)/hold_trace_cts.names" "source flow/hold_report.tcl") \
 	    || { tail -20 $(FLOW_BUILD)/hold_trace_cts.txt; exit 1; }
-	@cd $(FLOW_ROOT) && $(call flow_session,hold_trace,"read_db $(FLOW_RESULTS)/6_final.odb" \
+	@cd $(FLOW_ROOT) && $(call flow_session,hold_trace,"read_db $(FLOW_SIGNED_RESULTS)/6_final.odb" \
 	    "set spef $(FLOW_PATHS_SPEF)/FF.spef" "set earlier $(FLOW_BUILD)/hold_trace_cts.names" \
 	    "set margin $$(sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' $(FLOW_CONFIG))" \
 	    "source flow/hold_trace.tcl") || { tail -20 $(FLOW_BUILD)/hold_trace.txt; exit 1; }
@@ -262,13 +354,13 @@ check-floorplan-bad: place
 
 # The placed layout for utilization, then the final one at each corner for
 # all checks. A session that stops early leaves no CHECK PASS line.
-check-physical: final
+check-physical: eco
 	@cd $(FLOW_ROOT) && $(call flow_session,check_physical_placed,"read_db $(FLOW_RESULTS)/3_place.odb" \
 	    "set layout placed" "source flow/check_physical.tcl") || true
-	@cd $(FLOW_ROOT) && $(call flow_session,check_physical_SS,"read_db $(FLOW_RESULTS)/6_final.odb" \
-	    "set layout final" "set corner SS" "source flow/check_physical.tcl") || true
-	@cd $(FLOW_ROOT) && $(call flow_session,check_physical_FF,"read_db $(FLOW_RESULTS)/6_final.odb" \
-	    "set layout final" "set corner FF" "source flow/check_physical.tcl") || true
+	@cd $(FLOW_ROOT) && $(call flow_session,check_physical_SS,"read_db $(FLOW_SIGNED_RESULTS)/6_final.odb" \
+	    "set layout final" "set corner SS" "set spare_table $(FLOW_ECO)/spares.tsv" "source flow/check_physical.tcl") || true
+	@cd $(FLOW_ROOT) && $(call flow_session,check_physical_FF,"read_db $(FLOW_SIGNED_RESULTS)/6_final.odb" \
+	    "set layout final" "set corner FF" "set spare_table $(FLOW_ECO)/spares.tsv" "source flow/check_physical.tcl") || true
 	@cd $(FLOW_BUILD) && for part in placed SS FF; do \
 	        echo "$$part layout:"; grep -E "^(PASS|FAIL|INFO|CHECK|Error)" check_physical_$$part.txt; \
 	    done > check_physical.txt; \
@@ -278,10 +370,10 @@ check-physical: final
 # The same check on a copy of the final layout with a slowed clock leaf, SLVT
 # in place of RVT, a fifth of the core added, overloaded freeze and phasor
 # registers and one spare input untied. Each of the five checks must fail.
-check-physical-bad: final
-	@cd $(FLOW_ROOT) && $(call flow_session,check_physical_bad,"read_db $(FLOW_RESULTS)/6_final.odb" \
+check-physical-bad: eco
+	@cd $(FLOW_ROOT) && $(call flow_session,check_physical_bad,"read_db $(FLOW_SIGNED_RESULTS)/6_final.odb" \
 	    "set layout final" "set corner SS" "source flow/check_physical_faults.tcl" \
-	    "source flow/check_physical.tcl") || true
+	    "set spare_table $(FLOW_ECO)/spares.tsv" "source flow/check_physical.tcl") || true
 	@cd $(FLOW_BUILD) && grep -E "^(PASS|FAIL|INFO|CHECK|Faults)" check_physical_bad.txt; \
 	    for item in clock_ threshold_mix utilization/ setup/ spare_cells; do \
 	        if ! grep -q "^FAIL $$item" check_physical_bad.txt; then \
@@ -321,21 +413,21 @@ flow_equiv_job = printf '%s\n' \
     "coarse_cells: true" \
     "clock: ['clk']" \
     "constants: {scan_en: 0}" \
-    "hints: ['synth/stages']" \
+    "hints: ['eco/synth/stages']" \
     "threads: $(FLOW_THREADS)" \
     "budget_wall_s: 1800" \
     "report_json: 'equiv/$(basename $(1)).json'"
 
 # The scan outputs are tied low in the RTL and stitched in the layout, so
 # they leave the reference and a copy of the netlist.
-equivalence: final
+equivalence: eco
 	@rm -rf $(FLOW_EQUIV) && mkdir -p $(FLOW_EQUIV)
 	@cd $(FLOW_ROOT) && $(FLOW_SYNTH_TOOL) ref --top olingo_sre $(addprefix --lib ,$(FLOW_LIBS_SS)) \
-	    --remove-port scan_out --findings $(FLOW_EQUIV)/findings.txt -o $(FLOW_EQUIV)/ref.v $(FLOW_RTL) \
+	    --remove-port scan_out --findings $(FLOW_EQUIV)/findings.txt -o $(FLOW_EQUIV)/ref.v $(FLOW_ECO_RTL) \
 	    > $(FLOW_EQUIV)/ref.log 2>&1 || { tail -20 $(FLOW_EQUIV)/ref.log; exit 1; }
 	@perl -0pe 's/,(\s*)scan_out\)/)/; s/\(\s*scan_out,/(/; s/,\s*scan_out,/,/; \
 	    s/\boutput\s+\[15:0\]\s+scan_out;/wire [15:0] scan_out;/' \
-	    $(FLOW_BUILD)/final/olingo_sre.v > $(FLOW_EQUIV)/net.v
+	    $(FLOW_SIGNED)/olingo_sre.v > $(FLOW_EQUIV)/net.v
 	@$(call flow_equiv_job,net.v) > $(FLOW_EQUIV)/net.yaml
 	@cd $$(readlink -f $(FLOW_BUILD)) && \
 	    /usr/bin/time -f "equivalence: %e s elapsed, %M kB peak memory" -o logs/equivalence.time \
@@ -360,8 +452,8 @@ equivalence-bad: equivalence
 # ------------------------------------------------------------------------------
 
 FLOW_HANDOFF        ?= $(FLOW_ROOT)/build/handoff
-FLOW_HANDOFF_ODB    ?= $(FLOW_RESULTS)/6_final.odb
-FLOW_HANDOFF_FINAL  ?= $(FLOW_BUILD)/final
+FLOW_HANDOFF_ODB    ?= $(FLOW_SIGNED_RESULTS)/6_final.odb
+FLOW_HANDOFF_FINAL  ?= $(FLOW_SIGNED)
 FLOW_SIGNOFF_REPORT ?= $(FLOW_ROOT)/build/signoff/olingo_sre/report.json
 FLOW_HANDOFF_MODES   = func shift
 FLOW_HANDOFF_BAD     = $(FLOW_BUILD)/handoff_bad
@@ -381,7 +473,7 @@ flow_signed_off = grep -q "\"$$(sha256sum $(1) | cut -d' ' -f1)\"" $(FLOW_SIGNOF
 # extraction gives about 9% more capacitance. Each corner's views come from
 # a session of their own, timed from the functional constraints less their
 # driving cell, and so does each mode's SDC at each corner.
-handoff: final
+handoff: eco
 	@rm -rf $(FLOW_HANDOFF) && mkdir -p $(FLOW_HANDOFF)
 	@$(call flow_signed_off,$(FLOW_HANDOFF_FINAL)/olingo_sre.def) || \
 	    { echo "handoff: the sign-off run of $(FLOW_SIGNOFF_REPORT) is not of $(FLOW_HANDOFF_FINAL)/olingo_sre.def"; exit 1; }
@@ -455,10 +547,10 @@ handoff-check-bad: handoff
 	done; \
 	echo "handoff-check-bad: the check failed on the missing input delay, as it must"
 
-FLOW_FINAL_DEF ?= $(FLOW_BUILD)/final/olingo_sre.def
+FLOW_FINAL_DEF ?= $(FLOW_SIGNED)/olingo_sre.def
 FLOW_PICTURE   ?= $(FLOW_ROOT)/doc/layout.png
 
-picture: final
+picture: eco
 	@mkdir -p $(FLOW_LOGS)
 	@rm -f $(FLOW_BUILD)/layout.png
 	@cd $(FLOW_ROOT) && $(FLOW_PYTHON) flow/picture.py $(FLOW_FINAL_DEF) $(FLOW_BUILD)/layout.png 800 \

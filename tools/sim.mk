@@ -6,14 +6,16 @@
 SIM_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 SIM_BUILD   ?= $(SIM_ROOT)/build/sim3
 SIM_THREADS ?= 4
-SIM_NETLIST ?= $(SIM_ROOT)/build/flow/final/olingo_sre.v
+SIM_NETLIST ?= $(SIM_ROOT)/build/flow/eco/final/olingo_sre.v
 export FLOW_HOME ?= /opt/orfs/flow
 
 SIM_CELLS   = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_MODELS  = $(addprefix $(SIM_CELLS)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
               OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
 SIM_MACROS  = sim/fakeram_256x128.v sim/fakeram_256x64.v
-SIM_RTL     = $(shell cd $(SIM_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_DESIGN  ?= $(or $(DESIGN_JSON),design.json)
+SIM_RTL     = $(shell cd $(SIM_ROOT) && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SIM_DESIGN))
+SIM_EGRESS  = $(filter %/sre_egress.sv,$(SIM_RTL))
 SIM_BENCH   = tb/sre_tb_sink.sv tb/sre_tb_monitor.sv tb/sre_tb_harness.sv
 
 # Zero delay in four states, every register starting unknown
@@ -30,7 +32,7 @@ SIM_XPROP_BAD   = m_axis_mat_tvalid skid_count
 # ------------------------------------------------------------------------------
 
 $(SIM_NETLIST):
-	$(MAKE) --no-print-directory -C $(SIM_ROOT) final
+	$(MAKE) --no-print-directory -C $(SIM_ROOT) eco
 
 $(SIM_BUILD)/vt_netlist.v: $(SIM_NETLIST) $(SIM_ROOT)/tests/scan/vt_cells.tcl
 	@mkdir -p $(SIM_BUILD)
@@ -107,8 +109,8 @@ xprop-bad: $(SIM_BUILD)/vt_rtl.v
 	@cd $(SIM_ROOT); failed=0; \
 	    for register in $(SIM_XPROP_BAD); do \
 	        bad=$(SIM_BUILD)/xprop_bad/$$register; mkdir -p $$bad; \
-	        tclsh tests/xprop/drop_reset.tcl rtl/sre_egress.sv $$bad/sre_egress.sv $$register || exit 1; \
-	        design=$$(echo "$(SIM_RTL)" | sed "s#rtl/sre_egress.sv#$$bad/sre_egress.sv#"); \
+	        tclsh tests/xprop/drop_reset.tcl $(SIM_EGRESS) $$bad/sre_egress.sv $$register || exit 1; \
+	        design=$$(echo "$(SIM_RTL)" | sed "s#$(SIM_EGRESS)#$$bad/sre_egress.sv#"); \
 	        log=$$bad/run.log; \
 	        $(SIM_RUN) $$design $(SIM_BUILD)/vt_rtl.v $(SIM_BENCH) tests/xprop/xprop_tb.sv --top xprop_tb \
 	            +test=reset_start > $$log 2>&1; \
