@@ -144,7 +144,7 @@ signoff`` of the clock-gated design, and by run 12, the release run of 1.1,
 which repeated its layout and figures.
 
 Cases 21 to 25 are those of the clip status bit of release 1.2 (report bit
-14), which commit aed1a7f adds to the RTL. Each is covered by bench run
+14), which the patch ``eco/clip.patch`` adds to the RTL. Each is covered by bench run
 ``test=clip``, whose case generator also fails unless the model's clip bit
 of every UE equals the one that the case was built for.
 
@@ -270,8 +270,10 @@ of every UE equals the one that the case was built for.
        own UE, although the UE closes at that beat, and must not reach the
        next UE, which can start at the next beat.
      - Serious
-     - The end fields load the next value of the flag beside the status, and
-       a UE start clears it.
+     - The head's clip flags reach the UE's flag one cycle after the write,
+       and the end field also loads in the cycle after an occasion ends. A
+       UE start clears the UE's flag but not the value that the end field
+       takes in that cycle.
      - Bench run ``test=clip``: a clip in the 256th beat of occasion 3 and
        one in the first stored beat, each followed at once by a UE without
        clip.
@@ -297,3 +299,39 @@ of every UE equals the one that the case was built for.
        The bench counts the cycles in which a matrix beat is held against a
        low registered ready, and fails the run if none falls in a UE with
        clip.
+   * - 26
+     - A 16-input OR of the rounding's saturation terms behind the slot
+       registers, built from spare gates of drive one spread over 115 um,
+       misses setup at SS by 649 ps.
+     - Serious
+     - The head's clip flags are registered in four groups of four
+       components, and the spare assignment follows the start layout's
+       arrivals (run 14, attempts 1 to 3e).
+     - Run 14, ``make report-eco``: new paths +31.3 ps at SS.
+   * - 27
+     - The change gave each new register's output a net of its own, which
+       took the spare flops off the scan links that they drove (14 undriven
+       scan inputs).
+     - Serious
+     - The change joins the spare flop's existing output net, so the chains
+       keep their order.
+     - Run 14, sign-off's structure and constrained checks of the changed
+       layout (``make layout-checks``).
+   * - 28
+     - The hold step check passed a slack file that lacked an endpoint, and
+       the scan enable report passed a scan flop off the tree and a tree net
+       without parasitics.
+     - Moderate
+     - Both fail on these inputs now.
+     - ``make report-hold-step-bad`` (in CI) and ``make
+       report-scan-enable-bad`` (in ``make signoff``), run 13.
+   * - 29
+     - Release 1.1 has 1,523 functional hold buffers against 470, never
+       traced.
+     - Minor
+     - Traced in run 13: 1,003 sit on short paths between registers of two
+       different clock gates, where the derate of the unshared clock paths
+       needs the margin. The gates are to be copied by region in the next
+       base-layer release, and the second repair's margin derived from its
+       own step.
+     - Run 13, ``make report-hold-trace``.

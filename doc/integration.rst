@@ -15,7 +15,12 @@ its GDS, abstract LEF, SS and FF Liberty timing models, gate-level netlist,
 SPEF and the SDC of each mode and corner. ``make handoff`` writes these
 views into ``build/handoff``, and ``make handoff-pins`` checks that the
 LEF's 685 pins match the layout in name, layer, edge and shape. The layout
-holds 47 groups of spare cells (``spare_*``) for metal-only changes. The
+holds 47 groups of spare cells (``spare_*``) for metal-only changes.
+Release 1.2 uses 106 of them to add report bit 14 (clip), which is set when
+a sample component that the UE stored was saturated by the 12-bit rounding
+(interface description, section 6.2). Its LEF, pins and outline are those of
+release 1.1, and the bit leaves on the existing pin ``m_axis_rpt_tdata[14]``,
+which release 1.1 held at zero. The
 SoC carries four instances, each serving the sounding of two 100 MHz
 carriers. The macro is placed in N or MX only, so that its west edge faces
 the channel estimator and its east edge the cluster that holds the downlink

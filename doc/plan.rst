@@ -518,3 +518,16 @@ a gate enable behind a ready pin and the skew between gated branches, are
 recorded in run 10, and the RTL passed the locked testbench unchanged. The
 RTL freeze was declared again at commit f5229c2, the commit in which the
 egress output registers kept their multiplexers.
+
+Release 1.2 adds the clip status bit of section 2.1, a change of the
+specification. Its RTL is the patch ``eco/clip.patch`` on the frozen RTL,
+made as a metal-only change on release 1.1's spare cells (run 14). The head
+clip flags are registered in four groups of four components, because a
+16-input OR behind the rounding does not fit the cycle on spare gates, and
+the UE's flag takes them one cycle after the sample is written. The RTL
+freeze was declared again at commit ffd76ac, which adds the patch. The
+register tables above give release 1.1's widths. The patch adds one bit to
+the UE record in the tracker, the occasion buffer (both halves and the
+current record) and the Gram accumulator (pending, current, held and band
+records), and six registers in the ingress (four head clip groups, the UE's
+flag and its end field).

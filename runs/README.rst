@@ -32,6 +32,7 @@ Run  Purpose          Commit   Stage      WNS (ps)       TNS (ps)  Hold (ps)  DR
 11   Make signoff     d06e1ba  sign-off   +26.0          0         +12.5      0    0         11,368
 12   Release 1.1      4a80d4b  release    +26.0          0         +12.5      0    0         11,368
 13   Hold trace       11a2624  report     n/a            n/a       n/a        n/a  n/a       n/a
+14   Metal-only ECO   ffd76ac  route      +21.0 (flow)   0         +12.3      0    not read  11,368
 ===  ===============  =======  =========  =============  ========  =========  ===  ========  ========
 
 Area in runs 01 and 02 includes the 17,556 um2 of macros, and later runs
@@ -43,7 +44,13 @@ the working tree of 1e468b6 with the changes that ea1cad3 then committed.
 Runs 10a to 10d were partial sign-off runs or routed layouts of the working
 tree of 22b82a7 with the changes that commits f80780e to d06e1ba then
 committed, and layout 10e is that of run 11. Run 13 traced the hold
-buffers of the release 1.1 layout and changed no layout.
+buffers of the release 1.1 layout and changed no layout. Run 14 is the
+metal-only change of release 1.2 on that layout, judged on the layout
+tool's own extraction (flow) and by the sign-off layout checks, with its
+area the standard-cell area of release 1.1, since no cell was added.
+``eco_spares.tsv`` (which spare serves which function, and where) and
+``eco_shapes.tsv`` (changed shapes by layer) are written by ``make eco``
+through ``flow/eco_assign.py`` and ``flow/eco_shapes.py``.
 
 ``power_release_1_0.txt`` gives the workload power of the release 1.0
 layout, from the sign-off run of run 08, by class and by unit, and
