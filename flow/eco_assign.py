@@ -519,7 +519,7 @@ def main():
         if target["kind"] == "new":
             spare = target["spare"]
             output_port = port_name(target["output"]) + "_in"
-            plan.append(f"eco_connect {{{odb_names[spare]}}} QN {{{net_name[output_port]}}}")
+            plan.append(f"eco_output {{{odb_names[spare]}}} QN {{{net_name[output_port]}}}")
     for gate, (master, pins) in sorted(gates.items()):
         spare = chosen[gate]
         for pin, net in sorted(pins.items()):

@@ -48,6 +48,9 @@ proc eco_connect {inst_name pin_name net_name} {
         $iterm disconnect
         $old setDoNotTouch $old_kept
     }
+    if {[dict exists $::eco_alias $net_name]} {
+        set net_name [dict get $::eco_alias $net_name]
+    }
     set net [eco_find_net $net_name]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $block $net_name]
@@ -60,6 +63,30 @@ proc eco_connect {inst_name pin_name net_name} {
     $net setDoNotTouch $net_kept
     $inst setDoNotTouch $kept
     dict set ::eco_touched [$net getName] 1
+}
+
+# A spare flop's output already drives the next scan flop, so the change
+# joins that net instead of taking the pin off it. Later connections to the
+# plan's name for the output go to that net.
+set ::eco_alias [dict create]
+
+proc eco_output {inst_name pin_name net_name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || ![string match spare_* $inst_name]} {
+        error "eco: $inst_name is not a spare"
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        error "eco: $inst_name has no pin $pin_name"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        eco_connect $inst_name $pin_name $net_name
+    } else {
+        dict set ::eco_alias $net_name [$net getName]
+        dict set ::eco_touched [$net getName] 1
+    }
 }
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
