@@ -36,7 +36,7 @@ flow_session = printf '%s\n' $(2) > $(FLOW_BUILD)/$(1).tcl && \
     $(FLOW_LAYOUT_RUN) $(FLOW_BUILD)/$(1).tcl > $(FLOW_BUILD)/$(1).txt 2>&1
 
 .PHONY: synth floorplan place cts route final check-floorplan check-floorplan-bad \
-        check-physical check-physical-bad equivalence equivalence-bad handoff picture \
+        check-physical check-physical-bad equivalence equivalence-start equivalence-bad handoff picture \
         report-place report-cts report-route report-hold report-hold-step report-hold-step-bad \
         report-hold-trace report-scan-enable report-scan-enable-bad report-paths flow-clean
 
@@ -394,6 +394,7 @@ FLOW_LIBS_SS = $(foreach vt,LVT RVT SLVT,\
                    $(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
                $(FLOW_LIB_DIR)/fakeram_256x128.lib $(FLOW_LIB_DIR)/fakeram_256x64.lib
 
+FLOW_EQUIV_HINTS ?= 'synth/stages', 'eco/synth/stages'
 flow_comma := ,
 flow_empty :=
 flow_space := $(flow_empty) $(flow_empty)
@@ -413,13 +414,18 @@ flow_equiv_job = printf '%s\n' \
     "coarse_cells: true" \
     "clock: ['clk']" \
     "constants: {scan_en: 0}" \
-    "hints: ['eco/synth/stages']" \
+    "hints: [$(FLOW_EQUIV_HINTS)]" \
     "threads: $(FLOW_THREADS)" \
     "budget_wall_s: 1800" \
     "report_json: 'equiv/$(basename $(1)).json'"
 
 # The scan outputs are tied low in the RTL and stitched in the layout, so
-# they leave the reference and a copy of the netlist.
+# they leave the reference and a copy of the netlist. equivalence-start
+# proves release 1.1's layout, the start of the change, against its own RTL.
+equivalence-start: final
+	@$(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk equivalence FLOW_SIGNED=$(FLOW_BUILD)/final \
+	    FLOW_ECO_RTL="$(FLOW_RTL)" FLOW_EQUIV_HINTS="'synth/stages'"
+
 equivalence: eco
 	@rm -rf $(FLOW_EQUIV) && mkdir -p $(FLOW_EQUIV)
 	@cd $(FLOW_ROOT) && $(FLOW_SYNTH_TOOL) ref --top olingo_sre $(addprefix --lib ,$(FLOW_LIBS_SS)) \
