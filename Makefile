@@ -230,7 +230,7 @@ power-breakdown-bad:
 
 ci: eco-source check-generated case-compare case-compare-bad function bench-bad lanes1 final eco \
     check-floorplan check-floorplan-bad early \
-    layout-checks handoff-ci check-physical check-physical-bad report-hold-step-bad equivalence \
+    layout-checks handoff-ci check-physical check-physical-bad report-hold-step-bad equivalence-start \
     scan-sim scan-sim-bad xprop xprop-bad
 	@echo "ci: $(words $^) passed, 0 failed"
 
