@@ -395,6 +395,7 @@ FLOW_LIBS_SS = $(foreach vt,LVT RVT SLVT,\
                $(FLOW_LIB_DIR)/fakeram_256x128.lib $(FLOW_LIB_DIR)/fakeram_256x64.lib
 
 FLOW_EQUIV_HINTS ?= 'synth/stages', 'eco/synth/stages'
+FLOW_EQUIV_RTL   ?= $(FLOW_ECO_RTL)
 flow_comma := ,
 flow_empty :=
 flow_space := $(flow_empty) $(flow_empty)
@@ -424,12 +425,12 @@ flow_equiv_job = printf '%s\n' \
 # proves release 1.1's layout, the start of the change, against its own RTL.
 equivalence-start: final
 	@$(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk equivalence FLOW_SIGNED=$(FLOW_BUILD)/final \
-	    FLOW_ECO_RTL="$(FLOW_RTL)" FLOW_EQUIV_HINTS="'synth/stages'"
+	    FLOW_EQUIV_RTL="$(FLOW_RTL)" FLOW_EQUIV_HINTS="'synth/stages'"
 
 equivalence: eco
 	@rm -rf $(FLOW_EQUIV) && mkdir -p $(FLOW_EQUIV)
 	@cd $(FLOW_ROOT) && $(FLOW_SYNTH_TOOL) ref --top olingo_sre $(addprefix --lib ,$(FLOW_LIBS_SS)) \
-	    --remove-port scan_out --findings $(FLOW_EQUIV)/findings.txt -o $(FLOW_EQUIV)/ref.v $(FLOW_ECO_RTL) \
+	    --remove-port scan_out --findings $(FLOW_EQUIV)/findings.txt -o $(FLOW_EQUIV)/ref.v $(FLOW_EQUIV_RTL) \
 	    > $(FLOW_EQUIV)/ref.log 2>&1 || { tail -20 $(FLOW_EQUIV)/ref.log; exit 1; }
 	@perl -0pe 's/,(\s*)scan_out\)/)/; s/\(\s*scan_out,/(/; s/,\s*scan_out,/,/; \
 	    s/\boutput\s+\[15:0\]\s+scan_out;/wire [15:0] scan_out;/' \
