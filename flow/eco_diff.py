@@ -377,6 +377,8 @@ def main():
         else:
             targets.append({"register": reg, "kind": "new", "d": pins["D"], "enable": enable,
                             "gate": clock_driver[0] if enable else None})
+    if not targets:
+        fail("no register of the new netlist differs from the start layout")
     new_names = set(new_regs)
     for reg in start_regs:
         if reg not in new_names and not spare_pattern.fullmatch(reg):
