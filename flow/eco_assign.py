@@ -92,14 +92,7 @@ def main():
     targets = diff["targets"]
 
     # Nets of the mapped module: driver and loads
-    driver = {}
-    loads = {}
-    for gate, (master, pins) in gates.items():
-        for pin, net in pins.items():
-            if pin in cells[master]["outputs"]:
-                driver[net] = (gate, pin)
-            else:
-                loads.setdefault(net, []).append((gate, pin))
+    driver, loads = connections(gates, cells)
     alias = {}
     for left, right in assigns:
         alias[left] = right
@@ -205,14 +198,7 @@ def main():
         substituted += 1
     if substituted:
         print(f"eco_assign: {substituted} AO22 cells built from an AOI22 and an inverter")
-    driver = {}
-    loads = {}
-    for gate, (master, pins) in gates.items():
-        for pin, net in pins.items():
-            if pin in cells[master]["outputs"]:
-                driver[net] = (gate, pin)
-            else:
-                loads.setdefault(net, []).append((gate, pin))
+    driver, loads = connections(gates, cells)
 
     # Spare flops for the new registers, next to their siblings
     flops_free = list(spares.get(args.spare_flop, []))
@@ -565,6 +551,18 @@ def main():
     print(f"eco_assign: {len(table)} spares in {len({row[2] for row in table})} groups: "
           + ", ".join(f"{count} {cell}" for cell, count in sorted(used.items())))
     print(f"eco_assign: {len(plan)} connections, {counter} new nets")
+
+
+def connections(gates, cells):
+    driver = {}
+    loads = {}
+    for gate, (master, pins) in gates.items():
+        for pin, net in pins.items():
+            if pin in cells[master]["outputs"]:
+                driver[net] = (gate, pin)
+            else:
+                loads.setdefault(net, []).append((gate, pin))
+    return driver, loads
 
 
 def master_like(spares, stem):
