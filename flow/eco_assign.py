@@ -47,6 +47,8 @@ def main():
     parser.add_argument("--slack-margin", type=float, default=25.0, help="slack kept on the start layout's paths, in ps")
     parser.add_argument("--register-arrival", type=float, default=420.0, help="arrival at a new register's output, in ps")
     parser.add_argument("--required", type=float, default=950.0, help="required time at a register input less a margin, in ps")
+    parser.add_argument("--long-net", type=float, default=90.0, help="a spare-driven net with a longer half perimeter takes a spare buffer, in um")
+    parser.add_argument("--near-load", type=float, default=20.0, help="loads within this of the driver stay on its net, in um")
     parser.add_argument("--plan", required=True, help="connection commands for the layout session")
     parser.add_argument("--table", required=True, help="spare table, tab separated")
     args = parser.parse_args()
@@ -478,6 +480,78 @@ def main():
             fixed[port] = places[flop_of[entry["register"]]]
     longest = max((distance(point(a), point(b)), a, b) for a, b in edges)
     print(f"eco_assign: longest connection {longest[0]:.1f} um")
+
+    # A spare gate or spare flop has the drive of a x1 cell. In run 14 the
+    # QN of a spare flop drove 115 um to its far load, and the net's slew at
+    # SS was 0.377 ns against the 0.32 ns limit. A net driven by a spare gate
+    # or flop (not a spare buffer) whose half perimeter around driver and
+    # loads exceeds --long-net um takes the free spare buffer nearest its
+    # driver, and the loads farther than --near-load um move behind it.
+    driver, loads = connections(gates, cells)
+    buffer_free = sorted(free_all.get(buffer_master, set())) if buffer_master else []
+
+    def driver_place(net):
+        if net in input_nets:
+            kind, entry = input_nets[net]
+            return places[flop_of[entry["register"]]] if kind == "state" else None
+        if net in driver:
+            return places[chosen[driver[net][0]]]
+        return None
+
+    def load_places(net):
+        found = [(places[chosen[gate]], ("gate", gate, pin)) for gate, pin in loads.get(net, [])]
+        for left, right in assigns:
+            if source(right) == net and left in target_place:
+                index = int(left.split("_")[1])
+                where = places[targets[index]["spare"]] if targets[index]["kind"] == "new" else target_place[left]
+                found.append((where, ("target", left, None)))
+        if net in target_place:
+            index = int(net.split("_")[1])
+            where = places[targets[index]["spare"]] if targets[index]["kind"] == "new" else target_place[net]
+            found.append((where, ("target", net, None)))
+        return found
+
+    long_nets = []
+    for net in sorted(set(driver) | {p for p, (k, _) in input_nets.items() if k == "state"}):
+        origin = driver_place(net)
+        if origin is None:
+            continue
+        if net in driver and gates[driver[net][0]][0] == buffer_master:
+            continue
+        reach = load_places(net)
+        xs = [origin[0]] + [where[0] for where, _ in reach]
+        ys = [origin[1]] + [where[1] for where, _ in reach]
+        length = max(xs) - min(xs) + max(ys) - min(ys)
+        long_nets.append((length, net, origin, reach))
+    long_nets.sort(reverse=True)
+    for length, net, _, _ in long_nets[:5]:
+        print(f"eco_assign: spare-driven net {net}: half perimeter {length:.1f} um")
+    long_buffers = 0
+    for length, net, origin, reach in long_nets:
+        if length <= args.long_net:
+            break
+        far = [(where, what) for where, what in reach if distance(origin, where) > args.near_load]
+        if not far:
+            continue
+        movable = [what for _, what in far if what[0] == "gate"]
+        if len(movable) != len(far):
+            fail(f"net {net} is {length:.1f} um long and a far load is a register input, which no spare buffer serves here")
+        if not buffer_free:
+            fail(f"net {net} is {length:.1f} um long and no spare buffer is left")
+        spare = min(buffer_free, key=lambda name: (distance(places[name], origin), name))
+        buffer_free.remove(spare)
+        inner = f"{net}_long"
+        for _, gate, pin in movable:
+            gates[gate][1][pin] = inner
+        name = f"{net}_long_buffer"
+        gates[name] = (buffer_master, {"A": net, "Y": inner})
+        chosen[name] = spare
+        position[name] = places[spare]
+        long_buffers += 1
+        print(f"eco_assign: net {net} ({length:.1f} um) drives {len(movable)} far loads through {spare}, "
+              f"{distance(places[spare], origin):.1f} um from its driver")
+    if long_buffers:
+        driver, loads = connections(gates, cells)
 
     # Nets: mapped internal nets become new nets, cut points take the start
     # net whose driver is nearest to the gates that read it.
