@@ -152,7 +152,7 @@ layout-checks: eco
 
 # Every check on a full rebuild. The sign-off run records its figures in
 # runs/signoff.csv, and the hand-off views take its parasitics.
-signoff: eco-source eco report-eco picture check-floorplan check-physical equivalence scan-sim xprop lanes1 \
+signoff: eco-source eco report-eco picture check-floorplan check-physical equivalence equivalence-bad scan-sim xprop lanes1 \
          bench-bad case-compare case-compare-bad
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --record --out $(BUILD)/signoff/olingo_sre
 	$(MAKE) --no-print-directory handoff-views report-hold report-hold-step report-scan-enable \
@@ -160,7 +160,8 @@ signoff: eco-source eco report-eco picture check-floorplan check-physical equiva
 
 # The hand-off views and their checks, against the sign-off run of the same
 # layout
-handoff-views: handoff-check handoff-check-bad handoff-pins handoff-pins-bad interface-table
+handoff-views: handoff-check handoff-check-bad handoff-pins handoff-pins-bad handoff-compare handoff-compare-bad \
+               interface-table
 
 # In CI the views take the parasitics and figures of the layout checks.
 handoff-ci: layout-checks
@@ -230,7 +231,7 @@ power-breakdown-bad:
 
 ci: eco-source check-generated case-compare case-compare-bad function bench-bad lanes1 final eco \
     check-floorplan check-floorplan-bad early \
-    layout-checks handoff-ci check-physical check-physical-bad report-hold-step-bad equivalence-start \
+    layout-checks handoff-ci check-physical check-physical-bad report-hold-step-bad equivalence equivalence-bad \
     scan-sim scan-sim-bad xprop xprop-bad
 	@echo "ci: $(words $^) passed, 0 failed"
 

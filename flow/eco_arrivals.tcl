@@ -4,7 +4,10 @@
 # ==============================================================================
 #
 # Run in a session that has read the start layout, with nets_file (one net a
-# line) and arrivals_file set. Times are at SS in the functional mode.
+# line) and arrivals_file set. Times are at SS in the functional mode. Beside
+# arrivals_file, NAME_clocks.tsv gets the late and early arrival of the clock
+# at each register's clock pin, spare flops included, for the required times
+# of the change's register inputs.
 
 source [file join [file dirname [info script]] corner_libraries.tcl]
 read_corner_libraries SS
@@ -44,3 +47,26 @@ while {[gets $in name] >= 0} {
 }
 close $in
 close $out
+
+set clocks_file [file rootname $arrivals_file]_clocks.tsv
+set out [open $clocks_file w]
+set count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} continue
+    set pin [get_pins [$iterm getName]]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
+        error "eco: no clock arrival at [$iterm getName]"
+    }
+    puts $out [format "%s\t%.1f\t%.1f" [$inst getName] $late $early]
+    incr count
+}
+close $out
+if {$count == 0} {
+    error "eco: no register clock pin found"
+}
+puts "eco_arrivals: clock arrivals at $count registers"

@@ -8,6 +8,7 @@ import argparse
 import heapq
 import json
 import math
+import random
 import re
 import sys
 from pathlib import Path
@@ -48,7 +49,18 @@ def main():
     parser.add_argument("--register-arrival", type=float, default=420.0, help="arrival at a new register's output, in ps")
     parser.add_argument("--required", type=float, default=950.0, help="required time at a register input less a margin, in ps")
     parser.add_argument("--long-net", type=float, default=90.0, help="a spare-driven net with a longer half perimeter takes a spare buffer, in um")
+    parser.add_argument("--buffer-reach", type=float, default=30.0, help="farthest spare buffer from a long net's driver, in um")
     parser.add_argument("--near-load", type=float, default=20.0, help="loads within this of the driver stay on its net, in um")
+    parser.add_argument("--anneal-steps", type=int, default=20000, help="annealing steps after the first descent")
+    parser.add_argument("--anneal-seed", type=int, default=1, help="seed of the annealing draws")
+    parser.add_argument("--anneal-start", type=float, default=2000.0, help="first temperature, in cost units")
+    parser.add_argument("--anneal-end", type=float, default=5.0, help="last temperature, in cost units")
+    parser.add_argument("--clocks", help="late and early clock arrival at each register, in ps")
+    parser.add_argument("--period", type=float, default=714.0, help="clock period, in ps")
+    parser.add_argument("--setup", type=float, default=35.0, help="setup time of a spare flop, in ps")
+    parser.add_argument("--uncertainty", type=float, default=21.0, help="setup uncertainty, in ps")
+    parser.add_argument("--clock-to-output", type=float, default=105.0, help="clock to QN of a spare flop, in ps")
+    parser.add_argument("--required-margin", type=float, default=10.0, help="margin below the required time, in ps")
     parser.add_argument("--plan", required=True, help="connection commands for the layout session")
     parser.add_argument("--table", required=True, help="spare table, tab separated")
     args = parser.parse_args()
@@ -126,6 +138,17 @@ def main():
                 fail(f"{args.arrivals}: a line does not parse: {line!r}")
             net_arrival[fields[0]] = float(fields[1])
             net_slack[fields[0]] = float(fields[2])
+    clock_arrival = {}
+    if args.clocks:
+        for line in Path(args.clocks).read_text().splitlines():
+            fields = line.split("\t")
+            if len(fields) != 3:
+                fail(f"{args.clocks}: a line does not parse: {line!r}")
+            clock_arrival[plain(fields[0])] = (float(fields[1]), float(fields[2]))
+        needed = [t["register"] for t in targets if t["kind"] != "new"] + spares.get(args.spare_flop, [])
+        for name in needed:
+            if name not in clock_arrival:
+                fail(f"{args.clocks}: no clock arrival for {name}")
     cut_arrival = {}
     cut_slack = {}
     for port, (kind, entry) in input_nets.items():
@@ -361,29 +384,78 @@ def main():
         visit_gate(end)
     sinks = [end for end in fan_in if end[0] != "gate"]
 
-    # A cut point's driver is a small cell of the start layout, sized for its
-    # own loads, so the spare's wire costs it more.
+    # Delay of a spare cell at SS: an intrinsic part, and a part for each
+    # micrometre to a load, by cell type, as the changed layout of run 14
+    # showed at SS on the paths into its 14 new registers (the flow's timer,
+    # with extracted wires). A spare flop's output counts as a NAND2's
+    # wire. A cut point's driver is a small cell of the start layout, sized
+    # for its own loads, so the spare's wire costs it more.
+    timing_by_type = [("NOR2", 25.0, 1.6), ("NAND2", 35.0, 1.6), ("AO22", 50.0, 1.0), ("AOI22", 40.0, 1.3),
+                      ("INV", 22.0, 0.65), ("OAI21", 20.0, 0.8), ("AOI21", 30.0, 0.8), ("OAI22", 28.0, 1.0),
+                      ("BUF", 35.0, 0.7)]
+
+    def cell_timing(master):
+        for stem, intrinsic, per_um in timing_by_type:
+            if master.startswith(stem):
+                return intrinsic, per_um
+        return 30.0, 1.9
+
     def wire_delay(end):
-        return args.cut_wire if end[0] == "cut" else 1.9
+        if end[0] == "cut":
+            return args.cut_wire
+        if end[0] == "gate":
+            return cell_timing(gates[end[1]][0])[1]
+        return 1.6
+
+    def gate_delay(end):
+        return cell_timing(gates[end[1]][0])[0]
+
+    def input_arrival(a, end, arrivals):
+        return arrival_of(a, arrivals) + wire_delay(a) * distance(point(a), point(end))
+
+    def arrival_map():
+        arrivals = {}
+        for end in gate_order:
+            arrivals[end] = gate_delay(end) + max((input_arrival(a, end, arrivals) for a in fan_in.get(end, [])),
+                                                  default=0.0)
+        return arrivals
+
+    def sink_lates(arrivals):
+        return [(input_arrival(a, end, arrivals) - required_of(end), end, a) for end in sinks for a in fan_in[end]]
+
+    # With the start layout's clock arrivals, a new register launches at its
+    # spare flop's late clock arrival and clock-to-output, and a register
+    # input is required by its flop's early clock arrival, one period on,
+    # less setup and uncertainty. Without them, fixed times stand in.
+    fixed_register = {place: target["register"] for name, place in target_place.items()
+                      for target in [targets[int(name.split("_")[1])]] if target["kind"] != "new"}
+
+    def clock_of(end):
+        if end[0] == "flop":
+            return clock_arrival.get(slot_of[end])
+        if end[0] == "fixed":
+            return clock_arrival.get(fixed_register.get(end[1]))
+        return None
 
     def arrival_of(end, arrivals):
         if end[0] == "gate":
             return arrivals[end]
         if end[0] == "flop":
-            return args.register_arrival
+            clock = clock_of(end)
+            return clock[0] + args.clock_to_output if clock else args.register_arrival
         return cut_arrival.get(end[1], args.register_arrival)
 
+    def required_of(end):
+        clock = clock_of(end)
+        if clock is None:
+            return args.required
+        return clock[1] + args.period - args.setup - args.uncertainty - args.required_margin
+
     def total_cost():
-        arrivals = {}
-        for end in gate_order:
-            arrivals[end] = 30.0 + max((arrival_of(a, arrivals) + wire_delay(a) * distance(point(a), point(end))
-                                        for a in fan_in.get(end, [])), default=0.0)
         cost = 0.0
-        for end in sinks:
-            for a in fan_in[end]:
-                late = arrival_of(a, arrivals) + wire_delay(a) * distance(point(a), point(end)) - args.required
-                if late > 0:
-                    cost += late * late
+        for late, _, _ in sink_lates(arrival_map()):
+            if late > 0:
+                cost += late * late
         # The added wire also slows the start layout's own paths through a
         # cut point, which must keep their slack.
         added = {}
@@ -401,72 +473,147 @@ def main():
 
     kind_of = {item: (masters[spare]) for item, spare in slot_of.items()}
     free_all = {master: set(names) - set(slot_of.values()) for master, names in spares.items()}
-    for _ in range(100):
-        improved = False
-        for item in sorted(slot_of):
-            master = kind_of[item]
-            before = local_cost(item)
-            best = (0.0, None)
-            home = slot_of[item]
-            for spare in sorted(free_all[master]):
-                slot_of[item] = spare
-                gain = before - local_cost(item)
-                if gain > best[0] + 1e-6:
-                    best = (gain, ("move", spare))
-            slot_of[item] = home
-            for other in sorted(slot_of):
-                if other == item or kind_of[other] != master:
-                    continue
-                other_home = slot_of[other]
-                pair_before = before + local_cost(other)
-                slot_of[item], slot_of[other] = other_home, home
-                gain = pair_before - local_cost(item) - local_cost(other)
-                slot_of[item], slot_of[other] = home, other_home
-                if gain > best[0] + 1e-6:
-                    best = (gain, ("swap", other))
-            if best[1] is None:
-                continue
-            improved = True
-            action, what = best[1]
-            if action == "move":
-                free_all[master].discard(what)
-                free_all[master].add(home)
-                slot_of[item] = what
-            else:
-                slot_of[item], slot_of[what] = slot_of[what], home
-        # A register moves together with the gate that drives its D pin,
-        # since neither gains alone.
-        for item in sorted(slot_of):
-            if item[0] != "flop":
-                continue
-            feeders = [edges[n][0] for n in incident.get(item, []) if edges[n][1] == item and edges[n][0][0] == "gate"]
-            if len(feeders) != 1:
-                continue
-            feeder = feeders[0]
-            pair = (item, feeder)
-            homes = (slot_of[item], slot_of[feeder])
-            before = local_cost(item) + local_cost(feeder)
-            best = (0.0, None)
-            flop_master, gate_master = kind_of[item], kind_of[feeder]
-            for flop_spare in sorted(free_all[flop_master]):
-                group = flop_spare.split("_")[1]
-                for gate_spare in sorted(free_all[gate_master]):
-                    if gate_spare.split("_")[1] != group:
-                        continue
-                    slot_of[item], slot_of[feeder] = flop_spare, gate_spare
-                    gain = before - local_cost(item) - local_cost(feeder)
+    def descend():
+        for _ in range(100):
+            improved = False
+            for item in sorted(slot_of):
+                master = kind_of[item]
+                before = local_cost(item)
+                best = (0.0, None)
+                home = slot_of[item]
+                for spare in sorted(free_all[master]):
+                    slot_of[item] = spare
+                    gain = before - local_cost(item)
                     if gain > best[0] + 1e-6:
-                        best = (gain, (flop_spare, gate_spare))
-            slot_of[item], slot_of[feeder] = homes
-            if best[1] is None:
+                        best = (gain, ("move", spare))
+                slot_of[item] = home
+                for other in sorted(slot_of):
+                    if other == item or kind_of[other] != master:
+                        continue
+                    other_home = slot_of[other]
+                    pair_before = before + local_cost(other)
+                    slot_of[item], slot_of[other] = other_home, home
+                    gain = pair_before - local_cost(item) - local_cost(other)
+                    slot_of[item], slot_of[other] = home, other_home
+                    if gain > best[0] + 1e-6:
+                        best = (gain, ("swap", other))
+                if best[1] is None:
+                    continue
+                improved = True
+                action, what = best[1]
+                if action == "move":
+                    free_all[master].discard(what)
+                    free_all[master].add(home)
+                    slot_of[item] = what
+                else:
+                    slot_of[item], slot_of[what] = slot_of[what], home
+            # A register moves together with the gate that drives its D pin,
+            # since neither gains alone.
+            for item in sorted(slot_of):
+                if item[0] != "flop":
+                    continue
+                feeders = [edges[n][0] for n in incident.get(item, []) if edges[n][1] == item and edges[n][0][0] == "gate"]
+                if len(feeders) != 1:
+                    continue
+                feeder = feeders[0]
+                pair = (item, feeder)
+                homes = (slot_of[item], slot_of[feeder])
+                before = local_cost(item) + local_cost(feeder)
+                best = (0.0, None)
+                flop_master, gate_master = kind_of[item], kind_of[feeder]
+                for flop_spare in sorted(free_all[flop_master]):
+                    group = flop_spare.split("_")[1]
+                    for gate_spare in sorted(free_all[gate_master]):
+                        if gate_spare.split("_")[1] != group:
+                            continue
+                        slot_of[item], slot_of[feeder] = flop_spare, gate_spare
+                        gain = before - local_cost(item) - local_cost(feeder)
+                        if gain > best[0] + 1e-6:
+                            best = (gain, (flop_spare, gate_spare))
+                slot_of[item], slot_of[feeder] = homes
+                if best[1] is None:
+                    continue
+                improved = True
+                for thing, home, new_spare in zip(pair, homes, best[1]):
+                    free_all[kind_of[thing]].discard(new_spare)
+                    free_all[kind_of[thing]].add(home)
+                    slot_of[thing] = new_spare
+            if not improved:
+                break
+
+    def lateness():
+        return max((late for late, _, _ in sink_lates(arrival_map())), default=0.0)
+
+    # The descent stops in the first local minimum. Annealing from there, by
+    # moves to free spares and swaps of like cells drawn from a fixed seed,
+    # then a second descent, finds assignments that it can't reach: in run 14
+    # the descent left a register input 77 ps late by the model (21 ps at
+    # sign-off), with its cone drawn out to a far column of spare groups.
+    def anneal(steps, seed):
+        draw = random.Random(seed)
+        items = sorted(slot_of)
+        current = total_cost()
+        best_cost, best = current, dict(slot_of)
+        for step in range(steps):
+            heat = args.anneal_start * (args.anneal_end / args.anneal_start) ** (step / steps)
+            item = items[draw.randrange(len(items))]
+            master = kind_of[item]
+            like = [other for other in items if other != item and kind_of[other] == master]
+            choices = sorted(free_all[master])
+            if not choices and not like:
                 continue
-            improved = True
-            for thing, home, new_spare in zip(pair, homes, best[1]):
-                free_all[kind_of[thing]].discard(new_spare)
-                free_all[kind_of[thing]].add(home)
-                slot_of[thing] = new_spare
-        if not improved:
-            break
+            pick = draw.randrange(len(choices) + len(like))
+            home = slot_of[item]
+            if pick < len(choices):
+                spare = choices[pick]
+                slot_of[item] = spare
+                cost = total_cost()
+                if cost <= current or draw.random() < math.exp((current - cost) / heat):
+                    free_all[master].discard(spare)
+                    free_all[master].add(home)
+                    current = cost
+                else:
+                    slot_of[item] = home
+            else:
+                other = like[pick - len(choices)]
+                slot_of[item], slot_of[other] = slot_of[other], home
+                cost = total_cost()
+                if cost <= current or draw.random() < math.exp((current - cost) / heat):
+                    current = cost
+                else:
+                    slot_of[other], slot_of[item] = slot_of[item], home
+            if current < best_cost - 1e-6:
+                best_cost, best = current, dict(slot_of)
+        for item in items:
+            slot_of[item] = best[item]
+        used = set(slot_of.values())
+        for master in free_all:
+            free_all[master] = set(spares[master]) - used
+
+    # The latest register inputs by the model, each with its cone's latest
+    # chain of spares and their output arrivals
+    def worst_report(count):
+        arrivals = arrival_map()
+        rows = sorted(sink_lates(arrivals), key=lambda row: -row[0])
+        for late, end, a in rows[:count]:
+            chain = []
+            node = a
+            while node[0] == "gate":
+                chain.append(f"{slot_of[node]}@{arrivals[node]:.0f}")
+                node = max(fan_in[node], key=lambda b, n=node: input_arrival(b, n, arrivals))
+            chain.append(f"{node[0]}:{node[1] if node[0] != 'flop' else slot_of[node]}@{arrival_of(node, arrivals):.0f}")
+            print(f"eco_assign: model {late:+.1f} ps at {end[0]} {end[1] if end[0] != 'fixed' else fixed_register.get(end[1])} "
+                  f"(required {required_of(end):.0f}): " + " < ".join(chain))
+
+    descend()
+    print(f"eco_assign: after descent, cost {total_cost():.0f}, latest register input {lateness():+.1f} ps "
+          f"against the required time (model)")
+    if args.anneal_steps > 0:
+        anneal(args.anneal_steps, args.anneal_seed)
+        descend()
+        print(f"eco_assign: after annealing, cost {total_cost():.0f}, latest register input {lateness():+.1f} ps "
+              f"against the required time (model)")
+    worst_report(5)
     for (kind, name), spare in slot_of.items():
         if kind == "gate":
             chosen[name] = spare
@@ -486,7 +633,8 @@ def main():
     # SS was 0.377 ns against the 0.32 ns limit. A net driven by a spare gate
     # or flop (not a spare buffer) whose half perimeter around driver and
     # loads exceeds --long-net um takes the free spare buffer nearest its
-    # driver, and the loads farther than --near-load um move behind it.
+    # driver, within --buffer-reach um (the next group in the column), and
+    # the loads farther than --near-load um move behind it.
     driver, loads = connections(gates, cells)
     buffer_free = sorted(free_all.get(buffer_master, set())) if buffer_master else []
 
@@ -539,6 +687,10 @@ def main():
         if not buffer_free:
             fail(f"net {net} is {length:.1f} um long and no spare buffer is left")
         spare = min(buffer_free, key=lambda name: (distance(places[name], origin), name))
+        if distance(places[spare], origin) > args.buffer_reach:
+            print(f"eco_assign: net {net} ({length:.1f} um) has no free spare buffer within {args.buffer_reach:.0f} um "
+                  f"of its driver and stays unbuffered")
+            continue
         buffer_free.remove(spare)
         inner = f"{net}_long"
         for _, gate, pin in movable:

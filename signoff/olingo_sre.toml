@@ -8,9 +8,12 @@ design  = "build/eco/design.json"
 patience = 3
 
 # Release 1.2: release 1.1's layout with the clip status bit made on its
-# spare cells, in the metal and via layers alone
+# spare cells, in the metal and via layers alone. The synthesized netlist is
+# release 1.1's with the cones of the changed and new registers copied in
+# from the synthesis of the patched RTL (make eco-reference), so that the
+# unchanged logic meets the same gates in the layout.
 [files]
-synth = "build/flow/eco/synth/olingo_sre.v"
+synth = "build/flow/eco/reference/olingo_sre.v"
 def   = "build/flow/eco/final/olingo_sre.def"
 gds   = "build/flow/eco/final/olingo_sre.gds"
 
