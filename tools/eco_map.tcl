@@ -3,10 +3,14 @@
 # Synthesis of the logic difference onto spare cell types
 # ==============================================================================
 #
-# Usage: gatesyn tools/eco_map.tcl OUT_NETLIST PATCH_VERILOG CELL...
+# Usage: gatesyn tools/eco_map.tcl OUT_NETLIST PATCH_VERILOG PATCH_SDC CELL...
+#
+# PATCH_SDC gives each input its arrival and each output its required time
+# (flow/eco_patch_sdc.py), so that the mapping keeps late inputs near the
+# outputs.
 
-lassign $argv out_file patch_file
-set allowed [lrange $argv 2 end]
+lassign $argv out_file patch_file sdc_file
+set allowed [lrange $argv 3 end]
 set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 foreach group {SIMPLE INVBUF AO OA} {
@@ -25,6 +29,7 @@ set_dont_use $barred
 set_port_buffer -none
 
 read_rtl -top eco_patch $patch_file
-synthesize -effort high -goal area
+read_sdc $sdc_file
+synthesize -effort high
 report_cell_usage
 write_netlist -flat $out_file

@@ -36,9 +36,10 @@ flow_session = printf '%s\n' $(2) > $(FLOW_BUILD)/$(1).tcl && \
     $(FLOW_LAYOUT_RUN) $(FLOW_BUILD)/$(1).tcl > $(FLOW_BUILD)/$(1).txt 2>&1
 
 .PHONY: synth floorplan place cts route final check-floorplan check-floorplan-bad \
-        check-physical check-physical-bad equivalence equivalence-start equivalence-bad handoff picture \
+        check-physical check-physical-bad equivalence equivalence-start equivalence-bad eco-reference handoff picture \
         report-place report-cts report-route report-hold report-hold-step report-hold-step-bad \
-        report-hold-trace report-scan-enable report-scan-enable-bad report-paths flow-clean
+        report-hold-trace report-scan-enable report-scan-enable-bad report-paths handoff-compare handoff-compare-bad \
+        flow-clean
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -123,21 +124,36 @@ flow_config_value = $$(sed -n 's/^export $(1) *= *//p' $(FLOW_CONFIG))
 
 .PHONY: eco-synth eco eco-steps report-eco
 
-eco-synth:
+eco-synth: synth
 	@test -s $(FLOW_ECO_DESIGN) || { echo "eco-synth: no $(FLOW_ECO_DESIGN); make eco-source first"; exit 1; }
 	@mkdir -p $(FLOW_ECO)/synth
 	@cd $(FLOW_ROOT) && $(FLOW_STAGE) eco_synth $(FLOW_BUILD) $(FLOW_ECO)/synth/olingo_sre.v \
-	    $(FLOW_ECO_DESIGN) $(FLOW_ECO_RTL) tools/synth.tcl $(FLOW_SDCS) -- \
-	    sh -c '$(FLOW_SYNTH_TOOL) tools/synth.tcl $(FLOW_ECO)/synth $(FLOW_SDC) $(FLOW_ECO_RTL) \
+	    $(FLOW_ECO_DESIGN) $(FLOW_ECO_RTL) tools/synth.tcl $(FLOW_SDCS) $(FLOW_BUILD)/synth/synth_choices.txt -- \
+	    sh -c 'SYNTH_LIKE=$(FLOW_BUILD)/synth/synth_choices.txt $(FLOW_SYNTH_TOOL) tools/synth.tcl $(FLOW_ECO)/synth $(FLOW_SDC) $(FLOW_ECO_RTL) \
 	        > $(FLOW_LOGS)/eco_synth.log 2>&1 || { tail -20 $(FLOW_LOGS)/eco_synth.log; exit 1; }'
 
-eco: final eco-synth
+# The reference netlist of the change: the start's synthesized netlist with
+# the changed registers' cones of the new synthesis copied in. Sign-off's
+# equivalence check compares the changed layout with it.
+eco-reference: synth eco-synth
+	@mkdir -p $(FLOW_ECO)/reference
+	@cd $(FLOW_ROOT) && $(FLOW_STAGE) eco_reference $(FLOW_BUILD) $(FLOW_ECO)/reference/olingo_sre.v \
+	    $(FLOW_STAMPS)/synth $(FLOW_STAMPS)/eco_synth flow/eco_diff.py flow/eco_reference.py -- \
+	    sh -c 'python3 flow/eco_diff.py --start $(FLOW_BUILD)/synth/olingo_sre.v --new $(FLOW_ECO)/synth/olingo_sre.v \
+	            --liberty $(FLOW_LIBS_SS) --out $(FLOW_ECO)/reference > $(FLOW_LOGS)/eco_reference.log 2>&1 && \
+	        python3 flow/eco_reference.py --start $(FLOW_BUILD)/synth/olingo_sre.v --new $(FLOW_ECO)/synth/olingo_sre.v \
+	            --diff $(FLOW_ECO)/reference/eco_diff.json --liberty $(FLOW_LIBS_SS) \
+	            --out $(FLOW_ECO)/reference/olingo_sre.v >> $(FLOW_LOGS)/eco_reference.log 2>&1 \
+	        || { tail -20 $(FLOW_LOGS)/eco_reference.log; exit 1; }'
+	@grep -h "^eco_diff: [0-9]\|^eco_reference:" $(FLOW_LOGS)/eco_reference.log
+
+eco: final eco-synth eco-reference
 	@cd $(FLOW_ROOT) && $(FLOW_STAGE) eco $(FLOW_BUILD) $(FLOW_ECO)/final/olingo_sre.def \
 	    $(FLOW_STAMPS)/final $(FLOW_STAMPS)/eco_synth flow/eco_diff.py flow/eco_assign.py flow/eco_places.tcl \
-	    flow/eco_arrivals.tcl flow/eco_route.tcl flow/eco_shapes.py tools/eco_map.tcl -- \
+	    flow/eco_arrivals.tcl flow/eco_patch_sdc.py flow/eco_route.tcl flow/eco_shapes.py tools/eco_map.tcl -- \
 	    sh -c '$(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk eco-steps > $(FLOW_LOGS)/eco.log 2>&1 \
 	        || { tail -30 $(FLOW_LOGS)/eco.log; exit 1; }'
-	@grep -h "^eco_diff: [0-9]\|^eco_assign: [0-9]\|^Eco:\|^eco_shapes:" $(FLOW_LOGS)/eco.log
+	@grep -h "^eco_diff: [0-9]\|^eco_assign: [0-9]\|^eco_assign: after\|^eco_assign: model\|^Eco:\|^eco_shapes:" $(FLOW_LOGS)/eco.log
 	@echo "eco: $(FLOW_ECO)/final/olingo_sre.def, .gds and .v; spare table $(FLOW_ECO)/spares.tsv"
 
 eco-steps:
@@ -152,12 +168,16 @@ eco-steps:
 	    "set places_file $(FLOW_ECO)/diff/places.tsv" "source flow/eco_places.tcl" \
 	    "set nets_file $(FLOW_ECO)/diff/cut_nets.txt" "set arrivals_file $(FLOW_ECO)/diff/arrivals.tsv" \
 	    "source flow/eco_arrivals.tcl")
+	cd $(FLOW_ROOT) && python3 flow/eco_patch_sdc.py --diff $(FLOW_ECO)/diff/eco_diff.json \
+	    --arrivals $(FLOW_ECO)/diff/arrivals.tsv --out $(FLOW_ECO)/diff/eco_patch.sdc
 	cd $(FLOW_ROOT) && $(FLOW_SYNTH_TOOL) tools/eco_map.tcl $(FLOW_ECO)/diff/eco_mapped.v $(FLOW_ECO)/diff/eco_patch.v \
+	    $(FLOW_ECO)/diff/eco_patch.sdc \
 	    $$(awk -F'\t' '$$1 ~ /^spare_/ && $$2 !~ /^(SDF|TIE)/ { print $$2 }' $(FLOW_ECO)/diff/places.tsv | sort -u) \
 	    > $(FLOW_ECO)/diff/eco_map.log 2>&1 || { tail -20 $(FLOW_ECO)/diff/eco_map.log; exit 1; }
 	cd $(FLOW_ROOT) && python3 flow/eco_assign.py --diff $(FLOW_ECO)/diff/eco_diff.json \
 	    --mapped $(FLOW_ECO)/diff/eco_mapped.v --places $(FLOW_ECO)/diff/places.tsv --liberty $(FLOW_LIBS_SS) \
-	    --arrivals $(FLOW_ECO)/diff/arrivals.tsv --plan $(FLOW_ECO)/plan.tcl --table $(FLOW_ECO)/spares.tsv
+	    --arrivals $(FLOW_ECO)/diff/arrivals.tsv --clocks $(FLOW_ECO)/diff/arrivals_clocks.tsv \
+	    --plan $(FLOW_ECO)/plan.tcl --table $(FLOW_ECO)/spares.tsv
 	cd $(FLOW_ROOT) && $(call flow_session,eco/route,"read_db $(FLOW_ECO_START)" \
 	    "set ::env(MIN_ROUTING_LAYER) $(call flow_config_value,MIN_ROUTING_LAYER)" \
 	    "set ::env(MAX_ROUTING_LAYER) $(call flow_config_value,MAX_ROUTING_LAYER)" \
@@ -394,61 +414,81 @@ FLOW_LIBS_SS = $(foreach vt,LVT RVT SLVT,\
                    $(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
                $(FLOW_LIB_DIR)/fakeram_256x128.lib $(FLOW_LIB_DIR)/fakeram_256x64.lib
 
-FLOW_EQUIV_HINTS ?= 'synth/stages', 'eco/synth/stages'
-FLOW_EQUIV_RTL   ?= $(FLOW_ECO_RTL)
 flow_comma := ,
 flow_empty :=
 flow_space := $(flow_empty) $(flow_empty)
 
-# $(call flow_equiv_job,NETLIST): the job that proves equiv/NETLIST against
-# the reference, run from the real build folder with the synthesis stages
-# as hints and scan held off.
+# $(call flow_equiv_job,GOLDEN,CANDIDATE,COARSE,HINTS): the job that proves
+# equiv/CANDIDATE against equiv/GOLDEN, run from the real build folder with
+# scan held off. COARSE is true where the golden is the reference written
+# from the RTL, false where it is a netlist; HINTS are synthesis stages.
 flow_equiv_job = printf '%s\n' \
     "input_paths:" \
-    "  - ['equiv/ref.v', 'equiv/ref.v.boxes']" \
     "  - ['equiv/$(1)', 'equiv/ref.v.boxes']" \
+    "  - ['equiv/$(2)', 'equiv/ref.v.boxes']" \
     "verilog_design1_top: 'olingo_sre'" \
     "verilog_design2_top: 'olingo_sre'" \
     "liberty_files: [$(subst $(flow_space),$(flow_comma) ,$(strip $(foreach lib,$(FLOW_LIBS_SS),'$(lib)')))]" \
     "mode: replace" \
     "golden_x: free" \
-    "coarse_cells: true" \
+    "coarse_cells: $(3)" \
     "clock: ['clk']" \
     "constants: {scan_en: 0}" \
-    "hints: [$(FLOW_EQUIV_HINTS)]" \
+    "hints: [$(4)]" \
     "threads: $(FLOW_THREADS)" \
     "budget_wall_s: 1800" \
-    "report_json: 'equiv/$(basename $(1)).json'"
+    "report_json: 'equiv/$(basename $(2)).json'"
+
+# $(call flow_equiv_run,JOB,LOG): runs one job; only exit 0 passes.
+flow_equiv_run = cd $$(readlink -f $(FLOW_BUILD)) && \
+    /usr/bin/time -f "$(2): %e s elapsed, %M kB peak memory" -o logs/$(2).time \
+        eqcheck --config equiv/$(1) > logs/$(2).log 2>&1; \
+    status=$$?; cat logs/$(2).time; grep "Verdict" logs/$(2).log || tail -5 logs/$(2).log; \
+    if [ $$status -ne 0 ]; then echo "$(2): exit $$status, not a proof"; exit 1; fi
 
 # The scan outputs are tied low in the RTL and stitched in the layout, so
-# they leave the reference and a copy of the netlist. equivalence-start
-# proves release 1.1's layout, the start of the change, against its own RTL.
-equivalence-start: final
-	@$(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk equivalence FLOW_SIGNED=$(FLOW_BUILD)/final \
-	    FLOW_EQUIV_RTL="$(FLOW_RTL)" FLOW_EQUIV_HINTS="'synth/stages'"
+# they leave the reference and the copies of the netlists.
+flow_strip_scan_out = perl -0pe 's/,(\s*)scan_out\)/)/; s/\(\s*scan_out,/(/; s/,\s*scan_out,/,/; \
+    s/\boutput\s+\[15:0\]\s+scan_out;/wire [15:0] scan_out;/'
 
+# The reference from an RTL: $(call flow_equiv_ref,SOURCES)
+flow_equiv_ref = cd $(FLOW_ROOT) && $(FLOW_SYNTH_TOOL) ref --top olingo_sre $(addprefix --lib ,$(FLOW_LIBS_SS)) \
+    --remove-port scan_out --findings $(FLOW_EQUIV)/findings.txt -o $(FLOW_EQUIV)/ref.v $(1) \
+    > $(FLOW_EQUIV)/ref.log 2>&1 || { tail -20 $(FLOW_EQUIV)/ref.log; exit 1; }
+
+# equivalence-start proves release 1.1's layout, the start of the change,
+# against its own RTL, with its synthesis stages as hints.
+equivalence-start: final
+	@rm -rf $(FLOW_EQUIV) && mkdir -p $(FLOW_EQUIV)
+	@$(call flow_equiv_ref,$(FLOW_RTL))
+	@$(flow_strip_scan_out) $(FLOW_BUILD)/final/olingo_sre.v > $(FLOW_EQUIV)/net.v
+	@$(call flow_equiv_job,ref.v,net.v,true,'synth/stages') > $(FLOW_EQUIV)/net.yaml
+	@$(call flow_equiv_run,net.yaml,equivalence)
+
+# equivalence proves the changed layout in two steps: the resynthesized
+# netlist of the patched RTL against that RTL, with its synthesis stages as
+# hints, and the changed layout's netlist against the resynthesized one. For
+# the second, each spare flop takes the name of the register it serves, from
+# the spare table.
 equivalence: eco
 	@rm -rf $(FLOW_EQUIV) && mkdir -p $(FLOW_EQUIV)
-	@cd $(FLOW_ROOT) && $(FLOW_SYNTH_TOOL) ref --top olingo_sre $(addprefix --lib ,$(FLOW_LIBS_SS)) \
-	    --remove-port scan_out --findings $(FLOW_EQUIV)/findings.txt -o $(FLOW_EQUIV)/ref.v $(FLOW_EQUIV_RTL) \
-	    > $(FLOW_EQUIV)/ref.log 2>&1 || { tail -20 $(FLOW_EQUIV)/ref.log; exit 1; }
-	@perl -0pe 's/,(\s*)scan_out\)/)/; s/\(\s*scan_out,/(/; s/,\s*scan_out,/,/; \
-	    s/\boutput\s+\[15:0\]\s+scan_out;/wire [15:0] scan_out;/' \
-	    $(FLOW_SIGNED)/olingo_sre.v > $(FLOW_EQUIV)/net.v
-	@$(call flow_equiv_job,net.v) > $(FLOW_EQUIV)/net.yaml
-	@cd $$(readlink -f $(FLOW_BUILD)) && \
-	    /usr/bin/time -f "equivalence: %e s elapsed, %M kB peak memory" -o logs/equivalence.time \
-	        eqcheck --config equiv/net.yaml > logs/equivalence.log 2>&1; \
-	    status=$$?; cat logs/equivalence.time; grep "Verdict" logs/equivalence.log || tail -5 logs/equivalence.log; \
-	    exit $$status
+	@$(call flow_equiv_ref,$(FLOW_ECO_RTL))
+	@$(flow_strip_scan_out) $(FLOW_ECO)/synth/olingo_sre.v > $(FLOW_EQUIV)/synth.v
+	@$(call flow_equiv_job,ref.v,synth.v,true,'eco/synth/stages') > $(FLOW_EQUIV)/synth.yaml
+	@$(call flow_equiv_run,synth.yaml,equivalence_synth)
+	@$(flow_strip_scan_out) $(FLOW_SIGNED)/olingo_sre.v > $(FLOW_EQUIV)/net_spares.v
+	@cd $(FLOW_ROOT) && python3 flow/eco_rename.py $(FLOW_ECO)/spares.tsv $(FLOW_EQUIV)/synth.v \
+	    $(FLOW_EQUIV)/net_spares.v $(FLOW_EQUIV)/net.v
+	@$(call flow_equiv_job,synth.v,net.v,false,) > $(FLOW_EQUIV)/net.yaml
+	@$(call flow_equiv_run,net.yaml,equivalence)
 
-# The same proof on a copy of the netlist whose driver of
+# The second proof on a copy of the changed netlist whose driver of
 # m_axis_mat_tdata[0] is an inverter. It must end as not equivalent.
 equivalence-bad: equivalence
 	@perl -0pe 's/\bBUF\w+ (\w+) (\(\.A\(\w+\),\s*\.Y\(m_axis_mat_tdata\[0\]\)\))/INVx2_ASAP7_75t_L $$1 $$2/' \
 	    $(FLOW_EQUIV)/net.v > $(FLOW_EQUIV)/net_bad.v
 	@cmp -s $(FLOW_EQUIV)/net.v $(FLOW_EQUIV)/net_bad.v && { echo "equivalence-bad: no driver to invert"; exit 1; } || true
-	@$(call flow_equiv_job,net_bad.v) > $(FLOW_EQUIV)/net_bad.yaml
+	@$(call flow_equiv_job,synth.v,net_bad.v,false,) > $(FLOW_EQUIV)/net_bad.yaml
 	@cd $$(readlink -f $(FLOW_BUILD)) && eqcheck --config equiv/net_bad.yaml > logs/equivalence_bad.log 2>&1; \
 	    status=$$?; grep "Verdict" logs/equivalence_bad.log || tail -5 logs/equivalence_bad.log; \
 	    if [ $$status -eq 1 ]; then echo "equivalence-bad: the inverted output was found, as it must"; \
@@ -609,6 +649,45 @@ handoff-pins-bad:
 	    fi; \
 	done; \
 	echo "handoff-pins-bad: the check failed on each fault, as it must"
+
+# The LEF of the changed layout against one written from the start layout,
+# which a metal-only change must leave equal, and the Liberty views' arc of
+# the new output register at m_axis_rpt_tdata[14].
+FLOW_COMPARE_BAD = $(FLOW_BUILD)/handoff_compare_bad
+flow_handoff_compare = python3 flow/handoff_compare.py --lef $(1) --start-lef $(FLOW_BUILD)/handoff_start.lef \
+    --liberty $(2) --arc 'm_axis_rpt_tdata[14]'
+
+handoff-compare:
+	@cd $(FLOW_ROOT) && $(call flow_session,handoff_start,"read_db $(FLOW_ECO_START)" \
+	    "write_abstract_lef -bloat_occupied_layers $(FLOW_BUILD)/handoff_start.lef") \
+	    || { tail -20 $(FLOW_BUILD)/handoff_start.txt; exit 1; }
+	@cd $(FLOW_ROOT) && $(call flow_handoff_compare,$(FLOW_VIEWS)/olingo_sre.lef,$(FLOW_VIEWS)/olingo_sre_SS.lib \
+	    $(FLOW_VIEWS)/olingo_sre_FF.lib) > $(FLOW_BUILD)/handoff_compare.txt 2>&1; \
+	    status=$$?; cat $(FLOW_BUILD)/handoff_compare.txt; exit $$status
+
+# The same comparison with a pin of the LEF moved by one grid step, and with
+# the arc of m_axis_rpt_tdata[14] taken out of the SS view. Each must fail on
+# its own item.
+handoff-compare-bad: handoff-compare
+	@rm -rf $(FLOW_COMPARE_BAD) && mkdir -p $(FLOW_COMPARE_BAD)
+	@perl -0pe 's/(PIN m_axis_rpt_tvalid\n(?:.*\n)*?\s*RECT\s+)(\S+) /$$1 . sprintf("%.3f ", $$2 + 0.001)/e' \
+	    $(FLOW_VIEWS)/olingo_sre.lef > $(FLOW_COMPARE_BAD)/moved.lef
+	@perl -0pe 's/(pin\("m_axis_rpt_tdata\[14\]"\) \{.*?)related_pin : "clk";/$$1related_pin : "rst_n";/s; \
+	    s/(pin\("m_axis_rpt_tdata\[14\]"\) \{.*?)related_pin : "clk";/$$1related_pin : "rst_n";/s' \
+	    $(FLOW_VIEWS)/olingo_sre_SS.lib > $(FLOW_COMPARE_BAD)/no_arc.lib
+	@cd $(FLOW_ROOT) && for item in moved no_arc; do \
+	    case $$item in \
+	        moved)  lef=$(FLOW_COMPARE_BAD)/moved.lef; lib=$(FLOW_VIEWS)/olingo_sre_SS.lib; message="^FAIL lef: line";; \
+	        no_arc) lef=$(FLOW_VIEWS)/olingo_sre.lef; lib=$(FLOW_COMPARE_BAD)/no_arc.lib; message="^FAIL no_arc.lib: pin";; \
+	    esac; \
+	    $(call flow_handoff_compare,$$lef,$$lib) > $(FLOW_COMPARE_BAD)/$$item.txt 2>&1; \
+	    status=$$?; echo "$$item fault:"; grep "^FAIL" $(FLOW_COMPARE_BAD)/$$item.txt; \
+	    if [ $$status -ne 1 ] || ! grep -q "$$message" $(FLOW_COMPARE_BAD)/$$item.txt \
+	        || [ $$(grep -c "^FAIL" $(FLOW_COMPARE_BAD)/$$item.txt) -ne 1 ]; then \
+	        echo "handoff-compare-bad: the comparison did not fail on the $$item fault alone"; exit 1; \
+	    fi; \
+	done; \
+	echo "handoff-compare-bad: the comparison failed on each fault, as it must"
 
 flow-clean:
 	rm -rf $(FLOW_WORK) $(FLOW_STAMPS) $(FLOW_LOGS) $(FLOW_BUILD)/synth $(FLOW_EQUIV)

@@ -58,9 +58,19 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Build and reports
 # ------------------------------------------------------------------------------
 
-synthesize -effort high -stages $out_dir/stages
+# A later build of a changed text (the metal-only change) names the choices
+# file of the build that it changes, so that the operators it shares with
+# that build are built alike and the two netlists can be proved against each
+# other.
+set like {}
+if {[info exists env(SYNTH_LIKE)] && $env(SYNTH_LIKE) ne ""} {
+    if {![file exists $env(SYNTH_LIKE)]} { error "synth.tcl: no choices file $env(SYNTH_LIKE)" }
+    set like [list -like $env(SYNTH_LIKE)]
+}
+synthesize -effort high -stages $out_dir/stages {*}$like
 
 report_results              > $out_dir/synth_results.txt
+report_choices              > $out_dir/synth_choices.txt
 report_cell_usage           > $out_dir/synth_cells.txt
 report_checks -path_count 20 > $out_dir/synth_paths.txt
 write_register_record -flat $out_dir/synth_registers.tsv
