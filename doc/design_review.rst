@@ -144,9 +144,12 @@ signoff`` of the clock-gated design, and by run 12, the release run of 1.1,
 which repeated its layout and figures.
 
 Cases 21 to 25 are those of the clip status bit of release 1.2 (report bit
-14), which the patch ``eco/clip.patch`` adds to the RTL. Each is covered by bench run
+14), which the patch ``eco/clip.patch`` adds to the RTL, cases 26, 27 and
+30 to 34 those of its metal-only change, and cases 28 and 29 those of the
+review of release 1.1. Cases 21 to 25 are each covered by bench run
 ``test=clip``, whose case generator also fails unless the model's clip bit
-of every UE equals the one that the case was built for.
+of every UE equals the one that the case was built for; the others name
+their run in the table.
 
 .. list-table::
    :header-rows: 1
@@ -335,3 +338,57 @@ of every UE equals the one that the case was built for.
        base-layer release, and the second repair's margin derived from its
        own step.
      - Run 13, ``make report-hold-trace``.
+   * - 30
+     - The QN of a spare flop, a cell of drive one, drove its far load
+       115 um away and its own scan link: slew at SS 0.377 ns on 4 pins,
+       against 0.32 ns (run 14), and 0.429 ns on 5 pins in a later draft,
+       where no spare buffer lay within 20 um.
+     - Serious
+     - A net behind a spare gate or flop with more than 90 um of half
+       perimeter takes the free spare buffer nearest its driver, within
+       30 um, and its far loads move behind it.
+     - Run 15, sign-off's electrical check of the changed layout; run 16,
+       the release run.
+   * - 31
+     - Sign-off's equivalence check compared the changed layout with a
+       whole new synthesis of the patched RTL, which builds some unchanged
+       arithmetic otherwise: 197 correlator and lane registers were left
+       undecided, and 10 with the operators built as in release 1.1.
+     - Serious
+     - The synthesized netlist of release 1.2 is release 1.1's with the
+       cones of the changed and new registers copied in from the new
+       synthesis (``make eco-reference``).
+     - Run 15, sign-off's equiv check, 6 of 6 items in 101 s; run 16.
+   * - 32
+     - The equivalence tool's one proof of the changed netlist against the
+       patched RTL ended inconclusive (exit 2), so the own check of the
+       change proved nothing.
+     - Moderate
+     - Two proofs: the new synthesis against the patched RTL, with its
+       stages as hints, and the changed netlist against the new synthesis,
+       with each spare flop named after its register from the spare table.
+     - ``make equivalence`` and ``make equivalence-bad`` in CI and in the
+       release run (run 16).
+   * - 33
+     - Mapped for area, the patch used AO22 and AOI22 cells, of which each
+       spare group has one and the west column, beside the ingress, only
+       five; the cones ran out to spares 45 um east and back, and a new
+       register's input missed setup at SS by 20.8 ps at sign-off. The
+       assignment's delay model took 30 ps a gate and a fixed required
+       time, and read that path 77 ps late, others 200 ps late that met.
+     - Serious
+     - The patch is mapped for the cut points' arrivals (more NAND2, OAI22
+       and inverters), each register input's required time comes from its
+       flop's clock arrival in the start layout, and spare delays are
+       fitted by cell type to the paths of run 14's layout.
+     - Run 15, sign-off's slack check of the changed layout; run 16.
+   * - 34
+     - Nothing checked that the hand-off LEF of a metal-only change equals
+       release 1.1's, or that the Liberty views time the new output
+       register of ``m_axis_rpt_tdata[14]``.
+     - Moderate
+     - ``make handoff-compare`` holds the LEF to one written from the start
+       layout and looks for the arc in both views, and
+       ``make handoff-compare-bad`` shows it fail on a moved pin and a
+       missing arc.
+     - CI and the release run (run 16).
