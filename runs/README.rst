@@ -33,6 +33,11 @@ Run  Purpose          Commit   Stage      WNS (ps)       TNS (ps)  Hold (ps)  DR
 12   Release 1.1      4a80d4b  release    +26.0          0         +12.5      0    0         11,368
 13   Hold trace       11a2624  report     n/a            n/a       n/a        n/a  n/a       n/a
 14   Metal-only ECO   ffd76ac  route      +21.0 (flow)   0         +12.3      0    not read  11,368
+15a  ECO, slew        67133b2  sign-off   +25.9          0         +12.5      n/a  not read  11,368
+15b  ECO, like        e594e6f  sign-off   -20.8          n/a       n/a        n/a  not read  11,368
+15c  ECO, timed map   e594e6f  sign-off   pass           0         +12.5      n/a  not read  11,368
+15d  ECO, final       65e29ae  sign-off   +16.0          0         +12.5      0    not read  11,368
+16   Release 1.2      65e29ae  release    +16.0          0         +12.5      0    not read  11,368
 ===  ===============  =======  =========  =============  ========  =========  ===  ========  ========
 
 Area in runs 01 and 02 includes the 17,556 um2 of macros, and later runs
@@ -47,12 +52,19 @@ committed, and layout 10e is that of run 11. Run 13 traced the hold
 buffers of the release 1.1 layout and changed no layout. Run 14 is the
 metal-only change of release 1.2 on that layout, judged on the layout
 tool's own extraction (flow) and by the sign-off layout checks, with its
-area the standard-cell area of release 1.1, since no cell was added.
+area the standard-cell area of release 1.1, since no cell was added. Runs
+15a to 15d are the layouts that closed the change (15a on the tree of
+67133b2, 15b and 15c on the working tree of the changes that e594e6f and
+3a4d54b then committed, 15d on 65e29ae), and run 16 its release run. Run
+15c read no setup figure, since its layout checks were stopped after the
+slack group passed. The metal-only runs route incrementally and read no
+overflow.
 ``eco_spares.tsv`` (which spare serves which function, and where) and
 ``eco_shapes.tsv`` (changed shapes by layer) are written by ``make eco``
 through ``flow/eco_assign.py`` and ``flow/eco_shapes.py``.
 
 ``power_release_1_0.txt`` gives the workload power of the release 1.0
-layout, from the sign-off run of run 08, by class and by unit, and
-``power_release_1_1.txt`` that of run 11. Both are written by ``make
+layout, from the sign-off run of run 08, by class and by unit,
+``power_release_1_1.txt`` that of run 11 and ``power_release_1_2.txt`` that
+of run 16. Both are written by ``make
 power-breakdown``, and the SRAM figures in them are estimates.
