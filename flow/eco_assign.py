@@ -191,7 +191,7 @@ def main():
             continue
         output = next(pin for pin in pins if pin in cells[master]["outputs"])
         reach = fan_in_ports(pins[output], driver, gates, cells, source)
-        points = [fixed[port] for port in reach if port in fixed]
+        points = [fixed[port] for port in sorted(reach) if port in fixed]
         if points:
             candidates.append((gate, centroid(points)))
     aoi_master = master_like(spares, "AOI22")
@@ -199,13 +199,14 @@ def main():
     for gate, want in sorted(candidates, key=lambda item: item[1]):
         master = gates[gate][0]
         options = []
-        for name in reserve[master]:
+        for name in sorted(reserve[master]):
             options.append((distance(places[name], want), "keep", name, None))
         if aoi_master and inv_master:
+            # The first free inverter of each group by name
             inverters = {}
-            for name in reserve[inv_master]:
+            for name in sorted(reserve[inv_master]):
                 inverters.setdefault(group_of(name), name)
-            for name in reserve[aoi_master]:
+            for name in sorted(reserve[aoi_master]):
                 if group_of(name) in inverters:
                     options.append((distance(places[name], want) + 4.0, "split", name, inverters[group_of(name)]))
         if not options:
@@ -239,7 +240,7 @@ def main():
             siblings = [places[target["gate"]]] if target["gate"] in places else []
         if not siblings:
             reach = fan_in_ports(f"target_{index}", driver, gates, cells, source)
-            siblings = [fixed[p] for p in reach if p in fixed]
+            siblings = [fixed[p] for p in sorted(reach) if p in fixed]
         want = centroid(siblings)
         if want is None:
             fail(f"no place is known for new register {register}")
@@ -327,8 +328,10 @@ def main():
         if target["kind"] == "new":
             slot_of[("flop", target["register"])] = target["spare"]
     state_owner = {port: ("flop", entry["register"]) for port, (kind, entry) in input_nets.items() if kind == "state"}
+    # Edges in the order of their nets' names, so that the cost's sums and
+    # the annealing's draws repeat in every process
     edges = []
-    for net in set(list(driver) + list(input_nets)) | {source(n) for n in loads}:
+    for net in sorted(set(list(driver) + list(input_nets)) | {source(n) for n in loads}):
         if net in input_nets:
             start_end = state_owner.get(net, ("cut", net))
         elif net in driver:

@@ -71,10 +71,10 @@ def main():
     state_inputs = diff["state_inputs"]
     targets = diff["targets"]
     new_registers = {t["register"] for t in targets if t["kind"] == "new"}
-    for name in cone | new_registers:
+    for name in sorted(cone | new_registers):
         if name not in new_insts:
             fail(f"{name} of the difference is not in {args.new}")
-    for name in new_registers:
+    for name in sorted(new_registers):
         if name in start_insts:
             fail(f"new register {name} is already in {args.start}")
 
