@@ -5,6 +5,14 @@
 
 set block [ord::get_db_block]
 
+# Timing at SS in the functional mode, so that the router routes by slack
+source [file join [file dirname [info script]] corner_libraries.tcl]
+read_corner_libraries SS
+set ::clock_tree_built 1
+read_sdc [file join [file dirname [info script]] .. constraints olingo_sre_func.sdc]
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_propagated_clock [all_clocks]
+
 # ------------------------------------------------------------------------------
 # Connections
 # ------------------------------------------------------------------------------
@@ -122,27 +130,108 @@ foreach name [dict keys $::eco_touched] {
     }
 }
 
-# Old wires of every touched net go, so that the router joins the new pins.
-foreach name [dict keys $::eco_touched] {
-    set net [eco_find_net $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set kept [$net isDoNotTouch]
-        $net setDoNotTouch 0
-        odb::dbWire_destroy $wire
-        $net setDoNotTouch $kept
-    }
-}
 puts [format "Eco: %d nets touched, %d created, %d tie nets removed" \
     [dict size $::eco_touched] $::eco_created $removed]
 
-global_route -end_incremental -congestion_report_file $eco_reports/congestion.rpt
+# ------------------------------------------------------------------------------
+# Layers and held wiring
+# ------------------------------------------------------------------------------
+
+# Highest routing level that a net's wire reaches, 0 for no wire
+proc eco_wire_top {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set top 0
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top} {
+            set top [$layer getRoutingLevel]
+        }
+        if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+            set level [[[$decoder getTechVia] getTopLayer] getRoutingLevel]
+            if {$level > $top} {
+                set top $level
+            }
+        }
+    }
+    rename $decoder ""
+    return $top
+}
+
+# The touched nets keep their wires, and the router adds or cuts branches.
+# Those that stay on M5 and below are held there, so that the M6, V6 and M7
+# masks stay release 1.1's. A net that already has wire above M5 keeps its
+# full range, because a range below its wire has it routed anew. So does a
+# net of eco_free_file, which the probe route found on a path that misses
+# setup when held low.
+set eco_top_layer M5
+set eco_top_level [[[ord::get_db_tech] findLayer $eco_top_layer] getRoutingLevel]
+set free_nets [dict create]
+if {[info exists eco_free_file]} {
+    set free_in [open $eco_free_file]
+    while {[gets $free_in line] >= 0} {
+        dict set free_nets [lindex [split $line "\t"] 0] 1
+    }
+    close $free_in
+}
+set low_nets {}
+set high_nets {}
+set freed 0
+foreach name [dict keys $::eco_touched] {
+    set net [eco_find_net $name]
+    if {[eco_wire_top $net] > $eco_top_level} {
+        lappend high_nets [$net getName]
+    } elseif {[dict exists $free_nets [$net getName]]} {
+        lappend high_nets [$net getName]
+        incr freed
+    } else {
+        lappend low_nets [$net getName]
+    }
+}
+if {$freed != [dict size $free_nets]} {
+    error "eco: [dict size $free_nets] nets in $eco_free_file, $freed of them touched and low"
+}
+set_net_routing -layers $::env(MIN_ROUTING_LAYER)-$eco_top_layer $low_nets
+puts [format "Eco: %d touched nets held to %s-%s, %d keep wire above %s, %d of them freed by the probe" \
+    [llength $low_nets] $::env(MIN_ROUTING_LAYER) $eco_top_layer [llength $high_nets] $eco_top_layer $freed]
+
+# Every other net's wiring is fixed for the route, since the router moves
+# routed wires to make way otherwise.
+set held {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $::eco_touched [$net getName]]} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        continue
+    }
+    lappend held [list $net [$net getWireType]]
+    $net setWireType FIXED
+}
+puts [format "Eco: wiring of %d other nets held" [llength $held]]
+
+global_route -end_incremental -congestion_report_file $eco_reports/congestion.rpt \
+    -guide_file $eco_reports/guides.txt
 
 # ------------------------------------------------------------------------------
 # Detailed routing
 # ------------------------------------------------------------------------------
 
 detailed_route -output_drc $eco_reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+foreach item $held {
+    lassign $item net wire_type
+    $net setWireType $wire_type
+}
+
+set faults [check_wiring]
+if {$faults != 0} {
+    error "eco: check_wiring found $faults faults"
+}
 
 set touched_file [open $eco_reports/touched_nets.txt w]
 foreach name [lsort [dict keys $::eco_touched]] {

@@ -100,35 +100,60 @@ def main():
 
     start_nets = nets(start["NETS"], args.start)
     changed_nets = nets(changed["NETS"], args.changed)
-    removed = Counter()
-    added = Counter()
-    nets_by_layer = {}
-    rerouted = 0
+
+    # A net is touched when the change gives it other pins, makes it or
+    # removes it. Every other net must keep its wiring.
+    kinds = ("touched", "untouched")
+    removed = {kind: Counter() for kind in kinds}
+    added = {kind: Counter() for kind in kinds}
+    nets_by_layer = {kind: {} for kind in kinds}
+    rerouted = {kind: [] for kind in kinds}
+    layers = set()
+    empty = {"shapes": Counter(), "pins": []}
     for name in sorted(set(start_nets) | set(changed_nets)):
-        before = start_nets.get(name, {"shapes": Counter(), "pins": []})
-        after = changed_nets.get(name, {"shapes": Counter(), "pins": []})
+        before = start_nets.get(name, empty)
+        after = changed_nets.get(name, empty)
+        for shape in list(before["shapes"]) + list(after["shapes"]):
+            layers.update(layers_of(shape))
         if before["shapes"] == after["shapes"]:
             continue
-        rerouted += 1
+        touched = name not in start_nets or name not in changed_nets or \
+            sorted(before["pins"]) != sorted(after["pins"])
+        kind = kinds[0] if touched else kinds[1]
+        rerouted[kind].append(name)
         for shape, count in (before["shapes"] - after["shapes"]).items():
             for layer in layers_of(shape):
-                removed[layer] += count
-                nets_by_layer.setdefault(layer, set()).add(name)
+                removed[kind][layer] += count
+                nets_by_layer[kind].setdefault(layer, set()).add(name)
         for shape, count in (after["shapes"] - before["shapes"]).items():
             for layer in layers_of(shape):
-                added[layer] += count
-                nets_by_layer.setdefault(layer, set()).add(name)
-    order = sorted(set(removed) | set(added), key=lambda l: (int(l[1:]) if l[1:].isdigit() else 99, l[0] == "M"))
-    with open(args.tsv, "w") as handle:
-        handle.write("layer\tshapes_removed\tshapes_added\tnets\n")
-        for layer in order:
-            handle.write(f"{layer}\t{removed[layer]}\t{added[layer]}\t{len(nets_by_layer[layer])}\n")
-    print(f"eco_shapes: {rerouted} nets rerouted, {len(set(changed_nets) - set(start_nets))} new, "
-          f"{len(set(start_nets) - set(changed_nets))} removed")
-    print("eco_shapes: masks that change: " + (" ".join(order) if order else "none"))
-    for layer in order:
-        print(f"eco_shapes: {layer:4s} {removed[layer]:6d} removed {added[layer]:6d} added on {len(nets_by_layer[layer])} nets")
+                added[kind][layer] += count
+                nets_by_layer[kind].setdefault(layer, set()).add(name)
 
+    order = sorted(layers, key=lambda l: (int(l[1:]) if l[1:].isdigit() else 99, l[0] == "M"))
+    changed_masks = [layer for layer in order if any(layer in nets_by_layer[kind] for kind in kinds)]
+    with open(args.tsv, "w") as handle:
+        handle.write("layer\ttouched_removed\ttouched_added\ttouched_nets"
+                     "\tuntouched_removed\tuntouched_added\tuntouched_nets\tmask_changes\n")
+        for layer in order:
+            row = [layer]
+            for kind in kinds:
+                row += [removed[kind][layer], added[kind][layer], len(nets_by_layer[kind].get(layer, ()))]
+            row.append("yes" if layer in changed_masks else "no")
+            handle.write("\t".join(str(field) for field in row) + "\n")
+    print(f"eco_shapes: {len(rerouted['touched']) + len(rerouted['untouched'])} nets rerouted, "
+          f"{len(set(changed_nets) - set(start_nets))} new, {len(set(start_nets) - set(changed_nets))} removed")
+    print(f"eco_shapes: {len(rerouted['touched'])} touched nets and {len(rerouted['untouched'])} untouched nets "
+          f"have other wiring")
+    for name in rerouted["untouched"][:10]:
+        print(f"eco_shapes: untouched net rerouted: {name}")
+    print("eco_shapes: masks that change: " + (" ".join(changed_masks) if changed_masks else "none"))
+    print("eco_shapes: masks kept: " + (" ".join(l for l in order if l not in changed_masks) or "none"))
+    for layer in changed_masks:
+        print(f"eco_shapes: {layer:4s} touched {removed['touched'][layer]:6d} removed {added['touched'][layer]:6d} added "
+              f"on {len(nets_by_layer['touched'].get(layer, ())):4d} nets; untouched "
+              f"{removed['untouched'][layer]:6d} removed {added['untouched'][layer]:6d} added "
+              f"on {len(nets_by_layer['untouched'].get(layer, ())):4d} nets")
 
 if __name__ == "__main__":
     main()
