@@ -36,7 +36,7 @@ flow_session = printf '%s\n' $(2) > $(FLOW_BUILD)/$(1).tcl && \
     $(FLOW_LAYOUT_RUN) $(FLOW_BUILD)/$(1).tcl > $(FLOW_BUILD)/$(1).txt 2>&1
 
 .PHONY: synth floorplan place cts route final check-floorplan check-floorplan-bad \
-        check-physical check-physical-bad equivalence equivalence-start equivalence-bad eco-reference handoff picture \
+        check-physical check-physical-bad equivalence equivalence-start equivalence-bad eco-reference eco-repeat handoff picture \
         report-place report-cts report-route report-hold report-hold-step report-hold-step-bad \
         report-hold-trace report-scan-enable report-scan-enable-bad report-paths handoff-compare handoff-compare-bad \
         flow-clean
@@ -150,10 +150,10 @@ eco-reference: synth eco-synth
 eco: final eco-synth eco-reference
 	@cd $(FLOW_ROOT) && $(FLOW_STAGE) eco $(FLOW_BUILD) $(FLOW_ECO)/final/olingo_sre.def \
 	    $(FLOW_STAMPS)/final $(FLOW_STAMPS)/eco_synth flow/eco_diff.py flow/eco_assign.py flow/eco_places.tcl \
-	    flow/eco_arrivals.tcl flow/eco_patch_sdc.py flow/eco_route.tcl flow/eco_shapes.py tools/eco_map.tcl -- \
+	    flow/eco_arrivals.tcl flow/eco_patch_sdc.py flow/eco_route.tcl flow/eco_probe.tcl flow/eco_shapes.py tools/eco_map.tcl -- \
 	    sh -c '$(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk eco-steps > $(FLOW_LOGS)/eco.log 2>&1 \
 	        || { tail -30 $(FLOW_LOGS)/eco.log; exit 1; }'
-	@grep -h "^eco_diff: [0-9]\|^eco_assign: [0-9]\|^eco_assign: after\|^eco_assign: model\|^Eco:\|^eco_shapes:" $(FLOW_LOGS)/eco.log
+	@grep -h "^eco_diff: [0-9]\|^eco_assign: [0-9]\|^eco_assign: after\|^eco_assign: model\|^Eco\|^eco_shapes:" $(FLOW_LOGS)/eco.log
 	@echo "eco: $(FLOW_ECO)/final/olingo_sre.def, .gds and .v; spare table $(FLOW_ECO)/spares.tsv"
 
 eco-steps:
@@ -178,14 +178,25 @@ eco-steps:
 	    --mapped $(FLOW_ECO)/diff/eco_mapped.v --places $(FLOW_ECO)/diff/places.tsv --liberty $(FLOW_LIBS_SS) \
 	    --arrivals $(FLOW_ECO)/diff/arrivals.tsv --clocks $(FLOW_ECO)/diff/arrivals_clocks.tsv \
 	    --plan $(FLOW_ECO)/plan.tcl --table $(FLOW_ECO)/spares.tsv
+	mkdir -p $(FLOW_ECO)/reports/probe
+	cd $(FLOW_ROOT) && $(call flow_session,eco/probe,"read_db $(FLOW_ECO_START)" \
+	    "set ::env(MIN_ROUTING_LAYER) $(call flow_config_value,MIN_ROUTING_LAYER)" \
+	    "set ::env(MAX_ROUTING_LAYER) $(call flow_config_value,MAX_ROUTING_LAYER)" \
+	    "set ::env(MIN_CLK_ROUTING_LAYER) $(call flow_config_value,MIN_CLK_ROUTING_LAYER)" \
+	    "set eco_plan $(FLOW_ECO)/plan.tcl" "set eco_reports $(FLOW_ECO)/reports/probe" \
+	    "set eco_probe_file $(FLOW_ECO)/reports/free_nets.tsv" \
+	    "source flow/eco_route.tcl" "source flow/eco_probe.tcl") \
+	    || { tail -20 $(FLOW_BUILD)/eco/probe.txt; exit 1; }
+	grep "^Eco probe:" $(FLOW_BUILD)/eco/probe.txt
 	cd $(FLOW_ROOT) && $(call flow_session,eco/route,"read_db $(FLOW_ECO_START)" \
 	    "set ::env(MIN_ROUTING_LAYER) $(call flow_config_value,MIN_ROUTING_LAYER)" \
 	    "set ::env(MAX_ROUTING_LAYER) $(call flow_config_value,MAX_ROUTING_LAYER)" \
 	    "set ::env(MIN_CLK_ROUTING_LAYER) $(call flow_config_value,MIN_CLK_ROUTING_LAYER)" \
 	    "set eco_plan $(FLOW_ECO)/plan.tcl" "set eco_reports $(FLOW_ECO)/reports" \
+	    "set eco_free_file $(FLOW_ECO)/reports/free_nets.tsv" \
 	    "source flow/eco_route.tcl" "write_db $(FLOW_ECO_RESULTS)/6_1_fill.odb") \
 	    || { tail -20 $(FLOW_BUILD)/eco/route.txt; exit 1; }
-	grep "^Eco:\|Number of violations" $(FLOW_BUILD)/eco/route.txt | tail -2
+	grep "^Eco:\|Number of violations" $(FLOW_BUILD)/eco/route.txt | tail -4
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/6_1_fill.sdc
 	$(FLOW_ORFS_ECO) do-6_report do-gds
 	$(call flow_session,eco/final_def,"read_db $(FLOW_ECO_RESULTS)/6_final.odb" \
@@ -208,6 +219,66 @@ report-eco: eco
 	    sed -n '/^Eco timing/,/^tns/p' timing_$${mode}_$$corner.txt; \
 	    grep "^setup\|^hold\|^worst " timing_$${mode}_$$corner.txt | sort -k2 -g | head -3; \
 	done; done
+
+# The steps of the stage that need no layout session run again in two
+# processes, each under its own string hash seed, on the stage's inputs: the
+# difference, the patch constraints, the mapping, the spare assignment, the
+# reference netlist, the renaming of the spare flops and the shape counts.
+# Their outputs must equal each other's and the stage's, byte for byte.
+# FLOW_ECO_ASSIGN names the assignment script, so that an older one can be
+# tried.
+FLOW_ECO_REPEAT ?= $(FLOW_BUILD)/eco_repeat
+FLOW_ECO_ASSIGN ?= flow/eco_assign.py
+FLOW_ECO_SEEDS  ?= 1 2
+FLOW_ECO_REPEAT_FILES = eco_diff.json eco_patch.v eco_patch.sdc eco_mapped.v plan.tcl spares.tsv assign.txt \
+                        reference/eco_diff.json reference/eco_patch.v reference/olingo_sre.v net.v shapes.tsv shapes.txt
+
+flow_eco_repeat_seed = dir=$(FLOW_ECO_REPEAT)/seed_$(1) && mkdir -p $$dir/reference && export PYTHONHASHSEED=$(1) && \
+    python3 flow/eco_diff.py --start $(FLOW_BUILD)/final/olingo_sre.v --new $(FLOW_ECO)/synth/olingo_sre.v \
+        --liberty $(FLOW_LIBS_SS) --weak $(FLOW_ECO_WEAK) --out $$dir > $$dir/diff.txt 2>&1 && \
+    python3 flow/eco_patch_sdc.py --diff $$dir/eco_diff.json --arrivals $(FLOW_ECO)/diff/arrivals.tsv \
+        --out $$dir/eco_patch.sdc > $$dir/patch_sdc.txt 2>&1 && \
+    $(FLOW_SYNTH_TOOL) tools/eco_map.tcl $$dir/eco_mapped.v $$dir/eco_patch.v $$dir/eco_patch.sdc \
+        $$(awk -F'\t' '$$1 ~ /^spare_/ && $$2 !~ /^(SDF|TIE)/ { print $$2 }' $(FLOW_ECO)/diff/places.tsv | sort -u) \
+        > $$dir/eco_map.log 2>&1 && \
+    python3 $(FLOW_ECO_ASSIGN) --diff $$dir/eco_diff.json --mapped $$dir/eco_mapped.v --places $(FLOW_ECO)/diff/places.tsv \
+        --liberty $(FLOW_LIBS_SS) --arrivals $(FLOW_ECO)/diff/arrivals.tsv --clocks $(FLOW_ECO)/diff/arrivals_clocks.tsv \
+        --plan $$dir/plan.tcl --table $$dir/spares.tsv > $$dir/assign.txt 2>&1 && \
+    python3 flow/eco_diff.py --start $(FLOW_BUILD)/synth/olingo_sre.v --new $(FLOW_ECO)/synth/olingo_sre.v \
+        --liberty $(FLOW_LIBS_SS) --out $$dir/reference > $$dir/reference.txt 2>&1 && \
+    python3 flow/eco_reference.py --start $(FLOW_BUILD)/synth/olingo_sre.v --new $(FLOW_ECO)/synth/olingo_sre.v \
+        --diff $$dir/reference/eco_diff.json --liberty $(FLOW_LIBS_SS) --out $$dir/reference/olingo_sre.v \
+        >> $$dir/reference.txt 2>&1 && \
+    python3 flow/eco_rename.py $$dir/spares.tsv $(FLOW_ECO)/synth/olingo_sre.v $(FLOW_SIGNED)/olingo_sre.v $$dir/net.v \
+        > $$dir/rename.txt 2>&1 && \
+    python3 flow/eco_shapes.py $(FLOW_BUILD)/final/olingo_sre.def $(FLOW_SIGNED)/olingo_sre.def --tsv $$dir/shapes.tsv \
+        > $$dir/shapes.txt 2>&1 || { echo "eco-repeat: a step failed under hash seed $(1)"; tail -5 $$dir/*.txt; exit 1; }
+
+eco-repeat: eco eco-reference
+	@test $(words $(FLOW_ECO_SEEDS)) -eq 2 || { echo "eco-repeat: FLOW_ECO_SEEDS must name two seeds"; exit 1; }
+	@test "$(firstword $(FLOW_ECO_SEEDS))" != "$(lastword $(FLOW_ECO_SEEDS))" || \
+	    { echo "eco-repeat: the two hash seeds are equal"; exit 1; }
+	@rm -rf $(FLOW_ECO_REPEAT) && mkdir -p $(FLOW_ECO_REPEAT)
+	@cd $(FLOW_ROOT) && { ( $(call flow_eco_repeat_seed,$(firstword $(FLOW_ECO_SEEDS))) ) & first=$$!; \
+	    ( $(call flow_eco_repeat_seed,$(lastword $(FLOW_ECO_SEEDS))) ); second=$$?; wait $$first; status=$$?; \
+	    test $$status -eq 0 && test $$second -eq 0; }
+	@a=$(FLOW_ECO_REPEAT)/seed_$(firstword $(FLOW_ECO_SEEDS)); b=$(FLOW_ECO_REPEAT)/seed_$(lastword $(FLOW_ECO_SEEDS)); \
+	    differ=0; \
+	    for file in $(FLOW_ECO_REPEAT_FILES); do \
+	        test -s $$a/$$file && test -s $$b/$$file || { echo "eco-repeat: FAIL $$file is missing or empty"; differ=1; continue; }; \
+	        if cmp -s $$a/$$file $$b/$$file; then echo "eco-repeat: $$file equal under both seeds ($$(sha256sum < $$a/$$file | cut -c1-16))"; \
+	        else echo "eco-repeat: FAIL $$file differs between hash seeds $(FLOW_ECO_SEEDS)"; differ=1; fi; \
+	    done; \
+	    for pair in eco_diff.json:diff/eco_diff.json eco_patch.v:diff/eco_patch.v eco_patch.sdc:diff/eco_patch.sdc \
+	                eco_mapped.v:diff/eco_mapped.v plan.tcl:plan.tcl spares.tsv:spares.tsv \
+	                reference/olingo_sre.v:reference/olingo_sre.v shapes.tsv:shapes.tsv; do \
+	        own=$${pair%%:*}; stage=$(FLOW_ECO)/$${pair#*:}; \
+	        if cmp -s $$a/$$own $$stage; then echo "eco-repeat: $$own equal to the stage's"; \
+	        else echo "eco-repeat: FAIL $$own differs from the stage's $$stage"; differ=1; fi; \
+	    done; \
+	    grep -h "^eco_assign: after" $$a/assign.txt $$b/assign.txt; \
+	    if [ $$differ -ne 0 ]; then echo "eco-repeat: FAIL the stage does not repeat"; exit 1; fi; \
+	    echo "eco-repeat: PASS $(words $(FLOW_ECO_REPEAT_FILES)) outputs equal under hash seeds $(FLOW_ECO_SEEDS) and to the stage's"
 
 # Release 1.2 is signed off on the variant eco. The checks and reports below
 # read it, and the floorplan checks read the base placement.
