@@ -22,7 +22,7 @@ export DESIGN_JSON := $(ECO_BUILD)/design.json
 
 .PHONY: all tables cases eco-source check-generated case-reference case-compare case-compare-bad bench bench-bad \
         lanes1 function layout-checks early handoff-views handoff-ci ci signoff release power-breakdown \
-        power-breakdown-bad clean
+        power-breakdown-bad eco-picture clean
 
 all: ci
 
@@ -152,7 +152,7 @@ layout-checks: eco
 
 # Every check on a full rebuild. The sign-off run records its figures in
 # runs/signoff.csv, and the hand-off views take its parasitics.
-signoff: eco-source eco report-eco picture check-floorplan check-physical equivalence equivalence-bad scan-sim xprop lanes1 \
+signoff: eco-source eco eco-repeat report-eco picture check-floorplan check-physical equivalence equivalence-bad scan-sim xprop lanes1 \
          bench-bad case-compare case-compare-bad
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --record --out $(BUILD)/signoff/olingo_sre
 	$(MAKE) --no-print-directory handoff-views report-hold report-hold-step report-scan-enable \
@@ -226,10 +226,25 @@ power-breakdown-bad:
 	echo "power-breakdown-bad: the report failed on each fault, as it must"
 
 # ------------------------------------------------------------------------------
+# Picture of the metal-only change
+# ------------------------------------------------------------------------------
+
+ECO_PICTURE_INPUTS = $(BUILD)/flow/final/olingo_sre.def $(BUILD)/flow/eco/final/olingo_sre.def \
+                     $(BUILD)/flow/eco/spares.tsv
+
+# Spares in use and nets routed again over the floorplan, in doc/eco.png. It
+# reads the two layouts already built and fails if one is missing.
+eco-picture:
+	@for path in $(ECO_PICTURE_INPUTS); do \
+	    test -f $$path || { echo "eco-picture: $$path is missing"; exit 1; }; \
+	done
+	@$(or $(PYTHON_EXE),python3) flow/eco_picture.py $(ECO_PICTURE_INPUTS) doc/eco.png 1200
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: eco-source check-generated case-compare case-compare-bad function bench-bad lanes1 final eco \
+ci: eco-source check-generated case-compare case-compare-bad function bench-bad lanes1 final eco eco-repeat \
     check-floorplan check-floorplan-bad early \
     layout-checks handoff-ci check-physical check-physical-bad report-hold-step-bad equivalence equivalence-bad \
     scan-sim scan-sim-bad xprop xprop-bad
