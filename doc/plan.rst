@@ -233,7 +233,7 @@ Unit              Registers                                      Bits      Freez
 ``u_ingress``     ``offsets``                                    64                offsets header at the head, or reset
 ``u_ingress``     ``gain``                                       9                 gain header at the head, or reset
 ``u_correlator``  ``sum_i``, ``sum_q``                           48                ``port_sum_end``
-``u_tracker``     ``ue_ready_record``, ``ue_ready_half``         125               state ``WRITE``
+``u_tracker``     ``ue_ready_record``, ``ue_ready_half``         126               state ``WRITE``
 ``u_tracker``     ``x``, ``y``, ``z``, ``step``                  72                ``start`` or state ``ROTATE``
 ``u_tracker``     ``state_word``, per occasion                   4 x 16            reset, restart, read capture or the
                                                                                    occasion's update
@@ -242,21 +242,21 @@ Unit              Registers                                      Bits      Freez
                                                                                    ``queue_write_select[i]``
 ``u_obuf``        ``queue_write_select``                         12                ``head_token_delayed``, or reset
 ``u_obuf``        ``capture_word[k]``                            3 x 192           ``capture_flag[k]``
-``u_obuf``        ``record[h]``                                  2 x 124           ``ue_ready`` for half h
-``u_obuf``        ``ue_record``                                  124       yes     ``start``
+``u_obuf``        ``record[h]``                                  2 x 125           ``ue_ready`` for half h
+``u_obuf``        ``ue_record``                                  125       yes     ``start``
 ``u_obuf``        ``queue_read_select``                          12        yes     ``load``, or reset
 ``u_obuf``        ``rd_beat[9:2]``                               8         yes     ``load``
 ``u_ramp``        ``phasor``, ``phase``                          120       yes     ``ue_start`` or ``subband_end``
 ``u_ramp``        ``slope``                                      48        yes     ``ue_start``
 ``u_ramp``        ``next_sine[k]``, ``next_cosine[k]``           6 x 12    yes     ``table_valid`` at its table step
 ``u_lane``        ``even_port`` (one lane only)                  128       yes     even port of a beat
-``u_gram_acc``    ``group_matrix``, ``group_index``,             475       yes     ``gram_valid`` and ``gram_last``
+``u_gram_acc``    ``group_matrix``, ``group_index``,             476       yes     ``gram_valid`` and ``gram_last``
                   ``hold_info``
 ``u_gram_acc``    ``band_matrix``                                444       yes     ``group_ready``
 ``u_gram_acc``    ``diag_sum``, ``off_sum``                      396       yes     ``gram_valid``
-``u_gram_acc``    ``pending_info``                               76        yes     ``ue_start``
-``u_gram_acc``    ``current_info``                               76        yes     first slot of group 0
-``u_gram_acc``    ``band_info``                                  76        yes     ``group_ready`` for group 7
+``u_gram_acc``    ``pending_info``                               77        yes     ``ue_start``
+``u_gram_acc``    ``current_info``                               77        yes     first slot of group 0
+``u_gram_acc``    ``band_info``                                  77        yes     ``group_ready`` for group 7
 ``u_ldl``         ``diag[k]``, ``off_re[m]``, ``off_im[m]``      16 x 18   yes     state ``LOAD`` or a write-back to
                                                                                    the entry
 ``u_ldl``         ``factor_re[m]`` with ``factor_im[m]``         3 x 36    yes     factor write-back to row m
@@ -526,8 +526,13 @@ clip flags are registered in four groups of four components, because a
 16-input OR behind the rounding does not fit the cycle on spare gates, and
 the UE's flag takes them one cycle after the sample is written. The RTL
 freeze was declared again at commit ffd76ac, which adds the patch. The
-register tables above give release 1.1's widths. The patch adds one bit to
-the UE record in the tracker, the occasion buffer (both halves and the
-current record) and the Gram accumulator (pending, current, held and band
-records), and six registers in the ingress (four head clip groups, the UE's
-flag and its end field).
+register tables above give release 1.2's widths, those of the RTL with the
+patch applied. The patch adds one bit to the UE record in the tracker, in
+both halves of the occasion buffer and its current record, and in the
+pending, current, held and band records of the Gram accumulator. The rows
+of ``ue_ready_record``, ``record[h]``, ``ue_record``, ``group_matrix``,
+``pending_info``, ``current_info`` and ``band_info`` in section 6.1 are one
+bit wider than in release 1.1 as a result. The six registers that the
+patch adds to the parser (the four head clip flags, the UE's flag and its
+end field) hold one bit each and are clocked by ``clk``. They join no gated
+group, so the parser's rows are unchanged.
