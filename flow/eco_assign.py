@@ -56,6 +56,8 @@ def main():
     parser.add_argument("--anneal-start", type=float, default=2000.0, help="first temperature, in cost units")
     parser.add_argument("--anneal-end", type=float, default=5.0, help="last temperature, in cost units")
     parser.add_argument("--clocks", help="late and early clock arrival at each register, in ps")
+    parser.add_argument("--macros", help="macro outlines, which wires held to M5 go around")
+    parser.add_argument("--macro-gap", type=float, default=2.0, help="macros closer than this block as one, in um")
     parser.add_argument("--period", type=float, default=714.0, help="clock period, in ps")
     parser.add_argument("--setup", type=float, default=35.0, help="setup time of a spare flop, in ps")
     parser.add_argument("--uncertainty", type=float, default=21.0, help="setup uncertainty, in ps")
@@ -159,6 +161,39 @@ def main():
             cut_arrival[port] = max(known) if known else args.register_arrival
             slacks = [net_slack[n] for n in entry["start_nets"] if n in net_slack]
             cut_slack[port] = min(slacks) if slacks else 1000.0
+
+    # Wire length between two points with every macro in the way: M4, the
+    # one horizontal layer up to M5, is blocked over the SRAMs, so a wire
+    # held to M5 runs around a column of them rather than across it.
+    macros = []
+    if args.macros:
+        for line in Path(args.macros).read_text().splitlines():
+            fields = line.split("\t")
+            if len(fields) != 5:
+                fail(f"{args.macros}: a line does not parse: {line!r}")
+            macros.append(tuple(float(f) for f in fields[1:]))
+        if not macros:
+            fail(f"{args.macros} lists no macro")
+    routed_cache = {}
+
+    def routed(a, b):
+        key = (a, b) if a <= b else (b, a)
+        if key in routed_cache:
+            return routed_cache[key]
+        (xa, ya), (xb, yb) = key
+        low, high = min(xa, xb), max(xa, xb)
+        spans = sorted((box[1], box[3]) for box in macros if box[0] < high and box[2] > low)
+        merged = []
+        for start, end in spans:
+            if merged and start <= merged[-1][1] + args.macro_gap:
+                merged[-1][1] = max(merged[-1][1], end)
+            else:
+                merged.append([start, end])
+        heights = [ya, yb] + [edge for span in merged for edge in span]
+        clear = [y for y in heights if not any(start < y < end for start, end in merged)]
+        length = (high - low) + min(abs(ya - y) + abs(yb - y) for y in clear)
+        routed_cache[key] = length
+        return length
 
     # A cut point with little slack of its own and several loads in the patch
     # feeds them through one spare buffer, so that its own paths see one pin.
@@ -414,7 +449,7 @@ def main():
         return cell_timing(gates[end[1]][0])[0]
 
     def input_arrival(a, end, arrivals):
-        return arrival_of(a, arrivals) + wire_delay(a) * distance(point(a), point(end))
+        return arrival_of(a, arrivals) + wire_delay(a) * routed(point(a), point(end))
 
     def arrival_map():
         arrivals = {}
@@ -464,12 +499,12 @@ def main():
         added = {}
         for a, b in edges:
             if a[0] == "cut":
-                added[a[1]] = added.get(a[1], 0.0) + distance(point(a), point(b))
+                added[a[1]] = added.get(a[1], 0.0) + routed(point(a), point(b))
         for port, length in added.items():
             late = args.cut_wire * length - (cut_slack.get(port, 1000.0) - args.slack_margin)
             if late > 0:
                 cost += late * late
-        return cost + sum(distance(point(a), point(b)) for a, b in edges)
+        return cost + sum(routed(point(a), point(b)) for a, b in edges)
 
     def local_cost(item):
         return total_cost()

@@ -15,3 +15,13 @@ foreach inst [$block getInsts] {
         [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 close $out
+
+# Macro outlines, which the route of a change held to M5 must go around
+set out [open [file rootname $places_file]_macros.tsv w]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    puts $out [format "%s\t%.3f\t%.3f\t%.3f\t%.3f" [$inst getName] [expr {[$box xMin] / double($dbu)}] \
+        [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+close $out
