@@ -177,7 +177,7 @@ eco-steps:
 	cd $(FLOW_ROOT) && python3 flow/eco_assign.py --diff $(FLOW_ECO)/diff/eco_diff.json \
 	    --mapped $(FLOW_ECO)/diff/eco_mapped.v --places $(FLOW_ECO)/diff/places.tsv --liberty $(FLOW_LIBS_SS) \
 	    --arrivals $(FLOW_ECO)/diff/arrivals.tsv --clocks $(FLOW_ECO)/diff/arrivals_clocks.tsv \
-	    --plan $(FLOW_ECO)/plan.tcl --table $(FLOW_ECO)/spares.tsv
+	    --macros $(FLOW_ECO)/diff/places_macros.tsv --plan $(FLOW_ECO)/plan.tcl --table $(FLOW_ECO)/spares.tsv
 	mkdir -p $(FLOW_ECO)/reports/probe
 	cd $(FLOW_ROOT) && $(call flow_session,eco/probe,"read_db $(FLOW_ECO_START)" \
 	    "set ::env(MIN_ROUTING_LAYER) $(call flow_config_value,MIN_ROUTING_LAYER)" \
@@ -229,7 +229,7 @@ report-eco: eco
 # tried.
 FLOW_ECO_REPEAT ?= $(FLOW_BUILD)/eco_repeat
 FLOW_ECO_ASSIGN ?= flow/eco_assign.py
-FLOW_ECO_SEEDS  ?= 1 2
+FLOW_ECO_SEEDS  ?= 1 6
 FLOW_ECO_REPEAT_FILES = eco_diff.json eco_patch.v eco_patch.sdc eco_mapped.v plan.tcl spares.tsv assign.txt \
                         reference/eco_diff.json reference/eco_patch.v reference/olingo_sre.v net.v shapes.tsv shapes.txt
 
@@ -243,7 +243,7 @@ flow_eco_repeat_seed = dir=$(FLOW_ECO_REPEAT)/seed_$(1) && mkdir -p $$dir/refere
         > $$dir/eco_map.log 2>&1 && \
     python3 $(FLOW_ECO_ASSIGN) --diff $$dir/eco_diff.json --mapped $$dir/eco_mapped.v --places $(FLOW_ECO)/diff/places.tsv \
         --liberty $(FLOW_LIBS_SS) --arrivals $(FLOW_ECO)/diff/arrivals.tsv --clocks $(FLOW_ECO)/diff/arrivals_clocks.tsv \
-        --plan $$dir/plan.tcl --table $$dir/spares.tsv > $$dir/assign.txt 2>&1 && \
+        --macros $(FLOW_ECO)/diff/places_macros.tsv --plan $$dir/plan.tcl --table $$dir/spares.tsv > $$dir/assign.txt 2>&1 && \
     python3 flow/eco_diff.py --start $(FLOW_BUILD)/synth/olingo_sre.v --new $(FLOW_ECO)/synth/olingo_sre.v \
         --liberty $(FLOW_LIBS_SS) --out $$dir/reference > $$dir/reference.txt 2>&1 && \
     python3 flow/eco_reference.py --start $(FLOW_BUILD)/synth/olingo_sre.v --new $(FLOW_ECO)/synth/olingo_sre.v \
