@@ -38,6 +38,12 @@ Run  Purpose          Commit   Stage      WNS (ps)       TNS (ps)  Hold (ps)  DR
 15c  ECO, timed map   e594e6f  sign-off   pass           0         +12.5      n/a  not read  11,368
 15d  ECO, final       65e29ae  sign-off   +16.0          0         +12.5      0    not read  11,368
 16   Release 1.2      65e29ae  release    +16.0          0         +12.5      0    not read  11,368
+17a  ECO, wires kept   21ba273  route      not timed      n/a       n/a        0    not read  11,368
+17b  ECO, held nets   21ba273  route      -244.5 (flow)  n/a       +12.1      0    not read  11,368
+17c  ECO, top M5      21ba273  route      not timed      n/a       n/a        0    not read  11,368
+17d  ECO, probe       605ce26  sign-off   +20.0          0         +12.5      n/a  not read  11,368
+17e  ECO, columns     9059972  sign-off   +26.0          0         +12.5      n/a  not read  11,368
+17   Release 1.2.1    9059972  release    +26.0          0         +12.5      0    not read  11,368
 ===  ===============  =======  =========  =============  ========  =========  ===  ========  ========
 
 Area in runs 01 and 02 includes the 17,556 um2 of macros, and later runs
@@ -57,7 +63,11 @@ area the standard-cell area of release 1.1, since no cell was added. Runs
 67133b2, 15b and 15c on the working tree of the changes that e594e6f and
 3a4d54b then committed, 15d on 65e29ae), and run 16 its release run. Run
 15c read no setup figure, since its layout checks were stopped after the
-slack group passed. The metal-only runs route incrementally and read no
+slack group passed. Layouts 17a to 17c were route attempts on the working
+tree of the changes that 21ba273 then committed, judged at global route,
+by their shape counts and on the router's extraction; 17d and 17e were
+judged by sign-off's slack, electrical and frozen checks alone, and run 17
+is the release run of 9059972. The metal-only runs route incrementally and read no
 overflow.
 ``eco_spares.tsv`` (which spare serves which function, and where) and
 ``eco_shapes.tsv`` (changed shapes by layer) are written by ``make eco``
@@ -65,6 +75,6 @@ through ``flow/eco_assign.py`` and ``flow/eco_shapes.py``.
 
 ``power_release_1_0.txt`` gives the workload power of the release 1.0
 layout, from the sign-off run of run 08, by class and by unit,
-``power_release_1_1.txt`` that of run 11 and ``power_release_1_2.txt`` that
-of run 16. Both are written by ``make
+``power_release_1_1.txt`` that of run 11, ``power_release_1_2.txt`` that
+of run 16 and ``power_release_1_2_1.txt`` that of run 17. Each is written by ``make
 power-breakdown``, and the SRAM figures in them are estimates.
