@@ -145,8 +145,9 @@ which repeated its layout and figures.
 
 Cases 21 to 25 are those of the clip status bit of release 1.2 (report bit
 14), which the patch ``eco/clip.patch`` adds to the RTL, cases 26, 27 and
-30 to 34 those of its metal-only change, and cases 28 and 29 those of the
-review of release 1.1. Cases 21 to 25 are each covered by bench run
+30 to 34 those of its metal-only change, cases 35 to 39 those of release
+1.2.1, which lays out the same change again, and cases 28 and 29 those of
+the review of release 1.1. Cases 21 to 25 are each covered by bench run
 ``test=clip``, whose case generator also fails unless the model's clip bit
 of every UE equals the one that the case was built for; the others name
 their run in the table.
@@ -392,3 +393,58 @@ their run in the table.
        ``make handoff-compare-bad`` shows it fail on a moved pin and a
        missing arc.
      - CI and the release run (run 16).
+   * - 35
+     - The spare assignment did not repeat between processes. Its cost's
+       edges, the inverter chosen for a split AO22 and the centroids of
+       fan-in ports came from Python sets, whose order follows the string
+       hash seed of the process, so a rebuild could lay out another change.
+     - Serious
+     - Every set that reaches a cost, a choice or an output is taken in
+       name order. ``make eco-repeat`` runs the Python steps of the stage
+       and the mapping in two processes under hash seeds 1 and 2 and
+       compares their outputs with each other and with the stage's.
+     - ``make eco-repeat`` in CI and in the release run; its failure on
+       the assignment script of release 1.2, and the final DEF of two
+       clean builds under other hash seeds (run 17).
+   * - 36
+     - The router moved the wiring of nets that the change does not touch
+       to make way for the touched ones: nine nets in release 1.2, one of
+       them a clock leaf net.
+     - Moderate
+     - Every net that the change does not touch has its wiring fixed for
+       the route, and the shape counts split touched and untouched nets.
+     - ``runs/eco_shapes.tsv``, 0 untouched nets changed (run 17).
+   * - 37
+     - Every touched net lost its wire and was routed again on any layer,
+       so the M6, V6 and M7 masks changed on 45 to 108 nets, though 143 of
+       the nets existed in release 1.1.
+     - Moderate
+     - Touched nets keep their wires, and the router adds or cuts the
+       branches. Those that stay on M5 and below are held there. A net with
+       wire above M5 keeps its range, since a range below its wire has it
+       routed anew.
+     - ``runs/eco_shapes.tsv`` and run 17, which lists the attempts and
+       the nets that still need M6 or M7. Not closed: M6 still changes on
+       7 nets, and V6 and M7 on 5.
+   * - 38
+     - Held to M5, the long connections of the change ran around the SRAM
+       field and its channels: setup at SS fell to -244.5 ps on the
+       router's extraction, and ten pins broke the 0.32 ns slew limit at
+       sign-off.
+     - Serious
+     - The spare assignment prices each connection by its length around
+       the SRAM columns, so the cones stay in the west column or take the
+       row under the field. A probe route holds every low touched net to
+       M5, then lists those on paths within 15 ps of setup at SS or above
+       280 ps of slew, and the final route gives those nets every layer
+       (57 nets before the assignment's mend, 3 after).
+     - Run 17, layouts 17d and 17e and the release run's slack and
+       electrical checks.
+   * - 39
+     - Sign-off's frozen check counted one cell removed while the DEF
+       components of both layouts are equal, and the cell was not named.
+     - Minor
+     - The cell is the tie-low cell ``u_scorer.rpt_data[14]$_DFF_P__65``,
+       whose only net the change removes. It stays placed and is listed
+       in the netlist with no connection.
+     - Run 17, from the frozen check's own dumps of both layouts.
