@@ -49,7 +49,9 @@ On the assignment script of release 1.2 (f32dd2a) it failed as it must::
 Under the seeds 1 and 2 that script happened to give one assignment, and so
 did 3, 4, 5 and 7, while 6 and 8 gave costs of 48,905 and 49,052; the
 target's seeds are therefore 1 and 6. With the ordered script the two
-processes agree under 1 and 2, 1 and 6, and 6 and 8, and with the stage.
+processes agree with each other and with the stage under 1 and 6, and
+under 1 and 2 and under 6 and 8 before the assignment read the macro
+outlines.
 
 The whole stage then ran from empty build folders under two more hash
 seeds: in the release run (section 5, ``PYTHONHASHSEED=11``) and in the CI
@@ -144,8 +146,9 @@ net to M5 and lists those on paths with less than 15 ps of setup slack at SS
 (53 nets), and those whose slew passes 280 ps (13 nets). The final route
 gives those 57 nets every layer. Sign-off's slack check passed at +20.0 ps
 and its electrical check, which had found ten pins up to 0.375 ns of slew
-with only the late nets freed, passed too. M6 still changed on 40 nets, 34
-of them freed connections across bank a0.
+with only the late nets freed, passed too. M6 still changed on 40 nets. 34 of
+them were nets that the probe freed, most of them from the ingress across
+bank a0.
 
 Layout 17e mends that at the assignment. The cost takes each connection's
 length around every SRAM column in its way, with macros closer than 2 um
@@ -177,11 +180,10 @@ load; the router joined the new branch to that wire, and a range below it
 would have routed the whole net anew. The last three are cut-point nets
 behind small cells of release 1.1 whose added wire held to M5 passed the
 probe's slew bound. Two of them still run from the ingress to spare
-groups 032 and 037 east of bank a0. Keeping M6, V6 and M7 would need the
+groups in the channel east of bank a0. Keeping M6, V6 and M7 would need the
 assignment to give those cones spares in the west column and the row under
 the field only, or a spare buffer at each such cut point, and joins that
-avoid the upper wire of the first four; neither was tried.
-
+avoid the upper wire of the first four; none was tried.
 
 4. Closure
 ==========
@@ -254,8 +256,9 @@ with ``--release``. The job took 51 minutes 38 seconds, and GNU time gave
     SIGNOFF PASS olingo_sre: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS olingo_sre: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-In both runs the lock (3 items, the testbench's pending list among them)
-and the frozen check passed, the latter with 0 changes to ports, base
+In both runs the lock check (none of the 56 locked files, the testbench
+and its pending list among them, missing or changed) and the frozen check
+passed, the latter with 0 changes to ports, base
 layers, pins, pin order and outline. The goals check judged all three:
 1,028 cycles per UE, 45,072 um2 of die and 50.09 mW outside the macros
 against at most 58.1 mW. The release run's record check found every figure
@@ -264,9 +267,11 @@ mutants are at release 1.2's figures: lines 99.51%, branches 99.32% (436 of
 439), mutants 96.7% and 95% with the same survivors. The drc deck ran 258
 rules with no violation, and lvs found no short, open or missing label.
 
-The CI run, ``.ci/run`` on a clean clone of CI_COMMIT with an empty home
-folder and ``PYTHONHASHSEED=22``, passed in CI_SECONDS seconds, and its
-final DEF of the change had the same SHA-256.
+The CI run, ``.ci/run`` on a clean clone of 3ac3cd3 with an empty home
+folder and ``PYTHONHASHSEED=22``, passed in 1,605 seconds (``ci: 24
+passed, 0 failed``, ``make eco-repeat`` among them), and its final DEF of
+the change had the same SHA-256. The commits after 3ac3cd3 change
+documents only.
 
 What was not checked: the layout sessions of the stage (places, arrivals,
 probe and route) are repeated only by the three whole builds above, not by
