@@ -3,6 +3,8 @@
 # Cell and SRAM Liberty of one corner
 # ==============================================================================
 
+set ::corner_libraries_dir [file dirname [file normalize [info script]]]
+
 # Reads the RVT, LVT and SLVT cells and both SRAM views of corner SS, FF or
 # TT. With named set, they go into the timing corner of the same name.
 proc read_corner_libraries {corner {named 0}} {
@@ -20,4 +22,14 @@ proc read_corner_libraries {corner {named 0}} {
     foreach file $files {
         read_liberty {*}$option $file
     }
+}
+
+# Timing of one mode at one corner behind the built clock tree: the corner's
+# Liberty, the mode's SDC and the platform's wire values
+proc read_mode_timing {corner mode} {
+    read_corner_libraries $corner
+    set ::clock_tree_built 1
+    read_sdc [file join $::corner_libraries_dir .. constraints olingo_sre_$mode.sdc]
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    set_propagated_clock [all_clocks]
 }

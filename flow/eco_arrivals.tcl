@@ -10,11 +10,7 @@
 # of the change's register inputs.
 
 source [file join [file dirname [info script]] corner_libraries.tcl]
-read_corner_libraries SS
-set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints olingo_sre_func.sdc]
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_propagated_clock [all_clocks]
+read_mode_timing SS func
 extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 set block [ord::get_db_block]

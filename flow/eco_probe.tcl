@@ -52,16 +52,13 @@ foreach name $low_nets {
     }
 }
 
+set freed [lsort -unique [concat [dict keys $late] [dict keys $slow]]]
 set free_out [open $eco_probe_file w]
-foreach name [lsort [concat [dict keys $late] [dict keys $slow]]] {
-    if {[info exists written($name)]} {
-        continue
-    }
-    set written($name) 1
+foreach name $freed {
     set slack [expr {[dict exists $late $name] ? [format %.1f [dict get $late $name]] : "-"}]
     set slew [expr {[dict exists $slow $name] ? [format %.1f [dict get $slow $name]] : "-"}]
     puts $free_out "$name\t$slack\t$slew"
 }
 close $free_out
 puts [format "Eco probe: %d paths under %.1f ps of setup slack with %d touched nets, %d touched nets over %.0f ps of slew, %d freed" \
-    [llength $paths] $probe_margin [dict size $late] [dict size $slow] $probe_slew [array size written]]
+    [llength $paths] $probe_margin [dict size $late] [dict size $slow] $probe_slew [llength $freed]]

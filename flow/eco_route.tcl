@@ -7,11 +7,7 @@ set block [ord::get_db_block]
 
 # Timing at SS in the functional mode, so that the router routes by slack
 source [file join [file dirname [info script]] corner_libraries.tcl]
-read_corner_libraries SS
-set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints olingo_sre_func.sdc]
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_propagated_clock [all_clocks]
+read_mode_timing SS func
 
 # ------------------------------------------------------------------------------
 # Connections

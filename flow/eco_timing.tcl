@@ -7,11 +7,7 @@
 # eco_plan and spef_file set.
 
 source [file join [file dirname [info script]] corner_libraries.tcl]
-read_corner_libraries $corner
-set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints olingo_sre_$mode.sdc]
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_propagated_clock [all_clocks]
+read_mode_timing $corner $mode
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $spef_file
 read_spef $spef_file
