@@ -135,32 +135,57 @@ eco-synth: synth
 # The reference netlist of the change: the start's synthesized netlist with
 # the changed registers' cones of the new synthesis copied in. Sign-off's
 # equivalence check compares the changed layout with it.
+# Commands of the change's steps, shared by the stage, eco-reference and
+# eco-repeat. Arguments: the folder of the difference's outputs, and for the
+# assignment the script and the folder of the plan and spare table.
+flow_eco_diff = python3 flow/eco_diff.py --start $(FLOW_BUILD)/final/olingo_sre.v \
+    --new $(FLOW_ECO)/synth/olingo_sre.v --liberty $(FLOW_LIBS_SS) --weak $(FLOW_ECO_WEAK) --out $(1)
+flow_eco_patch_sdc = python3 flow/eco_patch_sdc.py --diff $(1)/eco_diff.json \
+    --arrivals $(FLOW_ECO)/diff/arrivals.tsv --out $(1)/eco_patch.sdc
+flow_eco_map = $(FLOW_SYNTH_TOOL) tools/eco_map.tcl $(1)/eco_mapped.v $(1)/eco_patch.v $(1)/eco_patch.sdc \
+    $$(awk -F'\t' '$$1 ~ /^spare_/ && $$2 !~ /^(SDF|TIE)/ { print $$2 }' $(FLOW_ECO)/diff/places.tsv | sort -u)
+flow_eco_assign = python3 $(2) --diff $(1)/eco_diff.json \
+    --mapped $(1)/eco_mapped.v --places $(FLOW_ECO)/diff/places.tsv --liberty $(FLOW_LIBS_SS) \
+    --arrivals $(FLOW_ECO)/diff/arrivals.tsv --clocks $(FLOW_ECO)/diff/arrivals_clocks.tsv \
+    --macros $(FLOW_ECO)/diff/places_macros.tsv --plan $(3)/plan.tcl --table $(3)/spares.tsv
+flow_eco_reference_diff = python3 flow/eco_diff.py --start $(FLOW_BUILD)/synth/olingo_sre.v \
+    --new $(FLOW_ECO)/synth/olingo_sre.v --liberty $(FLOW_LIBS_SS) --out $(1)
+flow_eco_reference = python3 flow/eco_reference.py --start $(FLOW_BUILD)/synth/olingo_sre.v \
+    --new $(FLOW_ECO)/synth/olingo_sre.v --diff $(1)/eco_diff.json --liberty $(FLOW_LIBS_SS) \
+    --out $(1)/olingo_sre.v
+flow_eco_shapes = python3 flow/eco_shapes.py $(FLOW_BUILD)/final/olingo_sre.def $(FLOW_ECO)/final/olingo_sre.def \
+    --tsv $(1)
+
 eco-reference: synth eco-synth
 	@mkdir -p $(FLOW_ECO)/reference
 	@cd $(FLOW_ROOT) && $(FLOW_STAGE) eco_reference $(FLOW_BUILD) $(FLOW_ECO)/reference/olingo_sre.v \
 	    $(FLOW_STAMPS)/synth $(FLOW_STAMPS)/eco_synth flow/eco_diff.py flow/eco_reference.py -- \
-	    sh -c 'python3 flow/eco_diff.py --start $(FLOW_BUILD)/synth/olingo_sre.v --new $(FLOW_ECO)/synth/olingo_sre.v \
-	            --liberty $(FLOW_LIBS_SS) --out $(FLOW_ECO)/reference > $(FLOW_LOGS)/eco_reference.log 2>&1 && \
-	        python3 flow/eco_reference.py --start $(FLOW_BUILD)/synth/olingo_sre.v --new $(FLOW_ECO)/synth/olingo_sre.v \
-	            --diff $(FLOW_ECO)/reference/eco_diff.json --liberty $(FLOW_LIBS_SS) \
-	            --out $(FLOW_ECO)/reference/olingo_sre.v >> $(FLOW_LOGS)/eco_reference.log 2>&1 \
+	    sh -c '$(call flow_eco_reference_diff,$(FLOW_ECO)/reference) > $(FLOW_LOGS)/eco_reference.log 2>&1 && \
+	        $(call flow_eco_reference,$(FLOW_ECO)/reference) >> $(FLOW_LOGS)/eco_reference.log 2>&1 \
 	        || { tail -20 $(FLOW_LOGS)/eco_reference.log; exit 1; }'
 	@grep -h "^eco_diff: [0-9]\|^eco_reference:" $(FLOW_LOGS)/eco_reference.log
 
 eco: final eco-synth eco-reference
 	@cd $(FLOW_ROOT) && $(FLOW_STAGE) eco $(FLOW_BUILD) $(FLOW_ECO)/final/olingo_sre.def \
 	    $(FLOW_STAMPS)/final $(FLOW_STAMPS)/eco_synth flow/eco_diff.py flow/eco_assign.py flow/eco_places.tcl \
-	    flow/eco_arrivals.tcl flow/eco_patch_sdc.py flow/eco_route.tcl flow/eco_probe.tcl flow/eco_shapes.py tools/eco_map.tcl -- \
+	    flow/eco_arrivals.tcl flow/eco_patch_sdc.py flow/eco_route.tcl flow/eco_probe.tcl flow/eco_shapes.py \
+	    flow/corner_libraries.tcl tools/eco_map.tcl -- \
 	    sh -c '$(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk eco-steps > $(FLOW_LOGS)/eco.log 2>&1 \
 	        || { tail -30 $(FLOW_LOGS)/eco.log; exit 1; }'
 	@grep -h "^eco_diff: [0-9]\|^eco_assign: [0-9]\|^eco_assign: after\|^eco_assign: model\|^Eco\|^eco_shapes:" $(FLOW_LOGS)/eco.log
 	@echo "eco: $(FLOW_ECO)/final/olingo_sre.def, .gds and .v; spare table $(FLOW_ECO)/spares.tsv"
 
+# Start layout, layers and plan of the probe and final route sessions
+flow_eco_route_setup = "read_db $(FLOW_ECO_START)" \
+    "set ::env(MIN_ROUTING_LAYER) $(call flow_config_value,MIN_ROUTING_LAYER)" \
+    "set ::env(MAX_ROUTING_LAYER) $(call flow_config_value,MAX_ROUTING_LAYER)" \
+    "set ::env(MIN_CLK_ROUTING_LAYER) $(call flow_config_value,MIN_CLK_ROUTING_LAYER)" \
+    "set eco_plan $(FLOW_ECO)/plan.tcl"
+
 eco-steps:
 	rm -rf $(FLOW_ECO)/diff $(FLOW_ECO)/final $(FLOW_ECO_RESULTS)
 	mkdir -p $(FLOW_ECO)/diff $(FLOW_ECO)/final $(FLOW_ECO_RESULTS) $(FLOW_ECO)/reports
-	cd $(FLOW_ROOT) && python3 flow/eco_diff.py --start $(FLOW_BUILD)/final/olingo_sre.v \
-	    --new $(FLOW_ECO)/synth/olingo_sre.v --liberty $(FLOW_LIBS_SS) --weak $(FLOW_ECO_WEAK) --out $(FLOW_ECO)/diff
+	cd $(FLOW_ROOT) && $(call flow_eco_diff,$(FLOW_ECO)/diff)
 	cd $(FLOW_ROOT) && python3 -c 'import json, sys; inputs = json.load(open(sys.argv[1]))["inputs"]; \
 	    print("\n".join(sorted({net for entry in inputs.values() for net in entry["start_nets"]})))' \
 	    $(FLOW_ECO)/diff/eco_diff.json > $(FLOW_ECO)/diff/cut_nets.txt
@@ -168,31 +193,17 @@ eco-steps:
 	    "set places_file $(FLOW_ECO)/diff/places.tsv" "source flow/eco_places.tcl" \
 	    "set nets_file $(FLOW_ECO)/diff/cut_nets.txt" "set arrivals_file $(FLOW_ECO)/diff/arrivals.tsv" \
 	    "source flow/eco_arrivals.tcl")
-	cd $(FLOW_ROOT) && python3 flow/eco_patch_sdc.py --diff $(FLOW_ECO)/diff/eco_diff.json \
-	    --arrivals $(FLOW_ECO)/diff/arrivals.tsv --out $(FLOW_ECO)/diff/eco_patch.sdc
-	cd $(FLOW_ROOT) && $(FLOW_SYNTH_TOOL) tools/eco_map.tcl $(FLOW_ECO)/diff/eco_mapped.v $(FLOW_ECO)/diff/eco_patch.v \
-	    $(FLOW_ECO)/diff/eco_patch.sdc \
-	    $$(awk -F'\t' '$$1 ~ /^spare_/ && $$2 !~ /^(SDF|TIE)/ { print $$2 }' $(FLOW_ECO)/diff/places.tsv | sort -u) \
+	cd $(FLOW_ROOT) && $(call flow_eco_patch_sdc,$(FLOW_ECO)/diff)
+	cd $(FLOW_ROOT) && $(call flow_eco_map,$(FLOW_ECO)/diff) \
 	    > $(FLOW_ECO)/diff/eco_map.log 2>&1 || { tail -20 $(FLOW_ECO)/diff/eco_map.log; exit 1; }
-	cd $(FLOW_ROOT) && python3 flow/eco_assign.py --diff $(FLOW_ECO)/diff/eco_diff.json \
-	    --mapped $(FLOW_ECO)/diff/eco_mapped.v --places $(FLOW_ECO)/diff/places.tsv --liberty $(FLOW_LIBS_SS) \
-	    --arrivals $(FLOW_ECO)/diff/arrivals.tsv --clocks $(FLOW_ECO)/diff/arrivals_clocks.tsv \
-	    --macros $(FLOW_ECO)/diff/places_macros.tsv --plan $(FLOW_ECO)/plan.tcl --table $(FLOW_ECO)/spares.tsv
+	cd $(FLOW_ROOT) && $(call flow_eco_assign,$(FLOW_ECO)/diff,flow/eco_assign.py,$(FLOW_ECO))
 	mkdir -p $(FLOW_ECO)/reports/probe
-	cd $(FLOW_ROOT) && $(call flow_session,eco/probe,"read_db $(FLOW_ECO_START)" \
-	    "set ::env(MIN_ROUTING_LAYER) $(call flow_config_value,MIN_ROUTING_LAYER)" \
-	    "set ::env(MAX_ROUTING_LAYER) $(call flow_config_value,MAX_ROUTING_LAYER)" \
-	    "set ::env(MIN_CLK_ROUTING_LAYER) $(call flow_config_value,MIN_CLK_ROUTING_LAYER)" \
-	    "set eco_plan $(FLOW_ECO)/plan.tcl" "set eco_reports $(FLOW_ECO)/reports/probe" \
+	cd $(FLOW_ROOT) && $(call flow_session,eco/probe,$(flow_eco_route_setup) "set eco_reports $(FLOW_ECO)/reports/probe" \
 	    "set eco_probe_file $(FLOW_ECO)/reports/free_nets.tsv" \
 	    "source flow/eco_route.tcl" "source flow/eco_probe.tcl") \
 	    || { tail -20 $(FLOW_BUILD)/eco/probe.txt; exit 1; }
 	grep "^Eco probe:" $(FLOW_BUILD)/eco/probe.txt
-	cd $(FLOW_ROOT) && $(call flow_session,eco/route,"read_db $(FLOW_ECO_START)" \
-	    "set ::env(MIN_ROUTING_LAYER) $(call flow_config_value,MIN_ROUTING_LAYER)" \
-	    "set ::env(MAX_ROUTING_LAYER) $(call flow_config_value,MAX_ROUTING_LAYER)" \
-	    "set ::env(MIN_CLK_ROUTING_LAYER) $(call flow_config_value,MIN_CLK_ROUTING_LAYER)" \
-	    "set eco_plan $(FLOW_ECO)/plan.tcl" "set eco_reports $(FLOW_ECO)/reports" \
+	cd $(FLOW_ROOT) && $(call flow_session,eco/route,$(flow_eco_route_setup) "set eco_reports $(FLOW_ECO)/reports" \
 	    "set eco_free_file $(FLOW_ECO)/reports/free_nets.tsv" \
 	    "source flow/eco_route.tcl" "write_db $(FLOW_ECO_RESULTS)/6_1_fill.odb") \
 	    || { tail -20 $(FLOW_BUILD)/eco/route.txt; exit 1; }
@@ -203,8 +214,7 @@ eco-steps:
 	    "write_def $(FLOW_ECO)/final/olingo_sre.def")
 	cp $(FLOW_ECO_RESULTS)/6_final.gds $(FLOW_ECO)/final/olingo_sre.gds
 	cp $(FLOW_ECO_RESULTS)/6_final.v $(FLOW_ECO)/final/olingo_sre.v
-	cd $(FLOW_ROOT) && python3 flow/eco_shapes.py $(FLOW_BUILD)/final/olingo_sre.def $(FLOW_ECO)/final/olingo_sre.def \
-	    --tsv $(FLOW_ECO)/shapes.tsv
+	cd $(FLOW_ROOT) && $(call flow_eco_shapes,$(FLOW_ECO)/shapes.tsv)
 
 # Setup and hold of the new paths, and the worst of the layout, in both modes
 # at both corners, on the layout tool's own extraction
@@ -234,25 +244,16 @@ FLOW_ECO_REPEAT_FILES = eco_diff.json eco_patch.v eco_patch.sdc eco_mapped.v pla
                         reference/eco_diff.json reference/eco_patch.v reference/olingo_sre.v net.v shapes.tsv shapes.txt
 
 flow_eco_repeat_seed = dir=$(FLOW_ECO_REPEAT)/seed_$(1) && mkdir -p $$dir/reference && export PYTHONHASHSEED=$(1) && \
-    python3 flow/eco_diff.py --start $(FLOW_BUILD)/final/olingo_sre.v --new $(FLOW_ECO)/synth/olingo_sre.v \
-        --liberty $(FLOW_LIBS_SS) --weak $(FLOW_ECO_WEAK) --out $$dir > $$dir/diff.txt 2>&1 && \
-    python3 flow/eco_patch_sdc.py --diff $$dir/eco_diff.json --arrivals $(FLOW_ECO)/diff/arrivals.tsv \
-        --out $$dir/eco_patch.sdc > $$dir/patch_sdc.txt 2>&1 && \
-    $(FLOW_SYNTH_TOOL) tools/eco_map.tcl $$dir/eco_mapped.v $$dir/eco_patch.v $$dir/eco_patch.sdc \
-        $$(awk -F'\t' '$$1 ~ /^spare_/ && $$2 !~ /^(SDF|TIE)/ { print $$2 }' $(FLOW_ECO)/diff/places.tsv | sort -u) \
-        > $$dir/eco_map.log 2>&1 && \
-    python3 $(FLOW_ECO_ASSIGN) --diff $$dir/eco_diff.json --mapped $$dir/eco_mapped.v --places $(FLOW_ECO)/diff/places.tsv \
-        --liberty $(FLOW_LIBS_SS) --arrivals $(FLOW_ECO)/diff/arrivals.tsv --clocks $(FLOW_ECO)/diff/arrivals_clocks.tsv \
-        --macros $(FLOW_ECO)/diff/places_macros.tsv --plan $$dir/plan.tcl --table $$dir/spares.tsv > $$dir/assign.txt 2>&1 && \
-    python3 flow/eco_diff.py --start $(FLOW_BUILD)/synth/olingo_sre.v --new $(FLOW_ECO)/synth/olingo_sre.v \
-        --liberty $(FLOW_LIBS_SS) --out $$dir/reference > $$dir/reference.txt 2>&1 && \
-    python3 flow/eco_reference.py --start $(FLOW_BUILD)/synth/olingo_sre.v --new $(FLOW_ECO)/synth/olingo_sre.v \
-        --diff $$dir/reference/eco_diff.json --liberty $(FLOW_LIBS_SS) --out $$dir/reference/olingo_sre.v \
-        >> $$dir/reference.txt 2>&1 && \
+    $(call flow_eco_diff,$$dir) > $$dir/diff.txt 2>&1 && \
+    $(call flow_eco_patch_sdc,$$dir) > $$dir/patch_sdc.txt 2>&1 && \
+    $(call flow_eco_map,$$dir) > $$dir/eco_map.log 2>&1 && \
+    $(call flow_eco_assign,$$dir,$(FLOW_ECO_ASSIGN),$$dir) > $$dir/assign.txt 2>&1 && \
+    $(call flow_eco_reference_diff,$$dir/reference) > $$dir/reference.txt 2>&1 && \
+    $(call flow_eco_reference,$$dir/reference) >> $$dir/reference.txt 2>&1 && \
     python3 flow/eco_rename.py $$dir/spares.tsv $(FLOW_ECO)/synth/olingo_sre.v $(FLOW_SIGNED)/olingo_sre.v $$dir/net.v \
         > $$dir/rename.txt 2>&1 && \
-    python3 flow/eco_shapes.py $(FLOW_BUILD)/final/olingo_sre.def $(FLOW_SIGNED)/olingo_sre.def --tsv $$dir/shapes.tsv \
-        > $$dir/shapes.txt 2>&1 || { echo "eco-repeat: a step failed under hash seed $(1)"; tail -5 $$dir/*.txt; exit 1; }
+    $(call flow_eco_shapes,$$dir/shapes.tsv) > $$dir/shapes.txt 2>&1 \
+    || { echo "eco-repeat: a step failed under hash seed $(1)"; tail -n 5 $$dir/*.txt; exit 1; }
 
 eco-repeat: eco eco-reference
 	@test $(words $(FLOW_ECO_SEEDS)) -eq 2 || { echo "eco-repeat: FLOW_ECO_SEEDS must name two seeds"; exit 1; }
