@@ -46,6 +46,11 @@ On the assignment script of release 1.2 (f32dd2a) it failed as it must::
     eco-repeat: FAIL net.v differs between hash seeds 1 6
     eco-repeat: FAIL the stage does not repeat
 
+Since 9059972 the target passes ``--macros``, which that script refuses, so
+it stops at that step (``eco-repeat: a step failed under hash seed 1``). A
+copy of it that only accepts and ignores ``--macros`` gave the same two
+costs and the same failures at d726f23.
+
 Under the seeds 1 and 2 that script happened to give one assignment, and so
 did 3, 4, 5 and 7, while 6 and 8 gave costs of 48,905 and 49,052; the
 target's seeds are therefore 1 and 6. With the ordered script the two
