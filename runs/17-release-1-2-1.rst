@@ -275,8 +275,10 @@ rules with no violation, and lvs found no short, open or missing label.
 The CI run, ``.ci/run`` on a clean clone of 3ac3cd3 with an empty home
 folder and ``PYTHONHASHSEED=22``, passed in 1,605 seconds (``ci: 24
 passed, 0 failed``, ``make eco-repeat`` among them), and its final DEF of
-the change had the same SHA-256. The commits after 3ac3cd3 change
-documents only.
+the change had the same SHA-256. Commits e27387f and d726f23 then
+made the change's timing set-up and command lines shared, with the same
+rebuilt layout, and ``.ci/run`` on a clean clone of af7a703 (empty home,
+``PYTHONHASHSEED=33``) passed in 1,545 seconds with the same final DEF.
 
 What was not checked: the layout sessions of the stage (places, arrivals,
 probe and route) are repeated only by the three whole builds above, not by
