@@ -19,6 +19,8 @@ export PDK_ROOT  ?= /opt/pdk
 ECO_BUILD   = $(BUILD)/eco
 ECO_PATCH   = eco/clip.patch
 export DESIGN_JSON := $(ECO_BUILD)/design.json
+DESIGN_1G5_JSON     = $(ECO_BUILD)/design_1g5.json
+CONFIG_1G5         := signoff/olingo_sre_1g5.toml
 
 .PHONY: all tables cases eco-source check-generated case-reference case-compare case-compare-bad bench bench-bad \
         lanes1 function layout-checks early handoff-views handoff-ci ci signoff release power-breakdown \
@@ -32,6 +34,8 @@ all: ci
 
 tables:
 	$(PYTHON) model/gen_rtl_tables.py rtl/sre_tables_pkg.sv
+	$(PYTHON) flow/design_grade.py design.json 0.666 constraints/olingo_sre_func.sdc \
+	    constraints/olingo_sre_1g5_func.sdc design_1g5.json
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -40,11 +44,17 @@ check-generated:
 	mkdir -p $(BUILD)/generated
 	$(PYTHON) model/gen_rtl_tables.py $(BUILD)/generated/sre_tables_pkg.sv
 	cmp $(BUILD)/generated/sre_tables_pkg.sv rtl/sre_tables_pkg.sv
+	$(PYTHON) flow/design_grade.py design.json 0.666 constraints/olingo_sre_func.sdc \
+	    constraints/olingo_sre_1g5_func.sdc $(BUILD)/generated/design_1g5.json
+	cmp $(BUILD)/generated/design_1g5.json design_1g5.json
 	$(PYTHON) model/gen_cases.py --check
 	$(PYTHON) model/float_check.py
 
-# The RTL of release 1.2, and a design file that names it
-eco-source: $(DESIGN_JSON)
+# The RTL of release 1.2, and a design file for each grade that names it
+eco-source: $(DESIGN_JSON) $(DESIGN_1G5_JSON)
+
+$(DESIGN_1G5_JSON): $(DESIGN_JSON) flow/design_grade.py
+	$(PYTHON) flow/design_grade.py $< 0.666 constraints/olingo_sre_func.sdc constraints/olingo_sre_1g5_func.sdc $@
 
 $(DESIGN_JSON): design.json $(ECO_PATCH) $(wildcard rtl/*.sv)
 	rm -rf $(ECO_BUILD)/rtl

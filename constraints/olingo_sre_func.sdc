@@ -1,13 +1,18 @@
 # ==============================================================================
 # olingo_sre_func.sdc
-# Functional mode constraints at 1.4 GHz
+# Functional mode constraints at 1.4 GHz, or at the period that a grade's
+# own file sets in sre_clk_period before it sources this one
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
 # Clock clk
 # ------------------------------------------------------------------------------
 
-create_clock -name clk -period 714 [get_ports clk]
+if {![info exists sre_clk_period]} {
+    set sre_clk_period 714
+}
+create_clock -name clk -period $sre_clk_period [get_ports clk]
+unset sre_clk_period
 set_clock_uncertainty -setup 21 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
