@@ -25,9 +25,14 @@ proc read_corner_libraries {corner {named 0}} {
 }
 
 # Timing of one mode at one corner behind the built clock tree: the corner's
-# Liberty, the mode's SDC and the platform's wire values
-proc read_mode_timing {corner mode} {
+# Liberty, the mode's SDC and the platform's wire values. With spef given,
+# the parasitics are read before the SDC, so that the port delays count from
+# the mean clock arrival on the extracted wires.
+proc read_mode_timing {corner mode {spef ""}} {
     read_corner_libraries $corner
+    if {$spef ne ""} {
+        read_spef $spef
+    }
     set ::clock_tree_built 1
     read_sdc [file join $::corner_libraries_dir .. constraints olingo_sre_$mode.sdc]
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl

@@ -44,6 +44,7 @@ Run  Purpose          Commit   Stage      WNS (ps)       TNS (ps)  Hold (ps)  DR
 17d  ECO, probe       605ce26  sign-off   +20.0          0         +12.5      n/a  not read  11,368
 17e  ECO, columns     9059972  sign-off   +26.0          0         +12.5      n/a  not read  11,368
 17   Release 1.2.1    9059972  release    +26.0          0         +12.5      0    not read  11,368
+18   1.2.1 at 666 ps  ab01e47  sign-off   -22.0          -2,591    n/a        n/a  not read  11,368
 ===  ===============  =======  =========  =============  ========  =========  ===  ========  ========
 
 Area in runs 01 and 02 includes the 17,556 um2 of macros, and later runs
