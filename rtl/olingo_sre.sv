@@ -78,13 +78,14 @@ module olingo_sre #(
   logic         end_half;
   logic [8:0]   end_gain;
   logic [3:0]   end_status;
+  logic         end_clip;
   logic [63:0]  end_offsets;
   logic         sum_valid;
   logic [23:0]  sum_i;
   logic [23:0]  sum_q;
   logic         ue_ready;
   logic         ue_ready_half;
-  logic [123:0] ue_ready_record;
+  logic [124:0] ue_ready_record;
 
   sre_ingress u_ingress (
     .clk           (clk),
@@ -109,6 +110,7 @@ module olingo_sre #(
     .end_half      (end_half),
     .end_gain      (end_gain),
     .end_status    (end_status),
+    .end_clip      (end_clip),
     .end_offsets   (end_offsets)
   );
 
@@ -138,6 +140,7 @@ module olingo_sre #(
     .end_half        (end_half),
     .end_gain        (end_gain),
     .end_status      (end_status),
+    .end_clip        (end_clip),
     .end_offsets     (end_offsets),
     .occasion_done   (occasion_done),
     .sweep_done      (sweep_done),
@@ -157,7 +160,7 @@ module olingo_sre #(
   logic                freeze_ldl;
   logic                freeze_scorer;
   logic                ue_start;
-  logic [123:0]        ue_record;
+  logic [124:0]        ue_record;
   logic                rd_valid;
   logic [LANES*96-1:0] rd_sample;
   logic [9:0]          rd_beat;
@@ -252,7 +255,7 @@ module olingo_sre #(
   logic [63:0]  group_offsets;
   logic         band_ready;
   logic [443:0] band_matrix;
-  logic [75:0]  band_info;
+  logic [76:0]  band_info;
   logic         result_valid;
   logic         result_band;
   logic [2:0]   result_group;
@@ -269,7 +272,7 @@ module olingo_sre #(
     .freeze        (freeze_gram),
     .scan_en       (scan_en),
     .ue_start      (ue_start),
-    .ue_info       (ue_record[75:0]),
+    .ue_info       ({ue_record[124], ue_record[75:0]}),
     .gram_valid    (gram_valid[0]),
     .gram_first    (gram_first[0]),
     .gram_last     (gram_last[0]),

@@ -50,7 +50,60 @@ module sre_correlator (
   end
 
   // ============================================================================
-  // Stage 1: rounded products per port
+  // Stage 1: products per port
+  // ============================================================================
+
+  // The four 8 x 8 products of each port are registered before they are
+  // summed and rounded, so that no path holds both a multiplier and an
+  // adder. They load with the fill write, the only cycles whose terms are
+  // used, on a gate of their own.
+
+  logic signed [15:0] product_ii [8];
+  logic signed [15:0] product_qq [8];
+  logic signed [15:0] product_qi [8];
+  logic signed [15:0] product_iq [8];
+  logic               product_valid;
+  logic               product_end;
+  logic               product_clock;
+
+  sre_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (fill_write),
+    .test_enable (scan_en),
+    .gated_clock (product_clock)
+  );
+
+  for (genvar port = 0; port < 8; port++) begin : gen_product
+    logic signed [7:0] upper_i;
+    logic signed [7:0] upper_q;
+    logic signed [7:0] lower_i;
+    logic signed [7:0] lower_q;
+
+    assign upper_i = current_top[16*port +: 8];
+    assign upper_q = current_top[16*port+8 +: 8];
+    assign lower_i = history[3][16*port +: 8];
+    assign lower_q = history[3][16*port+8 +: 8];
+
+    always_ff @(posedge product_clock) begin
+      product_ii[port] <= 16'(upper_i) * 16'(lower_i);
+      product_qq[port] <= 16'(upper_q) * 16'(lower_q);
+      product_qi[port] <= 16'(upper_q) * 16'(lower_i);
+      product_iq[port] <= 16'(upper_i) * 16'(lower_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      product_valid <= 1'b0;
+      product_end   <= 1'b0;
+    end else begin
+      product_valid <= fill_write & (fill_address > 8'd3);
+      product_end   <= occasion_end;
+    end
+  end
+
+  // ============================================================================
+  // Stage 2: rounded terms per port
   // ============================================================================
 
   logic [12:0] term_i [8];
@@ -59,31 +112,15 @@ module sre_correlator (
   logic        term_end;
 
   for (genvar port = 0; port < 8; port++) begin : gen_term
-    logic signed [7:0]  upper_i;
-    logic signed [7:0]  upper_q;
-    logic signed [7:0]  lower_i;
-    logic signed [7:0]  lower_q;
-    logic signed [15:0] product_ii;
-    logic signed [15:0] product_qq;
-    logic signed [15:0] product_qi;
-    logic signed [15:0] product_iq;
-    logic signed [17:0] product_i;
-    logic signed [17:0] product_q;
+    logic signed [17:0] sum_i;
+    logic signed [17:0] sum_q;
 
-    assign upper_i   = current_top[16*port +: 8];
-    assign upper_q   = current_top[16*port+8 +: 8];
-    assign lower_i   = history[3][16*port +: 8];
-    assign lower_q   = history[3][16*port+8 +: 8];
-    assign product_ii = 16'(upper_i) * 16'(lower_i);
-    assign product_qq = 16'(upper_q) * 16'(lower_q);
-    assign product_qi = 16'(upper_q) * 16'(lower_i);
-    assign product_iq = 16'(upper_i) * 16'(lower_q);
-    assign product_i  = 18'(product_ii) + 18'(product_qq) + 18'sd8;
-    assign product_q  = 18'(product_qi) - 18'(product_iq) + 18'sd8;
+    assign sum_i = 18'(product_ii[port]) + 18'(product_qq[port]) + 18'sd8;
+    assign sum_q = 18'(product_qi[port]) - 18'(product_iq[port]) + 18'sd8;
 
     always_ff @(posedge clk) begin
-      term_i[port] <= 13'(product_i >>> 4);
-      term_q[port] <= 13'(product_q >>> 4);
+      term_i[port] <= 13'(sum_i >>> 4);
+      term_q[port] <= 13'(sum_q >>> 4);
     end
   end
 
@@ -92,13 +129,13 @@ module sre_correlator (
       term_valid <= 1'b0;
       term_end   <= 1'b0;
     end else begin
-      term_valid <= fill_write & (fill_address > 8'd3);
-      term_end   <= occasion_end;
+      term_valid <= product_valid;
+      term_end   <= product_end;
     end
   end
 
   // ============================================================================
-  // Stage 2: sum over ports
+  // Stage 3: sum over ports
   // ============================================================================
 
   logic signed [15:0] port_sum_i;
@@ -133,7 +170,7 @@ module sre_correlator (
   end
 
   // ============================================================================
-  // Stage 3: occasion accumulator
+  // Stage 4: occasion accumulator
   // ============================================================================
 
   logic [23:0] accumulator_i;

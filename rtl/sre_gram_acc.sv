@@ -12,7 +12,7 @@ module sre_gram_acc #(
   input  logic                 scan_en,
 
   input  logic                 ue_start,
-  input  logic [75:0]          ue_info,
+  input  logic [76:0]          ue_info,
 
   input  logic                 gram_valid,
   input  logic                 gram_first,
@@ -27,7 +27,7 @@ module sre_gram_acc #(
 
   output logic                 band_ready,
   output logic [443:0]         band_matrix,
-  output logic [75:0]          band_info
+  output logic [76:0]          band_info
 );
 
   // ----------------------------------------------------------------------------
@@ -113,9 +113,9 @@ module sre_gram_acc #(
 
   // The next UE's start can arrive while the last slots of the current UE
   // are still in the lanes, so its record waits until its first slot.
-  logic [75:0] pending_info;
-  logic [75:0] current_info;
-  logic [75:0] hold_info;
+  logic [76:0] pending_info;
+  logic [76:0] current_info;
+  logic [76:0] hold_info;
 
   always_ff @(posedge pending_clock) begin
     pending_info <= ue_info;

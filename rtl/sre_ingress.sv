@@ -29,6 +29,7 @@ module sre_ingress (
   output logic         end_half,
   output logic [8:0]   end_gain,
   output logic [3:0]   end_status,
+  output logic         end_clip,
   output logic [63:0]  end_offsets
 );
 
@@ -129,6 +130,7 @@ module sre_ingress (
   logic          ue_half;
   logic          next_half;
   logic [3:0]    ue_status;
+  logic          ue_clip;
   logic [8:0]    ue_gain;
   logic [63:0]   ue_offsets;
   logic [8:0]    gain;
@@ -165,6 +167,7 @@ module sre_ingress (
   logic [191:0] slot_samples  [2];
   logic [3:0]   slot_kind     [2];
   logic [1:0]   slot_match;
+  logic [15:0]  component_clip [2];
 
   assign slot_beat[0] = slot_0_beat;
   assign slot_beat[1] = slot_1_beat;
@@ -191,8 +194,10 @@ module sre_ingress (
 
       assign biased  = 17'(signed'(slot_beat[slot][16*component +: 16])) + 17'sd8;
       assign rounded = 13'(biased >>> 4);
-      assign slot_samples[slot][12*component +: 12] = (rounded > 13'sd2047) ? 12'h7ff : rounded[11:0];
+      assign component_clip[slot][component] = rounded > 13'sd2047;
+      assign slot_samples[slot][12*component +: 12] = component_clip[slot][component] ? 12'h7ff : rounded[11:0];
     end
+
   end
 
   // ============================================================================
@@ -306,6 +311,7 @@ module sre_ingress (
     ue_status_next[STATUS_LONG]     = ue_status_next[STATUS_LONG] | long_beat;
     ue_status_next[STATUS_SEQUENCE] = ue_status_next[STATUS_SEQUENCE] | close_step;
   end
+
 
   sre_clock_gate u_ue_gate (
     .clk         (clk),
@@ -448,6 +454,41 @@ module sre_ingress (
         fill_half <= target_half;
         fill_bank <= target_occasion;
       end
+    end
+  end
+
+  // ============================================================================
+  // Clip flag
+  // ============================================================================
+
+  // A 16-input OR behind the rounding does not fit the cycle, so the head's
+  // clip flags are registered in groups of four components, and the UE's
+  // flag takes them one cycle after the sample is written.
+  localparam int CLIP_GROUPS = 4;
+
+  logic [CLIP_GROUPS-1:0] head_clip;
+  logic                   written_clip;
+  logic                   clip_so_far;
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < CLIP_GROUPS; group++) begin
+      head_clip[group] <= |component_clip[read_slot][4*group +: 4];
+    end
+  end
+
+  assign written_clip = fill_write & |head_clip;
+  assign clip_so_far  = ue_clip | written_clip;
+
+  always_ff @(posedge clk) begin
+    ue_clip <= clip_so_far & !starts_ue;
+  end
+
+  // The end field of the flag also loads in the cycle after an end, which is
+  // when the flag of the occasion's last sample arrives. The tracker reads it
+  // only when it writes the UE record, many cycles later.
+  always_ff @(posedge clk) begin
+    if (!end_outstanding || occasion_end) begin
+      end_clip <= clip_so_far;
     end
   end
 

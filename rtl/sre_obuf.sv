@@ -21,11 +21,11 @@ module sre_obuf #(
   output logic [7:0]          bank_free,
   input  logic                ue_ready,
   input  logic                ue_ready_half,
-  input  logic [123:0]        ue_ready_record,
+  input  logic [124:0]        ue_ready_record,
 
   // read stream
   output logic                ue_start,
-  output logic [123:0]        ue_record,
+  output logic [124:0]        ue_record,
   output logic                rd_valid,
   output logic [LANES*96-1:0] rd_sample,
   output logic [9:0]          rd_beat,
@@ -69,7 +69,7 @@ module sre_obuf #(
   logic [1:0]             fill_generation;
 
   // stored records
-  logic [123:0]           record [2];
+  logic [124:0]           record [2];
   logic [1:0]             pending;
 
   // reader

@@ -15,7 +15,7 @@ module sre_scorer (
   input  logic [3:0]   result_exponent,
   input  logic [67:0]  result_pivots,
   input  logic [63:0]  group_offsets,
-  input  logic [75:0]  band_info,
+  input  logic [76:0]  band_info,
 
   output logic         rpt_valid,
   output logic [127:0] rpt_data
@@ -173,7 +173,7 @@ module sre_scorer (
 
   always_ff @(posedge report_clock) begin
     rpt_data <= {28'd0, score_exponent, score[3], score[2], score[1], score[0],
-                 group_rank, 2'b00, rank, band_info[11:0]};
+                 group_rank, 1'b0, band_info[76], rank, band_info[11:0]};
   end
 
 endmodule

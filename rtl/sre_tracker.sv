@@ -16,13 +16,14 @@ module sre_tracker (
   input  logic         end_half,
   input  logic [8:0]   end_gain,
   input  logic [3:0]   end_status,
+  input  logic         end_clip,
   input  logic [63:0]  end_offsets,
   output logic         occasion_done,
   output logic         sweep_done,
 
   output logic         ue_ready,
   output logic         ue_ready_half,
-  output logic [123:0] ue_ready_record
+  output logic [124:0] ue_ready_record
 );
 
   import sre_tables_pkg::ATAN;
@@ -315,7 +316,7 @@ module sre_tracker (
 
   always_ff @(posedge record_clock) begin
     ue_ready_half   <= end_half;
-    ue_ready_record <= {slope_3, slope_2, slope_1, end_offsets, end_status, end_ue};
+    ue_ready_record <= {end_clip, slope_3, slope_2, slope_1, end_offsets, end_status, end_ue};
   end
 
 endmodule
