@@ -13,18 +13,15 @@ THREADS  ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
-# Release 1.2 is release 1.1's layout with a metal-only change. Its RTL is
-# release 1.1's, in rtl/, with the patch in eco/ applied to a copy in the
-# build folder, and the bench, simulations and sign-off read that copy.
-ECO_BUILD   = $(BUILD)/eco
-ECO_PATCH   = eco/clip.patch
-export DESIGN_JSON := $(ECO_BUILD)/design.json
-DESIGN_1G5_JSON     = $(ECO_BUILD)/design_1g5.json
+# One RTL and one layout are signed off at two speed grades: the 1.4 GHz
+# grade under signoff/olingo_sre.toml and the 1.5 GHz grade under
+# signoff/olingo_sre_1g5.toml. The layout is built for the faster grade.
+export DESIGN_JSON := design.json
 CONFIG_1G5         := signoff/olingo_sre_1g5.toml
 
-.PHONY: all tables cases eco-source check-generated case-reference case-compare case-compare-bad bench bench-bad \
+.PHONY: all tables cases check-generated case-reference case-compare case-compare-bad bench bench-bad \
         lanes1 function layout-checks early handoff-views handoff-ci ci signoff release power-breakdown \
-        power-breakdown-bad eco-picture clean
+        power-breakdown-1g5 power-breakdown-bad clean
 
 all: ci
 
@@ -49,21 +46,6 @@ check-generated:
 	cmp $(BUILD)/generated/design_1g5.json design_1g5.json
 	$(PYTHON) model/gen_cases.py --check
 	$(PYTHON) model/float_check.py
-
-# The RTL of release 1.2, and a design file for each grade that names it
-eco-source: $(DESIGN_JSON) $(DESIGN_1G5_JSON)
-
-$(DESIGN_1G5_JSON): $(DESIGN_JSON) flow/design_grade.py
-	$(PYTHON) flow/design_grade.py $< 0.666 constraints/olingo_sre_func.sdc constraints/olingo_sre_1g5_func.sdc $@
-
-$(DESIGN_JSON): design.json $(ECO_PATCH) $(wildcard rtl/*.sv)
-	rm -rf $(ECO_BUILD)/rtl
-	mkdir -p $(ECO_BUILD)
-	cp -r rtl $(ECO_BUILD)/rtl
-	patch -s -d $(ECO_BUILD) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
-	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-	    design["files"] = [sys.argv[2] + "/" + path for path in design["files"]]; \
-	    json.dump(design, open(sys.argv[3], "w"), indent=2)' design.json $(ECO_BUILD) $@
 
 # ------------------------------------------------------------------------------
 # Cases against a reference set
@@ -129,15 +111,15 @@ case-compare-bad:
 # Simulation
 # ------------------------------------------------------------------------------
 
-bench: eco-source
+bench:
 	bash tb/run_bench.sh
 
-lanes1: eco-source
+lanes1:
 	bash tb/run_lanes1.sh
 
 # The bench on expected data with one matrix beat and one report repeated
 # must report both as lost.
-bench-bad: eco-source
+bench-bad:
 	sh tb/run_bench_bad.sh
 
 # ------------------------------------------------------------------------------
@@ -145,7 +127,7 @@ bench-bad: eco-source
 # ------------------------------------------------------------------------------
 
 # RTL, bench, mutants and coverage
-function: eco-source
+function:
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage \
 	    --out $(BUILD)/signoff/function
 
@@ -154,46 +136,56 @@ early: place
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $(BUILD)/flow/placed/olingo_sre.def \
 	    --out $(BUILD)/signoff/early
 
-# The routed layout: legality, supplies, routes, constraints and slack
-layout-checks: eco
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) \
-	    --only lock,structure,placement,macros,grid,routing,sdc,constrained,exceptions,slack,clocks,electrical \
-	    --out $(BUILD)/signoff/layout
+# The routed layout: legality, supplies, routes, constraints and slack, at
+# each grade
+LAYOUT_CHECKS = lock,structure,placement,macros,grid,routing,sdc,constrained,exceptions,slack,clocks,electrical
+layout-checks: final
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/layout
+	$(SIGNOFF) run $(CONFIG_1G5) -j $(THREADS) --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/layout_1g5
 
-# Every check on a full rebuild. The sign-off run records its figures in
-# runs/signoff.csv, and the hand-off views take its parasitics.
-signoff: eco-source eco eco-repeat report-eco picture check-floorplan check-physical equivalence equivalence-bad scan-sim xprop lanes1 \
+# Every check on a full rebuild, at both grades, one after the other. The
+# sign-off runs record their figures in runs/signoff.csv, and the hand-off
+# views take their parasitics.
+signoff: final picture check-floorplan check-physical equivalence equivalence-bad scan-sim xprop lanes1 \
          bench-bad case-compare case-compare-bad
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --record --out $(BUILD)/signoff/olingo_sre
+	$(SIGNOFF) run $(CONFIG_1G5) -j $(THREADS) --record --out $(BUILD)/signoff/olingo_sre_1g5
 	$(MAKE) --no-print-directory handoff-views report-hold report-hold-step report-scan-enable \
-	    report-scan-enable-bad report-paths power-breakdown
+	    report-scan-enable-bad report-paths report-classes power-breakdown power-breakdown-1g5
 
 # The hand-off views and their checks, against the sign-off run of the same
 # layout
-handoff-views: handoff-check handoff-check-bad handoff-pins handoff-pins-bad handoff-compare handoff-compare-bad \
+handoff-views: handoff-check handoff-check-bad handoff-pins handoff-pins-bad \
                interface-table
 
 # In CI the views take the parasitics and figures of the layout checks.
 handoff-ci: layout-checks
 	$(MAKE) --no-print-directory handoff-views \
 	    FLOW_SIGNOFF_REPORT=$(abspath $(BUILD))/signoff/layout/report.json \
+	    FLOW_SIGNOFF_REPORT_1G5=$(abspath $(BUILD))/signoff/layout_1g5/report.json \
 	    FLOW_SIGNOFF=$(abspath $(BUILD))/signoff/layout
 
 release: signoff
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff/release
+	$(SIGNOFF) run $(CONFIG_1G5) -j $(THREADS) --release --out $(BUILD)/signoff/release_1g5
 
 # ------------------------------------------------------------------------------
 # Power report
 # ------------------------------------------------------------------------------
 
 POWER_RUN     ?= $(BUILD)/signoff/olingo_sre
-POWER_NETLIST ?= $(BUILD)/flow/eco/final/olingo_sre.v
+POWER_NETLIST ?= $(BUILD)/flow/final/olingo_sre.v
 POWER_TEXT    ?= $(BUILD)/power/power_breakdown.txt
 POWER_TSV     ?= $(BUILD)/power/power_breakdown.tsv
 POWER_BAD      = $(BUILD)/power_bad
 
 # Workload power of a sign-off run by class and by unit. It reads the run
-# and netlist already built, and fails if they are missing.
+# and netlist already built, and fails if they are missing. The second
+# target reports the 1.5 GHz grade's run.
+power-breakdown-1g5:
+	@$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(BUILD)/signoff/olingo_sre_1g5 \
+	    POWER_TEXT=$(BUILD)/power/power_breakdown_1g5.txt POWER_TSV=$(BUILD)/power/power_breakdown_1g5.tsv
+
 power-breakdown:
 	@mkdir -p $(dir $(POWER_TEXT)) $(dir $(POWER_TSV))
 	@rm -f $(POWER_TEXT) $(POWER_TSV)
@@ -236,25 +228,10 @@ power-breakdown-bad:
 	echo "power-breakdown-bad: the report failed on each fault, as it must"
 
 # ------------------------------------------------------------------------------
-# Picture of the metal-only change
-# ------------------------------------------------------------------------------
-
-ECO_PICTURE_INPUTS = $(BUILD)/flow/final/olingo_sre.def $(BUILD)/flow/eco/final/olingo_sre.def \
-                     $(BUILD)/flow/eco/spares.tsv
-
-# Spares in use and nets routed again over the floorplan, in doc/eco.png. It
-# reads the two layouts already built and fails if one is missing.
-eco-picture:
-	@for path in $(ECO_PICTURE_INPUTS); do \
-	    test -f $$path || { echo "eco-picture: $$path is missing"; exit 1; }; \
-	done
-	@$(or $(PYTHON_EXE),python3) flow/eco_picture.py $(ECO_PICTURE_INPUTS) doc/eco.png 1200
-
-# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: eco-source check-generated case-compare case-compare-bad function bench-bad lanes1 final eco eco-repeat \
+ci: check-generated case-compare case-compare-bad function bench-bad lanes1 final \
     check-floorplan check-floorplan-bad early \
     layout-checks handoff-ci check-physical check-physical-bad report-hold-step-bad equivalence equivalence-bad \
     scan-sim scan-sim-bad xprop xprop-bad

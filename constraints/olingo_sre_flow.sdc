@@ -3,7 +3,11 @@
 # Layout constraints: functional timing with scan enable free
 # ==============================================================================
 
-source [file join [file dirname [info script]] olingo_sre_func.sdc]
+# One layout serves both speed grades, so it is built to the faster one's
+# functional constraints: clk at 666 ps with the same budgets, which bind
+# every path at least as hard as the 1.4 GHz grade's.
+
+source [file join [file dirname [info script]] olingo_sre_1g5_func.sdc]
 
 # ------------------------------------------------------------------------------
 # Scan enable

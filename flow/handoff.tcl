@@ -6,7 +6,12 @@
 # Run in a session that has read the final layout, with corner set to SS or
 # FF and handoff_dir and views_sdc set, once the corner's parasitics are in
 # handoff_dir. Each corner needs a session of its own, because a model written
-# with two corners loaded mixes their delays.
+# with two corners loaded mixes their delays. With grade set (such as _1g5),
+# the timing model is that grade's and no abstract is written.
+
+if {![info exists grade]} {
+    set grade ""
+}
 
 
 # ------------------------------------------------------------------------------
@@ -27,10 +32,10 @@ set_propagated_clock [all_clocks]
 # Views
 # ------------------------------------------------------------------------------
 
-write_timing_model -library_name olingo_sre_$corner $handoff_dir/olingo_sre_$corner.lib
+write_timing_model -library_name olingo_sre${grade}_$corner $handoff_dir/olingo_sre${grade}_$corner.lib
 
-if {$corner eq "SS"} {
+if {$corner eq "SS" && $grade eq ""} {
     write_abstract_lef -bloat_occupied_layers $handoff_dir/olingo_sre.lef
 }
 
-puts "Handoff: $corner views written"
+puts "Handoff: $corner views written[expr {$grade eq "" ? "" : " for grade $grade"}]"

@@ -4,11 +4,15 @@
 # ==============================================================================
 #
 # Run in a fresh session with mode, corner, handoff_dir and signoff_report
-# set, and sdc_file where the mode's hand-off SDC is not the one to read.
-# Prints PASS or FAIL for each check, then CHECK PASS or CHECK FAIL.
+# set, grade where the views are those of a grade (such as _1g5), and
+# sdc_file where the mode's hand-off SDC is not the one to read. Prints PASS
+# or FAIL for each check, then CHECK PASS or CHECK FAIL.
 
+if {![info exists grade]} {
+    set grade ""
+}
 if {![info exists sdc_file]} {
-    set sdc_file $handoff_dir/olingo_sre_${mode}_$corner.sdc
+    set sdc_file $handoff_dir/olingo_sre${grade}_${mode}_$corner.sdc
 }
 set tolerance 1.0
 set failures 0

@@ -6,11 +6,18 @@
 # Run in a session that has read the final layout, with mode, corner,
 # handoff_dir, raw_sdc and signoff_sdc (sign-off's effective constraints of
 # the mode and corner) set. The parasitics in handoff_dir must already be
-# there.
+# there. With grade set (such as _1g5), the mode's constraints are the
+# grade's own where it has them.
 
+if {![info exists grade]} {
+    set grade ""
+}
 set corners [list $corner]
-set mode_sdc constraints/olingo_sre_$mode.sdc
-set out_sdc  $handoff_dir/olingo_sre_${mode}_$corner.sdc
+set mode_sdc constraints/olingo_sre${grade}_$mode.sdc
+if {![file exists $mode_sdc]} {
+    set mode_sdc constraints/olingo_sre_$mode.sdc
+}
+set out_sdc  $handoff_dir/olingo_sre${grade}_${mode}_$corner.sdc
 
 # ------------------------------------------------------------------------------
 # Corners

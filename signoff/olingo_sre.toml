@@ -4,7 +4,7 @@
 # ==============================================================================
 
 include = ["signoff/olingo_sre.limits.toml", "signoff/olingo_sre_common.toml"]
-design  = "build/eco/design.json"
+design  = "design.json"
 patience = 3
 
 # ------------------------------------------------------------------------------

@@ -4,7 +4,7 @@
 # ==============================================================================
 
 include = ["signoff/olingo_sre_1g5.limits.toml", "signoff/olingo_sre_common.toml"]
-design  = "build/eco/design_1g5.json"
+design  = "design_1g5.json"
 patience = 3
 
 # ------------------------------------------------------------------------------

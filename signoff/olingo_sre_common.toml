@@ -6,19 +6,11 @@
 # Both grades judge one layout: the same netlist, layout, macros, scan and
 # structure. Each grade's own file adds its limits, design file and modes.
 
-# Release 1.2: release 1.1's layout with the clip status bit made on its
-# spare cells, in the metal and via layers alone. The synthesized netlist is
-# release 1.1's with the cones of the changed and new registers copied in
-# from the synthesis of the patched RTL (make eco-reference), so that the
-# unchanged logic meets the same gates in the layout.
+# Release 1.3: one layout from synthesis to GDS, built for the 1.5 GHz grade.
 [files]
-synth = "build/flow/eco/reference/olingo_sre.v"
-def   = "build/flow/eco/final/olingo_sre.def"
-gds   = "build/flow/eco/final/olingo_sre.gds"
-
-[frozen]
-start = "build/flow/final/olingo_sre.def"
-keep  = ["ports", "base_layers", "pins", "pin_order", "outline"]
+synth = "build/flow/synth/olingo_sre.v"
+def   = "build/flow/final/olingo_sre.def"
+gds   = "build/flow/final/olingo_sre.gds"
 
 # ------------------------------------------------------------------------------
 # Macros, with the project's own simulation models
