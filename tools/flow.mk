@@ -36,9 +36,9 @@ flow_session = printf '%s\n' $(2) > $(FLOW_BUILD)/$(1).tcl && \
     $(FLOW_LAYOUT_RUN) $(FLOW_BUILD)/$(1).tcl > $(FLOW_BUILD)/$(1).txt 2>&1
 
 .PHONY: synth floorplan place cts route final check-floorplan check-floorplan-bad \
-        check-physical check-physical-bad equivalence equivalence-start equivalence-bad eco-reference eco-repeat handoff picture \
+        check-physical check-physical-bad equivalence equivalence-bad handoff picture \
         report-place report-cts report-route report-hold report-hold-step report-hold-step-bad \
-        report-hold-trace report-scan-enable report-scan-enable-bad report-paths handoff-compare handoff-compare-bad \
+        report-hold-trace report-scan-enable report-scan-enable-bad report-paths report-classes \
         flow-clean
 
 # ------------------------------------------------------------------------------
@@ -103,188 +103,10 @@ final: route
 	@cp $(FLOW_RESULTS)/6_final.v $(FLOW_BUILD)/final/olingo_sre.v
 	@echo "final: $(FLOW_BUILD)/final/olingo_sre.def, .gds and .v"
 
-# ------------------------------------------------------------------------------
-# Metal-only change on release 1.1's layout
-# ------------------------------------------------------------------------------
-
-# The final layout above is the start. The new RTL is synthesized as the
-# base is, its difference from the start's netlist is mapped onto the spare
-# cell types, each gate takes a spare nearby, and the touched nets are routed
-# again. The result is the flow variant eco.
-FLOW_ECO_DESIGN  ?= $(FLOW_ROOT)/build/eco/design.json
-FLOW_ECO_RTL      = $(shell cd $(FLOW_ROOT) && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ECO_DESIGN))
-FLOW_ECO          = $(FLOW_BUILD)/eco
-FLOW_ECO_RESULTS  = $(FLOW_WORK)/results/asap7/olingo_sre/eco
-FLOW_ECO_START    = $(FLOW_RESULTS)/6_final.odb
-FLOW_ECO_WEAK     = *xp33_* *xp5_* INVx1_*
-FLOW_ORFS_ECO     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                    DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco \
-                    OPENROAD_EXE=$(FLOW_LAYOUT_TOOL) NUM_CORES=$(FLOW_THREADS)
-flow_config_value = $$(sed -n 's/^export $(1) *= *//p' $(FLOW_CONFIG))
-
-.PHONY: eco-synth eco eco-steps report-eco
-
-eco-synth: synth
-	@test -s $(FLOW_ECO_DESIGN) || { echo "eco-synth: no $(FLOW_ECO_DESIGN); make eco-source first"; exit 1; }
-	@mkdir -p $(FLOW_ECO)/synth
-	@cd $(FLOW_ROOT) && $(FLOW_STAGE) eco_synth $(FLOW_BUILD) $(FLOW_ECO)/synth/olingo_sre.v \
-	    $(FLOW_ECO_DESIGN) $(FLOW_ECO_RTL) tools/synth.tcl $(FLOW_SDCS) $(FLOW_BUILD)/synth/synth_choices.txt -- \
-	    sh -c 'SYNTH_LIKE=$(FLOW_BUILD)/synth/synth_choices.txt $(FLOW_SYNTH_TOOL) tools/synth.tcl $(FLOW_ECO)/synth $(FLOW_SDC) $(FLOW_ECO_RTL) \
-	        > $(FLOW_LOGS)/eco_synth.log 2>&1 || { tail -20 $(FLOW_LOGS)/eco_synth.log; exit 1; }'
-
-# The reference netlist of the change: the start's synthesized netlist with
-# the changed registers' cones of the new synthesis copied in. Sign-off's
-# equivalence check compares the changed layout with it.
-# Commands of the change's steps, shared by the stage, eco-reference and
-# eco-repeat. Arguments: the folder of the difference's outputs, and for the
-# assignment the script and the folder of the plan and spare table.
-flow_eco_diff = python3 flow/eco_diff.py --start $(FLOW_BUILD)/final/olingo_sre.v \
-    --new $(FLOW_ECO)/synth/olingo_sre.v --liberty $(FLOW_LIBS_SS) --weak $(FLOW_ECO_WEAK) --out $(1)
-flow_eco_patch_sdc = python3 flow/eco_patch_sdc.py --diff $(1)/eco_diff.json \
-    --arrivals $(FLOW_ECO)/diff/arrivals.tsv --out $(1)/eco_patch.sdc
-flow_eco_map = $(FLOW_SYNTH_TOOL) tools/eco_map.tcl $(1)/eco_mapped.v $(1)/eco_patch.v $(1)/eco_patch.sdc \
-    $$(awk -F'\t' '$$1 ~ /^spare_/ && $$2 !~ /^(SDF|TIE)/ { print $$2 }' $(FLOW_ECO)/diff/places.tsv | sort -u)
-flow_eco_assign = python3 $(2) --diff $(1)/eco_diff.json \
-    --mapped $(1)/eco_mapped.v --places $(FLOW_ECO)/diff/places.tsv --liberty $(FLOW_LIBS_SS) \
-    --arrivals $(FLOW_ECO)/diff/arrivals.tsv --clocks $(FLOW_ECO)/diff/arrivals_clocks.tsv \
-    --macros $(FLOW_ECO)/diff/places_macros.tsv --plan $(3)/plan.tcl --table $(3)/spares.tsv
-flow_eco_reference_diff = python3 flow/eco_diff.py --start $(FLOW_BUILD)/synth/olingo_sre.v \
-    --new $(FLOW_ECO)/synth/olingo_sre.v --liberty $(FLOW_LIBS_SS) --out $(1)
-flow_eco_reference = python3 flow/eco_reference.py --start $(FLOW_BUILD)/synth/olingo_sre.v \
-    --new $(FLOW_ECO)/synth/olingo_sre.v --diff $(1)/eco_diff.json --liberty $(FLOW_LIBS_SS) \
-    --out $(1)/olingo_sre.v
-flow_eco_shapes = python3 flow/eco_shapes.py $(FLOW_BUILD)/final/olingo_sre.def $(FLOW_ECO)/final/olingo_sre.def \
-    --tsv $(1)
-
-eco-reference: synth eco-synth
-	@mkdir -p $(FLOW_ECO)/reference
-	@cd $(FLOW_ROOT) && $(FLOW_STAGE) eco_reference $(FLOW_BUILD) $(FLOW_ECO)/reference/olingo_sre.v \
-	    $(FLOW_STAMPS)/synth $(FLOW_STAMPS)/eco_synth flow/eco_diff.py flow/eco_reference.py -- \
-	    sh -c '$(call flow_eco_reference_diff,$(FLOW_ECO)/reference) > $(FLOW_LOGS)/eco_reference.log 2>&1 && \
-	        $(call flow_eco_reference,$(FLOW_ECO)/reference) >> $(FLOW_LOGS)/eco_reference.log 2>&1 \
-	        || { tail -20 $(FLOW_LOGS)/eco_reference.log; exit 1; }'
-	@grep -h "^eco_diff: [0-9]\|^eco_reference:" $(FLOW_LOGS)/eco_reference.log
-
-eco: final eco-synth eco-reference
-	@cd $(FLOW_ROOT) && $(FLOW_STAGE) eco $(FLOW_BUILD) $(FLOW_ECO)/final/olingo_sre.def \
-	    $(FLOW_STAMPS)/final $(FLOW_STAMPS)/eco_synth flow/eco_diff.py flow/eco_assign.py flow/eco_places.tcl \
-	    flow/eco_arrivals.tcl flow/eco_patch_sdc.py flow/eco_route.tcl flow/eco_probe.tcl flow/eco_shapes.py \
-	    flow/corner_libraries.tcl tools/eco_map.tcl -- \
-	    sh -c '$(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk eco-steps > $(FLOW_LOGS)/eco.log 2>&1 \
-	        || { tail -30 $(FLOW_LOGS)/eco.log; exit 1; }'
-	@grep -h "^eco_diff: [0-9]\|^eco_assign: [0-9]\|^eco_assign: after\|^eco_assign: model\|^Eco\|^eco_shapes:" $(FLOW_LOGS)/eco.log
-	@echo "eco: $(FLOW_ECO)/final/olingo_sre.def, .gds and .v; spare table $(FLOW_ECO)/spares.tsv"
-
-# Start layout, layers and plan of the probe and final route sessions
-flow_eco_route_setup = "read_db $(FLOW_ECO_START)" \
-    "set ::env(MIN_ROUTING_LAYER) $(call flow_config_value,MIN_ROUTING_LAYER)" \
-    "set ::env(MAX_ROUTING_LAYER) $(call flow_config_value,MAX_ROUTING_LAYER)" \
-    "set ::env(MIN_CLK_ROUTING_LAYER) $(call flow_config_value,MIN_CLK_ROUTING_LAYER)" \
-    "set eco_plan $(FLOW_ECO)/plan.tcl"
-
-eco-steps:
-	rm -rf $(FLOW_ECO)/diff $(FLOW_ECO)/final $(FLOW_ECO_RESULTS)
-	mkdir -p $(FLOW_ECO)/diff $(FLOW_ECO)/final $(FLOW_ECO_RESULTS) $(FLOW_ECO)/reports
-	cd $(FLOW_ROOT) && $(call flow_eco_diff,$(FLOW_ECO)/diff)
-	cd $(FLOW_ROOT) && python3 -c 'import json, sys; inputs = json.load(open(sys.argv[1]))["inputs"]; \
-	    print("\n".join(sorted({net for entry in inputs.values() for net in entry["start_nets"]})))' \
-	    $(FLOW_ECO)/diff/eco_diff.json > $(FLOW_ECO)/diff/cut_nets.txt
-	cd $(FLOW_ROOT) && $(call flow_session,eco/places,"read_db $(FLOW_ECO_START)" \
-	    "set places_file $(FLOW_ECO)/diff/places.tsv" "source flow/eco_places.tcl" \
-	    "set nets_file $(FLOW_ECO)/diff/cut_nets.txt" "set arrivals_file $(FLOW_ECO)/diff/arrivals.tsv" \
-	    "source flow/eco_arrivals.tcl")
-	cd $(FLOW_ROOT) && $(call flow_eco_patch_sdc,$(FLOW_ECO)/diff)
-	cd $(FLOW_ROOT) && $(call flow_eco_map,$(FLOW_ECO)/diff) \
-	    > $(FLOW_ECO)/diff/eco_map.log 2>&1 || { tail -20 $(FLOW_ECO)/diff/eco_map.log; exit 1; }
-	cd $(FLOW_ROOT) && $(call flow_eco_assign,$(FLOW_ECO)/diff,flow/eco_assign.py,$(FLOW_ECO))
-	mkdir -p $(FLOW_ECO)/reports/probe
-	cd $(FLOW_ROOT) && $(call flow_session,eco/probe,$(flow_eco_route_setup) "set eco_reports $(FLOW_ECO)/reports/probe" \
-	    "set eco_probe_file $(FLOW_ECO)/reports/free_nets.tsv" \
-	    "source flow/eco_route.tcl" "source flow/eco_probe.tcl") \
-	    || { tail -20 $(FLOW_BUILD)/eco/probe.txt; exit 1; }
-	grep "^Eco probe:" $(FLOW_BUILD)/eco/probe.txt
-	cd $(FLOW_ROOT) && $(call flow_session,eco/route,$(flow_eco_route_setup) "set eco_reports $(FLOW_ECO)/reports" \
-	    "set eco_free_file $(FLOW_ECO)/reports/free_nets.tsv" \
-	    "source flow/eco_route.tcl" "write_db $(FLOW_ECO_RESULTS)/6_1_fill.odb") \
-	    || { tail -20 $(FLOW_BUILD)/eco/route.txt; exit 1; }
-	grep "^Eco:\|Number of violations" $(FLOW_BUILD)/eco/route.txt | tail -4
-	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/6_1_fill.sdc
-	$(FLOW_ORFS_ECO) do-6_report do-gds
-	$(call flow_session,eco/final_def,"read_db $(FLOW_ECO_RESULTS)/6_final.odb" \
-	    "write_def $(FLOW_ECO)/final/olingo_sre.def")
-	cp $(FLOW_ECO_RESULTS)/6_final.gds $(FLOW_ECO)/final/olingo_sre.gds
-	cp $(FLOW_ECO_RESULTS)/6_final.v $(FLOW_ECO)/final/olingo_sre.v
-	cd $(FLOW_ROOT) && $(call flow_eco_shapes,$(FLOW_ECO)/shapes.tsv)
-
-# Setup and hold of the new paths, and the worst of the layout, in both modes
-# at both corners, on the layout tool's own extraction
-report-eco: eco
-	@cd $(FLOW_ROOT) && for mode in func shift; do for corner in SS FF; do \
-	    $(call flow_session,eco/timing_$${mode}_$$corner,"read_db $(FLOW_ECO_RESULTS)/6_final.odb" \
-	        "set mode $$mode" "set corner $$corner" "set eco_plan $(FLOW_ECO)/plan.tcl" \
-	        "set spef_file $(FLOW_ECO)/reports/$$corner.spef" "source flow/eco_timing.tcl") \
-	        || { tail -20 $(FLOW_BUILD)/eco/timing_$${mode}_$$corner.txt; exit 1; }; \
-	done; done
-	@cd $(FLOW_BUILD)/eco && for mode in func shift; do for corner in SS FF; do \
-	    sed -n '/^Eco timing/,/^tns/p' timing_$${mode}_$$corner.txt; \
-	    grep "^setup\|^hold\|^worst " timing_$${mode}_$$corner.txt | sort -k2 -g | head -3; \
-	done; done
-
-# The steps of the stage that need no layout session run again in two
-# processes, each under its own string hash seed, on the stage's inputs: the
-# difference, the patch constraints, the mapping, the spare assignment, the
-# reference netlist, the renaming of the spare flops and the shape counts.
-# Their outputs must equal each other's and the stage's, byte for byte.
-# FLOW_ECO_ASSIGN names the assignment script, so that an older one can be
-# tried.
-FLOW_ECO_REPEAT ?= $(FLOW_BUILD)/eco_repeat
-FLOW_ECO_ASSIGN ?= flow/eco_assign.py
-FLOW_ECO_SEEDS  ?= 1 6
-FLOW_ECO_REPEAT_FILES = eco_diff.json eco_patch.v eco_patch.sdc eco_mapped.v plan.tcl spares.tsv assign.txt \
-                        reference/eco_diff.json reference/eco_patch.v reference/olingo_sre.v net.v shapes.tsv shapes.txt
-
-flow_eco_repeat_seed = dir=$(FLOW_ECO_REPEAT)/seed_$(1) && mkdir -p $$dir/reference && export PYTHONHASHSEED=$(1) && \
-    $(call flow_eco_diff,$$dir) > $$dir/diff.txt 2>&1 && \
-    $(call flow_eco_patch_sdc,$$dir) > $$dir/patch_sdc.txt 2>&1 && \
-    $(call flow_eco_map,$$dir) > $$dir/eco_map.log 2>&1 && \
-    $(call flow_eco_assign,$$dir,$(FLOW_ECO_ASSIGN),$$dir) > $$dir/assign.txt 2>&1 && \
-    $(call flow_eco_reference_diff,$$dir/reference) > $$dir/reference.txt 2>&1 && \
-    $(call flow_eco_reference,$$dir/reference) >> $$dir/reference.txt 2>&1 && \
-    python3 flow/eco_rename.py $$dir/spares.tsv $(FLOW_ECO)/synth/olingo_sre.v $(FLOW_SIGNED)/olingo_sre.v $$dir/net.v \
-        > $$dir/rename.txt 2>&1 && \
-    $(call flow_eco_shapes,$$dir/shapes.tsv) > $$dir/shapes.txt 2>&1 \
-    || { echo "eco-repeat: a step failed under hash seed $(1)"; tail -n 5 $$dir/*.txt; exit 1; }
-
-eco-repeat: eco eco-reference
-	@test $(words $(FLOW_ECO_SEEDS)) -eq 2 || { echo "eco-repeat: FLOW_ECO_SEEDS must name two seeds"; exit 1; }
-	@test "$(firstword $(FLOW_ECO_SEEDS))" != "$(lastword $(FLOW_ECO_SEEDS))" || \
-	    { echo "eco-repeat: the two hash seeds are equal"; exit 1; }
-	@rm -rf $(FLOW_ECO_REPEAT) && mkdir -p $(FLOW_ECO_REPEAT)
-	@cd $(FLOW_ROOT) && { ( $(call flow_eco_repeat_seed,$(firstword $(FLOW_ECO_SEEDS))) ) & first=$$!; \
-	    ( $(call flow_eco_repeat_seed,$(lastword $(FLOW_ECO_SEEDS))) ); second=$$?; wait $$first; status=$$?; \
-	    test $$status -eq 0 && test $$second -eq 0; }
-	@a=$(FLOW_ECO_REPEAT)/seed_$(firstword $(FLOW_ECO_SEEDS)); b=$(FLOW_ECO_REPEAT)/seed_$(lastword $(FLOW_ECO_SEEDS)); \
-	    differ=0; \
-	    for file in $(FLOW_ECO_REPEAT_FILES); do \
-	        test -s $$a/$$file && test -s $$b/$$file || { echo "eco-repeat: FAIL $$file is missing or empty"; differ=1; continue; }; \
-	        if cmp -s $$a/$$file $$b/$$file; then echo "eco-repeat: $$file equal under both seeds ($$(sha256sum < $$a/$$file | cut -c1-16))"; \
-	        else echo "eco-repeat: FAIL $$file differs between hash seeds $(FLOW_ECO_SEEDS)"; differ=1; fi; \
-	    done; \
-	    for pair in eco_diff.json:diff/eco_diff.json eco_patch.v:diff/eco_patch.v eco_patch.sdc:diff/eco_patch.sdc \
-	                eco_mapped.v:diff/eco_mapped.v plan.tcl:plan.tcl spares.tsv:spares.tsv \
-	                reference/olingo_sre.v:reference/olingo_sre.v shapes.tsv:shapes.tsv; do \
-	        own=$${pair%%:*}; stage=$(FLOW_ECO)/$${pair#*:}; \
-	        if cmp -s $$a/$$own $$stage; then echo "eco-repeat: $$own equal to the stage's"; \
-	        else echo "eco-repeat: FAIL $$own differs from the stage's $$stage"; differ=1; fi; \
-	    done; \
-	    grep -h "^eco_assign: after" $$a/assign.txt $$b/assign.txt; \
-	    if [ $$differ -ne 0 ]; then echo "eco-repeat: FAIL the stage does not repeat"; exit 1; fi; \
-	    echo "eco-repeat: PASS $(words $(FLOW_ECO_REPEAT_FILES)) outputs equal under hash seeds $(FLOW_ECO_SEEDS) and to the stage's"
-
-# Release 1.2 is signed off on the variant eco. The checks and reports below
-# read it, and the floorplan checks read the base placement.
-FLOW_SIGNED_RESULTS = $(FLOW_ECO_RESULTS)
-FLOW_SIGNED         = $(FLOW_ECO)/final
+# The release is signed off on the final layout above, and the checks and
+# reports below read it.
+FLOW_SIGNED_RESULTS = $(FLOW_RESULTS)
+FLOW_SIGNED         = $(FLOW_BUILD)/final
 
 # ------------------------------------------------------------------------------
 # Reports and checks
@@ -312,14 +134,14 @@ report-route:
 	@sed -n '/^Timing summary/,/^$$/p' $(FLOW_BUILD)/timing_route.txt $(FLOW_BUILD)/timing_route_fast.txt
 
 # Hold buffers of the final layout by class
-report-hold: eco
+report-hold: final
 	@cd $(FLOW_ROOT) && $(call flow_session,hold_report,"read_db $(FLOW_SIGNED_RESULTS)/6_final.odb" \
 	    "source flow/hold_report.tcl") || { tail -20 $(FLOW_BUILD)/hold_report.txt; exit 1; }
 	@sed -n '/^Hold buffers/,$$p' $(FLOW_BUILD)/hold_report.txt
 
 # Worst paths of each mode and corner, on the parasitics of a sign-off run
 FLOW_PATHS_SPEF ?= $(FLOW_ROOT)/build/signoff/olingo_sre/parasitics
-report-paths: eco
+report-paths: final
 	@for mode in func shift; do for corner in SS FF; do \
 	    test -s $(FLOW_PATHS_SPEF)/$$corner.spef || { echo "report-paths: no $(FLOW_PATHS_SPEF)/$$corner.spef"; exit 1; }; \
 	    cd $(FLOW_ROOT) && $(call flow_session,paths_$${mode}_$$corner,"read_db $(FLOW_SIGNED_RESULTS)/6_final.odb" \
@@ -328,8 +150,27 @@ report-paths: eco
 	    grep -h "^PATH" $(FLOW_BUILD)/paths_$${mode}_$$corner.txt; \
 	done; done
 
+# Failing setup endpoints of one mode at SS by slack bin and class: the
+# sign-off run's slacks, with each path's shape timed on the same layout
+# and parasitics
+CLASSES_RUN    ?= $(FLOW_ROOT)/build/signoff/olingo_sre_1g5
+CLASSES_MODE   ?= 1g5_func
+CLASSES_PERIOD ?= 666
+CLASSES_DB     ?= $(FLOW_SIGNED_RESULTS)/6_final.odb
+CLASSES_OUT    ?= $(FLOW_BUILD)/classes
+report-classes:
+	@for path in $(CLASSES_RUN)/parasitics/SS.spef $(CLASSES_RUN)/timing/func/SS/sta.tsv $(CLASSES_DB); do \
+	    test -s $$path || { echo "report-classes: no $$path"; exit 1; }; \
+	done
+	@mkdir -p $(CLASSES_OUT)
+	@cd $(FLOW_ROOT) && $(call flow_session,classes_$(CLASSES_MODE),"read_db $(CLASSES_DB)" \
+	    "set mode $(CLASSES_MODE)" "set spef $(CLASSES_RUN)/parasitics/SS.spef" "set out $(CLASSES_OUT)/shapes.tsv" \
+	    "source flow/endpoint_classes.tcl") || { tail -20 $(FLOW_BUILD)/classes_$(CLASSES_MODE).txt; exit 1; }
+	@$(PYTHON) flow/endpoint_classes.py $(CLASSES_RUN)/timing/func/SS/sta.tsv $(CLASSES_OUT)/shapes.tsv \
+	    $(CLASSES_PERIOD) --markdown $(CLASSES_OUT)/classes.md
+
 # Cells and delay of the scan enable tree, on a sign-off run's SS parasitics
-report-scan-enable: eco
+report-scan-enable: final
 	@test -s $(FLOW_PATHS_SPEF)/SS.spef || { echo "report-scan-enable: no $(FLOW_PATHS_SPEF)/SS.spef"; exit 1; }
 	@cd $(FLOW_ROOT) && $(call flow_session,scan_enable,"read_db $(FLOW_SIGNED_RESULTS)/6_final.odb" \
 	    "set spef $(FLOW_PATHS_SPEF)/SS.spef" "source flow/scan_enable_report.tcl") \
@@ -341,7 +182,7 @@ report-scan-enable: eco
 # of the SS parasitics without that leaf's net. Each must fail on its own
 # fault.
 FLOW_SCAN_ENABLE_BAD = $(FLOW_BUILD)/scan_enable_bad
-report-scan-enable-bad: eco
+report-scan-enable-bad: final
 	@test -s $(FLOW_PATHS_SPEF)/SS.spef || { echo "report-scan-enable-bad: no $(FLOW_PATHS_SPEF)/SS.spef"; exit 1; }
 	@rm -rf $(FLOW_SCAN_ENABLE_BAD) && mkdir -p $(FLOW_SCAN_ENABLE_BAD)
 	@perl -ne '$$id = $$1 if /^(\*\d+) scan_enable_0_0$$/; $$skip = $$hit = 1 if /^\*D_NET (\S+) / && ($$1 eq $$id || $$1 eq "scan_enable_0_0"); print unless $$skip; $$skip = 0 if /^\*END/; END { exit !$$hit }' \
@@ -367,7 +208,7 @@ report-scan-enable-bad: eco
 
 # Step of each endpoint's FF hold slack from the estimate that repair uses
 # to sign-off's extraction, against the margin of flow/config.mk
-report-hold-step: eco
+report-hold-step: final
 	@test -s $(FLOW_PATHS_SPEF)/FF.spef || { echo "report-hold-step: no $(FLOW_PATHS_SPEF)/FF.spef"; exit 1; }
 	@cd $(FLOW_ROOT) && $(call flow_session,hold_estimate,"read_db $(FLOW_SIGNED_RESULTS)/6_final.odb" \
 	    "set spef {}" "set out $(FLOW_BUILD)/hold_estimate.slacks" "source flow/hold_step.tcl") \
@@ -382,7 +223,7 @@ report-hold-step: eco
 # does not parse, one endpoint dropped and an empty file. The estimate against
 # itself must pass, and each copy must fail on its own fault.
 FLOW_HOLD_STEP_BAD = $(FLOW_BUILD)/hold_step_bad
-report-hold-step-bad: eco
+report-hold-step-bad: final
 	@rm -rf $(FLOW_HOLD_STEP_BAD) && mkdir -p $(FLOW_HOLD_STEP_BAD)
 	@cd $(FLOW_ROOT) && $(call flow_session,hold_step_bad/estimate,"read_db $(FLOW_SIGNED_RESULTS)/6_final.odb" \
 	    "set spef {}" "set out $(FLOW_HOLD_STEP_BAD)/estimate.slacks" "source flow/hold_step.tcl") \
@@ -414,7 +255,7 @@ report-hold-step-bad: eco
 
 # Clock branches of the functional hold buffer chains at FF, on a sign-off
 # run's parasitics, with the buffers that were in place after the clock tree
-report-hold-trace: eco
+report-hold-trace: final
 	@test -s $(FLOW_PATHS_SPEF)/FF.spef || { echo "report-hold-trace: no $(FLOW_PATHS_SPEF)/FF.spef"; exit 1; }
 	@rm -f $(FLOW_BUILD)/hold_trace_cts.names
 	@cd $(FLOW_ROOT) && $(call flow_session,hold_trace_cts,"read_db $(FLOW_RESULTS)/4_cts.odb" \
@@ -446,13 +287,13 @@ check-floorplan-bad: place
 
 # The placed layout for utilization, then the final one at each corner for
 # all checks. A session that stops early leaves no CHECK PASS line.
-check-physical: eco
+check-physical: final
 	@cd $(FLOW_ROOT) && $(call flow_session,check_physical_placed,"read_db $(FLOW_RESULTS)/3_place.odb" \
 	    "set layout placed" "source flow/check_physical.tcl") || true
 	@cd $(FLOW_ROOT) && $(call flow_session,check_physical_SS,"read_db $(FLOW_SIGNED_RESULTS)/6_final.odb" \
-	    "set layout final" "set corner SS" "set spare_table $(FLOW_ECO)/spares.tsv" "source flow/check_physical.tcl") || true
+	    "set layout final" "set corner SS" "source flow/check_physical.tcl") || true
 	@cd $(FLOW_ROOT) && $(call flow_session,check_physical_FF,"read_db $(FLOW_SIGNED_RESULTS)/6_final.odb" \
-	    "set layout final" "set corner FF" "set spare_table $(FLOW_ECO)/spares.tsv" "source flow/check_physical.tcl") || true
+	    "set layout final" "set corner FF" "source flow/check_physical.tcl") || true
 	@cd $(FLOW_BUILD) && for part in placed SS FF; do \
 	        echo "$$part layout:"; grep -E "^(PASS|FAIL|INFO|CHECK|Error)" check_physical_$$part.txt; \
 	    done > check_physical.txt; \
@@ -462,10 +303,10 @@ check-physical: eco
 # The same check on a copy of the final layout with a slowed clock leaf, SLVT
 # in place of RVT, a fifth of the core added, overloaded freeze and phasor
 # registers and one spare input untied. Each of the five checks must fail.
-check-physical-bad: eco
+check-physical-bad: final
 	@cd $(FLOW_ROOT) && $(call flow_session,check_physical_bad,"read_db $(FLOW_SIGNED_RESULTS)/6_final.odb" \
 	    "set layout final" "set corner SS" "source flow/check_physical_faults.tcl" \
-	    "set spare_table $(FLOW_ECO)/spares.tsv" "source flow/check_physical.tcl") || true
+	    "source flow/check_physical.tcl") || true
 	@cd $(FLOW_BUILD) && grep -E "^(PASS|FAIL|INFO|CHECK|Faults)" check_physical_bad.txt; \
 	    for item in clock_ threshold_mix utilization/ setup/ spare_cells; do \
 	        if ! grep -q "^FAIL $$item" check_physical_bad.txt; then \
@@ -528,39 +369,22 @@ flow_equiv_ref = cd $(FLOW_ROOT) && $(FLOW_SYNTH_TOOL) ref --top olingo_sre $(ad
     --remove-port scan_out --findings $(FLOW_EQUIV)/findings.txt -o $(FLOW_EQUIV)/ref.v $(1) \
     > $(FLOW_EQUIV)/ref.log 2>&1 || { tail -20 $(FLOW_EQUIV)/ref.log; exit 1; }
 
-# equivalence-start proves release 1.1's layout, the start of the change,
-# against its own RTL, with its synthesis stages as hints.
-equivalence-start: final
+# equivalence proves the final layout's netlist against the RTL, with the
+# synthesis stages as hints.
+equivalence: final
 	@rm -rf $(FLOW_EQUIV) && mkdir -p $(FLOW_EQUIV)
 	@$(call flow_equiv_ref,$(FLOW_RTL))
-	@$(flow_strip_scan_out) $(FLOW_BUILD)/final/olingo_sre.v > $(FLOW_EQUIV)/net.v
+	@$(flow_strip_scan_out) $(FLOW_SIGNED)/olingo_sre.v > $(FLOW_EQUIV)/net.v
 	@$(call flow_equiv_job,ref.v,net.v,true,'synth/stages') > $(FLOW_EQUIV)/net.yaml
 	@$(call flow_equiv_run,net.yaml,equivalence)
 
-# equivalence proves the changed layout in two steps: the resynthesized
-# netlist of the patched RTL against that RTL, with its synthesis stages as
-# hints, and the changed layout's netlist against the resynthesized one. For
-# the second, each spare flop takes the name of the register it serves, from
-# the spare table.
-equivalence: eco
-	@rm -rf $(FLOW_EQUIV) && mkdir -p $(FLOW_EQUIV)
-	@$(call flow_equiv_ref,$(FLOW_ECO_RTL))
-	@$(flow_strip_scan_out) $(FLOW_ECO)/synth/olingo_sre.v > $(FLOW_EQUIV)/synth.v
-	@$(call flow_equiv_job,ref.v,synth.v,true,'eco/synth/stages') > $(FLOW_EQUIV)/synth.yaml
-	@$(call flow_equiv_run,synth.yaml,equivalence_synth)
-	@$(flow_strip_scan_out) $(FLOW_SIGNED)/olingo_sre.v > $(FLOW_EQUIV)/net_spares.v
-	@cd $(FLOW_ROOT) && python3 flow/eco_rename.py $(FLOW_ECO)/spares.tsv $(FLOW_EQUIV)/synth.v \
-	    $(FLOW_EQUIV)/net_spares.v $(FLOW_EQUIV)/net.v
-	@$(call flow_equiv_job,synth.v,net.v,false,) > $(FLOW_EQUIV)/net.yaml
-	@$(call flow_equiv_run,net.yaml,equivalence)
-
-# The second proof on a copy of the changed netlist whose driver of
+# The proof on a copy of the final netlist whose driver of
 # m_axis_mat_tdata[0] is an inverter. It must end as not equivalent.
 equivalence-bad: equivalence
 	@perl -0pe 's/\bBUF\w+ (\w+) (\(\.A\(\w+\),\s*\.Y\(m_axis_mat_tdata\[0\]\)\))/INVx2_ASAP7_75t_L $$1 $$2/' \
 	    $(FLOW_EQUIV)/net.v > $(FLOW_EQUIV)/net_bad.v
 	@cmp -s $(FLOW_EQUIV)/net.v $(FLOW_EQUIV)/net_bad.v && { echo "equivalence-bad: no driver to invert"; exit 1; } || true
-	@$(call flow_equiv_job,synth.v,net_bad.v,false,) > $(FLOW_EQUIV)/net_bad.yaml
+	@$(call flow_equiv_job,ref.v,net_bad.v,true,'synth/stages') > $(FLOW_EQUIV)/net_bad.yaml
 	@cd $$(readlink -f $(FLOW_BUILD)) && eqcheck --config equiv/net_bad.yaml > logs/equivalence_bad.log 2>&1; \
 	    status=$$?; grep "Verdict" logs/equivalence_bad.log || tail -5 logs/equivalence_bad.log; \
 	    if [ $$status -eq 1 ]; then echo "equivalence-bad: the inverted output was found, as it must"; \
@@ -585,58 +409,87 @@ FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # that off, so that the views and the check time paths as the sign-off does.
 flow_handoff_session = $(call flow_session,$(1),"set_joint_inputs 0" $(2))
 
-# $(call flow_signed_off,FILE): true if the sign-off run read this very file.
-flow_signed_off = grep -q "\"$$(sha256sum $(1) | cut -d' ' -f1)\"" $(FLOW_SIGNOFF_REPORT)
+# $(call flow_signed_off,FILE,REPORT): true if the sign-off run of REPORT
+# (by default the 1.4 GHz grade's) read this very file.
+flow_signed_off = grep -q "\"$$(sha256sum $(1) | cut -d' ' -f1)\"" $(or $(2),$(FLOW_SIGNOFF_REPORT))
 
 # The parasitics are the sign-off run's own, because the layout tool's
 # extraction gives about 9% more capacitance. Each corner's views come from
 # a session of their own, timed from the functional constraints less their
-# driving cell, and so does each mode's SDC at each corner.
-handoff: eco
-	@rm -rf $(FLOW_HANDOFF) && mkdir -p $(FLOW_HANDOFF)
-	@$(call flow_signed_off,$(FLOW_HANDOFF_FINAL)/olingo_sre.def) || \
-	    { echo "handoff: the sign-off run of $(FLOW_SIGNOFF_REPORT) is not of $(FLOW_HANDOFF_FINAL)/olingo_sre.def"; exit 1; }
-	@for corner in SS FF; do \
-	    cp $(dir $(FLOW_SIGNOFF_REPORT))parasitics/$$corner.spef $(FLOW_HANDOFF)/olingo_sre_$$corner.spef || exit 1; \
-	done
-	@grep -v '^set_driving_cell' $(FLOW_ROOT)/constraints/olingo_sre_func.sdc > $(FLOW_BUILD)/olingo_sre_views.sdc
+# driving cell, and so does each mode's SDC at each corner. Each grade gets
+# its own timing models and SDCs, against its own sign-off run; the
+# abstract, netlist, GDS and parasitics are the one layout's.
+FLOW_SIGNOFF_REPORT_1G5 ?= $(FLOW_ROOT)/build/signoff/olingo_sre_1g5/report.json
+FLOW_GRADES = 1g5
+
+# $(call flow_grade_report,GRADE): the sign-off report of a grade ("" for
+# the 1.4 GHz grade, 1g5 for the 1.5 GHz one)
+flow_grade_report = $(if $(1),$(FLOW_SIGNOFF_REPORT_1G5),$(FLOW_SIGNOFF_REPORT))
+flow_grade_suffix = $(if $(1),_$(1))
+
+# $(call flow_handoff_grade,GRADE): the timing models and SDCs of one grade
+define flow_handoff_grade
+	@$(call flow_signed_off,$(FLOW_HANDOFF_FINAL)/olingo_sre.def,$(call flow_grade_report,$(1))) || \
+	    { echo "handoff: the sign-off run of $(call flow_grade_report,$(1)) is not of $(FLOW_HANDOFF_FINAL)/olingo_sre.def"; exit 1; }
+	@{ $(if $(1),grep -v '^source ' $(FLOW_ROOT)/constraints/olingo_sre_$(1)_func.sdc &&) \
+	    grep -v '^set_driving_cell' $(FLOW_ROOT)/constraints/olingo_sre_func.sdc; } \
+	    > $(FLOW_BUILD)/olingo_sre$(call flow_grade_suffix,$(1))_views.sdc
 	@cd $(FLOW_ROOT) && for corner in SS FF; do \
-	    $(call flow_handoff_session,handoff_$$corner,"read_db $(FLOW_HANDOFF_ODB)" "set corner $$corner" \
-	        "set handoff_dir $(FLOW_HANDOFF)" "set views_sdc $(FLOW_BUILD)/olingo_sre_views.sdc" \
-	        "source flow/handoff.tcl") || { tail -20 $(FLOW_BUILD)/handoff_$$corner.txt; exit 1; }; \
+	    $(call flow_handoff_session,handoff$(call flow_grade_suffix,$(1))_$$corner,"read_db $(FLOW_HANDOFF_ODB)" "set corner $$corner" \
+	        "set grade {$(call flow_grade_suffix,$(1))}" "set handoff_dir $(FLOW_HANDOFF)" \
+	        "set views_sdc $(FLOW_BUILD)/olingo_sre$(call flow_grade_suffix,$(1))_views.sdc" \
+	        "source flow/handoff.tcl") || { tail -20 $(FLOW_BUILD)/handoff$(call flow_grade_suffix,$(1))_$$corner.txt; exit 1; }; \
 	done
 	@cd $(FLOW_ROOT) && for mode in $(FLOW_HANDOFF_MODES); do for corner in SS FF; do \
-	    $(call flow_handoff_session,handoff_sdc_$${mode}_$$corner,"read_db $(FLOW_HANDOFF_ODB)" "set mode $$mode" \
-	        "set corner $$corner" "set handoff_dir $(FLOW_HANDOFF)" \
-	        "set raw_sdc $(FLOW_BUILD)/handoff_sdc_$${mode}_$$corner.raw.sdc" \
-	        "set signoff_sdc $(dir $(FLOW_SIGNOFF_REPORT))timing/$$mode/$$corner/effective.sdc" \
-	        "source flow/handoff_sdc.tcl") || { tail -20 $(FLOW_BUILD)/handoff_sdc_$${mode}_$$corner.txt; exit 1; }; \
+	    name=handoff_sdc$(call flow_grade_suffix,$(1))_$${mode}_$$corner; \
+	    $(call flow_handoff_session,$$name,"read_db $(FLOW_HANDOFF_ODB)" "set mode $$mode" \
+	        "set corner $$corner" "set grade {$(call flow_grade_suffix,$(1))}" "set handoff_dir $(FLOW_HANDOFF)" \
+	        "set raw_sdc $(FLOW_BUILD)/$$name.raw.sdc" \
+	        "set signoff_sdc $(dir $(call flow_grade_report,$(1)))timing/$$mode/$$corner/effective.sdc" \
+	        "source flow/handoff_sdc.tcl") || { tail -20 $(FLOW_BUILD)/$$name.txt; exit 1; }; \
+	    grep -h "^Handoff:" $(FLOW_BUILD)/$$name.txt; \
 	done; done
+endef
+
+handoff: final
+	@rm -rf $(FLOW_HANDOFF) && mkdir -p $(FLOW_HANDOFF)
+	@for corner in SS FF; do \
+	    cp $(dir $(FLOW_SIGNOFF_REPORT))parasitics/$$corner.spef $(FLOW_HANDOFF)/olingo_sre_$$corner.spef || exit 1; \
+	    cmp -s $(FLOW_HANDOFF)/olingo_sre_$$corner.spef $(dir $(FLOW_SIGNOFF_REPORT_1G5))parasitics/$$corner.spef || \
+	        { echo "handoff: the two grades' sign-off runs extracted different $$corner parasitics"; exit 1; }; \
+	done
+	$(call flow_handoff_grade,)
+	$(call flow_handoff_grade,1g5)
 	@cd $(FLOW_BUILD) && grep -h "^Handoff:" handoff_SS.txt handoff_FF.txt \
-	    $(foreach mode,$(FLOW_HANDOFF_MODES),handoff_sdc_$(mode)_SS.txt handoff_sdc_$(mode)_FF.txt)
+	    $(foreach grade,$(FLOW_GRADES),handoff_$(grade)_SS.txt handoff_$(grade)_FF.txt)
 	@cp $(FLOW_HANDOFF_FINAL)/olingo_sre.gds $(FLOW_HANDOFF_FINAL)/olingo_sre.v $(FLOW_HANDOFF)/
-	@for view in olingo_sre.gds olingo_sre.lef olingo_sre.v olingo_sre_SS.lib olingo_sre_FF.lib \
-	        olingo_sre_SS.spef olingo_sre_FF.spef \
-	        $(foreach mode,$(FLOW_HANDOFF_MODES),olingo_sre_$(mode)_SS.sdc olingo_sre_$(mode)_FF.sdc); do \
+	@for view in olingo_sre.gds olingo_sre.lef olingo_sre.v olingo_sre_SS.spef olingo_sre_FF.spef \
+	        $(foreach grade,olingo_sre $(addprefix olingo_sre_,$(FLOW_GRADES)),$(grade)_SS.lib $(grade)_FF.lib \
+	            $(foreach mode,$(FLOW_HANDOFF_MODES),$(grade)_$(mode)_SS.sdc $(grade)_$(mode)_FF.sdc)); do \
 	    test -s $(FLOW_HANDOFF)/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 	done
 	@ls -l $(FLOW_HANDOFF)
 
-# Each mode at each corner is timed from the hand-off views alone, in a fresh
-# session, and must come within 1 ps of the sign-off run that read the same
-# layout and mode constraints.
+# Each mode at each corner of each grade is timed from the hand-off views
+# alone, in a fresh session, and must come within 1 ps of the grade's
+# sign-off run that read the same layout and mode constraints.
 handoff-check: handoff
-	@cd $(FLOW_ROOT) && failed=0; for mode in $(FLOW_HANDOFF_MODES); do \
-	    if ! $(call flow_signed_off,constraints/olingo_sre_$$mode.sdc); then \
-	        echo "FAIL $$mode: the sign-off run of $(FLOW_SIGNOFF_REPORT) did not read constraints/olingo_sre_$$mode.sdc"; \
-	        failed=1; continue; \
-	    fi; \
-	    for corner in SS FF; do \
-	        $(call flow_handoff_session,handoff_check_$${mode}_$$corner,"set mode $$mode" "set corner $$corner" \
-	            "set handoff_dir $(FLOW_HANDOFF)" "set signoff_report $(FLOW_SIGNOFF_REPORT)" \
-	            "source flow/handoff_check.tcl"); \
-	        grep -E "^(Hand-off|PASS|FAIL|CHECK)" $(FLOW_BUILD)/handoff_check_$${mode}_$$corner.txt; \
-	        grep -q "^CHECK PASS" $(FLOW_BUILD)/handoff_check_$${mode}_$$corner.txt || failed=1; \
+	@cd $(FLOW_ROOT) && failed=0; for grade in "" $(FLOW_GRADES); do \
+	    suffix=$${grade:+_$$grade}; \
+	    report=$$([ -z "$$grade" ] && echo $(FLOW_SIGNOFF_REPORT) || echo $(FLOW_SIGNOFF_REPORT_1G5)); \
+	    for mode in $(FLOW_HANDOFF_MODES); do \
+	        sdc=constraints/olingo_sre$${suffix}_$$mode.sdc; test -f $$sdc || sdc=constraints/olingo_sre_$$mode.sdc; \
+	        if ! grep -q "\"$$(sha256sum $$sdc | cut -d' ' -f1)\"" $$report; then \
+	            echo "FAIL $$mode$$suffix: the sign-off run of $$report did not read $$sdc"; \
+	            failed=1; continue; \
+	        fi; \
+	        for corner in SS FF; do \
+	            $(call flow_handoff_session,handoff_check$${suffix}_$${mode}_$$corner,"set mode $$mode" "set corner $$corner" \
+	                "set grade {$$suffix}" "set handoff_dir $(FLOW_HANDOFF)" "set signoff_report $$report" \
+	                "source flow/handoff_check.tcl"); \
+	            grep -E "^(Hand-off|PASS|FAIL|CHECK)" $(FLOW_BUILD)/handoff_check$${suffix}_$${mode}_$$corner.txt; \
+	            grep -q "^CHECK PASS" $(FLOW_BUILD)/handoff_check$${suffix}_$${mode}_$$corner.txt || failed=1; \
+	        done; \
 	    done; \
 	done; \
 	exit $$failed
@@ -669,7 +522,7 @@ handoff-check-bad: handoff
 FLOW_FINAL_DEF ?= $(FLOW_SIGNED)/olingo_sre.def
 FLOW_PICTURE   ?= $(FLOW_ROOT)/doc/layout.png
 
-picture: eco
+picture: final
 	@mkdir -p $(FLOW_LOGS)
 	@rm -f $(FLOW_BUILD)/layout.png
 	@cd $(FLOW_ROOT) && $(FLOW_PYTHON) flow/picture.py $(FLOW_FINAL_DEF) $(FLOW_BUILD)/layout.png 800 \
@@ -721,45 +574,6 @@ handoff-pins-bad:
 	    fi; \
 	done; \
 	echo "handoff-pins-bad: the check failed on each fault, as it must"
-
-# The LEF of the changed layout against one written from the start layout,
-# which a metal-only change must leave equal, and the Liberty views' arc of
-# the new output register at m_axis_rpt_tdata[14].
-FLOW_COMPARE_BAD = $(FLOW_BUILD)/handoff_compare_bad
-flow_handoff_compare = python3 flow/handoff_compare.py --lef $(1) --start-lef $(FLOW_BUILD)/handoff_start.lef \
-    --liberty $(2) --arc 'm_axis_rpt_tdata[14]'
-
-handoff-compare:
-	@cd $(FLOW_ROOT) && $(call flow_session,handoff_start,"read_db $(FLOW_ECO_START)" \
-	    "write_abstract_lef -bloat_occupied_layers $(FLOW_BUILD)/handoff_start.lef") \
-	    || { tail -20 $(FLOW_BUILD)/handoff_start.txt; exit 1; }
-	@cd $(FLOW_ROOT) && $(call flow_handoff_compare,$(FLOW_VIEWS)/olingo_sre.lef,$(FLOW_VIEWS)/olingo_sre_SS.lib \
-	    $(FLOW_VIEWS)/olingo_sre_FF.lib) > $(FLOW_BUILD)/handoff_compare.txt 2>&1; \
-	    status=$$?; cat $(FLOW_BUILD)/handoff_compare.txt; exit $$status
-
-# The same comparison with a pin of the LEF moved by one grid step, and with
-# the arc of m_axis_rpt_tdata[14] taken out of the SS view. Each must fail on
-# its own item.
-handoff-compare-bad: handoff-compare
-	@rm -rf $(FLOW_COMPARE_BAD) && mkdir -p $(FLOW_COMPARE_BAD)
-	@perl -0pe 's/(PIN m_axis_rpt_tvalid\n(?:.*\n)*?\s*RECT\s+)(\S+) /$$1 . sprintf("%.3f ", $$2 + 0.001)/e' \
-	    $(FLOW_VIEWS)/olingo_sre.lef > $(FLOW_COMPARE_BAD)/moved.lef
-	@perl -0pe 's/(pin\("m_axis_rpt_tdata\[14\]"\) \{.*?)related_pin : "clk";/$$1related_pin : "rst_n";/s; \
-	    s/(pin\("m_axis_rpt_tdata\[14\]"\) \{.*?)related_pin : "clk";/$$1related_pin : "rst_n";/s' \
-	    $(FLOW_VIEWS)/olingo_sre_SS.lib > $(FLOW_COMPARE_BAD)/no_arc.lib
-	@cd $(FLOW_ROOT) && for item in moved no_arc; do \
-	    case $$item in \
-	        moved)  lef=$(FLOW_COMPARE_BAD)/moved.lef; lib=$(FLOW_VIEWS)/olingo_sre_SS.lib; message="^FAIL lef: line";; \
-	        no_arc) lef=$(FLOW_VIEWS)/olingo_sre.lef; lib=$(FLOW_COMPARE_BAD)/no_arc.lib; message="^FAIL no_arc.lib: pin";; \
-	    esac; \
-	    $(call flow_handoff_compare,$$lef,$$lib) > $(FLOW_COMPARE_BAD)/$$item.txt 2>&1; \
-	    status=$$?; echo "$$item fault:"; grep "^FAIL" $(FLOW_COMPARE_BAD)/$$item.txt; \
-	    if [ $$status -ne 1 ] || ! grep -q "$$message" $(FLOW_COMPARE_BAD)/$$item.txt \
-	        || [ $$(grep -c "^FAIL" $(FLOW_COMPARE_BAD)/$$item.txt) -ne 1 ]; then \
-	        echo "handoff-compare-bad: the comparison did not fail on the $$item fault alone"; exit 1; \
-	    fi; \
-	done; \
-	echo "handoff-compare-bad: the comparison failed on each fault, as it must"
 
 flow-clean:
 	rm -rf $(FLOW_WORK) $(FLOW_STAMPS) $(FLOW_LOGS) $(FLOW_BUILD)/synth $(FLOW_EQUIV)

@@ -6,7 +6,7 @@
 SIM_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 SIM_BUILD   ?= $(SIM_ROOT)/build/sim3
 SIM_THREADS ?= 4
-SIM_NETLIST ?= $(SIM_ROOT)/build/flow/eco/final/olingo_sre.v
+SIM_NETLIST ?= $(SIM_ROOT)/build/flow/final/olingo_sre.v
 export FLOW_HOME ?= /opt/orfs/flow
 
 SIM_CELLS   = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -32,7 +32,7 @@ SIM_XPROP_BAD   = m_axis_mat_tvalid skid_count
 # ------------------------------------------------------------------------------
 
 $(SIM_NETLIST):
-	$(MAKE) --no-print-directory -C $(SIM_ROOT) eco
+	$(MAKE) --no-print-directory -C $(SIM_ROOT) final
 
 $(SIM_BUILD)/vt_netlist.v: $(SIM_NETLIST) $(SIM_ROOT)/tests/scan/vt_cells.tcl
 	@mkdir -p $(SIM_BUILD)
