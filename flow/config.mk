@@ -68,17 +68,21 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_CTS_TCL  = $(FLOW_DIR)cts_before.tcl
 export POST_CTS_TCL = $(FLOW_DIR)cts_after.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# The tree is built from large LVT buffers, with its skew bounded well
-# inside the 60 ps limit, so that it does not trade skew for slack.
-export CTS_ARGS = -buf_list "BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L" \
-                  -root_buf BUFx24_ASAP7_75t_L -max_skew 40
+# The tree is built from large SLVT buffers, with its skew bounded well
+# inside the 60 ps limit, so that it does not trade skew for slack. With
+# LVT buffers the latest register of the 666 ps layout was clocked 382.3 ps
+# after the pin, against the 380 ps limit; with SLVT ones 337.5 ps, and the
+# shorter clock paths cut the hold buffers between two clock gates (run 19).
+export CTS_ARGS = -buf_list "BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL" \
+                  -root_buf BUFx24_ASAP7_75t_SL -max_skew 40
 
-# Repair margins in ps, derived in the plan's scan and repair section. The
-# hold margin is the largest step seen from the placement estimate to the
-# extracted layout at a register or port, and the SRAM inputs get 4 ps more
-# in the layout constraints. The setup margin covers the skew between gated
-# branches, which the tree builder balances only coarsely.
-export HOLD_SLACK_MARGIN  = 13
+# Repair margins in ps, derived in the plan's repair margins section. The
+# hold margin is the largest step from the global-route estimate, on which
+# the last hold repair works, to the extracted layout at a register, rounded
+# up (7.3 ps, run 19), and the SRAM inputs get 4 ps more in the layout
+# constraints. The setup margin covers the skew between gated branches,
+# which the tree builder balances only coarsely.
+export HOLD_SLACK_MARGIN  = 8
 export SETUP_SLACK_MARGIN = 10
 export TNS_END_PERCENT    = 100
 

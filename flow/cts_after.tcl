@@ -14,7 +14,8 @@ set dbu   [[$block getTech] getDbUnitsPerMicron]
 # branch that feeds the nearest leaf buffer of its former clock net. Hung
 # straight on a leaf, its 25 fF pin and the wire to it slowed the leaf's far
 # flops past the 60 ps clock slew limit at the typical corner.
-set sram_buffer_master BUFx12_ASAP7_75t_L
+# The buffer is SLVT, as the tree's are.
+set sram_buffer_master BUFx12_ASAP7_75t_SL
 set sram_buffer_width  [[[ord::get_db] findMaster $sram_buffer_master] getWidth]
 set sram_buffer_gap    [expr {round(1.5 * $dbu)}]
 dict for {name peers} $::sram_clock_pins {

@@ -15,7 +15,11 @@ A class is the pair of start and end units, with the port or SRAM that the
 path touches. The two ready ports are reported against the delay left
 inside the block for them (period less budget less setup uncertainty).
 
-Usage: endpoint_classes.py STA_TSV SHAPES_TSV PERIOD_PS [--markdown OUT]
+With --near PS, the classes also take the endpoints that pass with less
+than PS of slack, so that a layout that meets timing still shows what
+binds it; the shape file must then hold them too.
+
+Usage: endpoint_classes.py STA_TSV SHAPES_TSV PERIOD_PS [--near PS] [--markdown OUT]
 """
 
 import argparse
@@ -94,6 +98,7 @@ def main():
     parser.add_argument("sta_tsv")
     parser.add_argument("shapes_tsv")
     parser.add_argument("period_ps", type=float)
+    parser.add_argument("--near", type=float, default=0.0)
     parser.add_argument("--markdown")
     args = parser.parse_args()
 
@@ -121,15 +126,15 @@ def main():
     out("")
 
     classes = collections.defaultdict(list)
-    for end, (slack, start) in failing.items():
+    near = {end: value for end, value in slacks.items() if value[0] < args.near}
+    for end, (slack, start) in near.items():
         row = shapes.get(end)
         if row is None:
-            fail(f"{args.shapes_tsv}: no path shape for failing endpoint {end}")
-        if row["start"] != start:
-            # The shape's worst path may start elsewhere; the class follows the
-            # sign-off run's start point where both are registers of one unit.
-            pass
+            fail(f"{args.shapes_tsv}: no path shape for endpoint {end} (slack {slack:+.1f} ps)")
         classes[class_of(row, start)].append((slack, row, start))
+    if args.near > 0.0:
+        out(f"Classes of the {len(near)} endpoints with less than {args.near:+.1f} ps of slack")
+        out("")
 
     out("| Class (start unit to end unit) | Endpoints | Worst (ps) | Depth (cells) | Cell delay (ps) | Wire delay (ps) | Wire share | Worst start point |")
     out("|---|---|---|---|---|---|---|---|")

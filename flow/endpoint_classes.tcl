@@ -5,9 +5,15 @@
 #
 # Run in a session that has read a layout, with mode (the SDC's name after
 # olingo_sre_, such as 1g5_func), spef (SS parasitics of that layout) and
-# out (a TSV to write) set. One row per endpoint with negative setup slack:
-# slack, start and end pins, their units, depth in cells, cell and wire
-# delay of the data path, and whether a port or an SRAM is on the path.
+# out (a TSV to write) set, and limit (ps, default 0) where endpoints with a
+# positive slack below it are wanted too. One row per endpoint with setup
+# slack below the limit: slack, start and end pins, their units, depth in
+# cells, cell and wire delay of the data path, and whether a port or an SRAM
+# is on the path.
+
+if {![info exists limit]} {
+    set limit 0
+}
 
 source [file join [file dirname [info script]] corner_libraries.tcl]
 read_mode_timing SS $mode $spef
@@ -22,9 +28,9 @@ proc unit_of {name} {
     return "(top)"
 }
 
-set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
+set paths [find_timing_paths -path_delay max -slack_max $limit -group_path_count 1000000 -endpoint_path_count 1]
 if {![llength $paths]} {
-    puts "CLASSES none: no endpoint with negative setup slack"
+    puts "CLASSES none: no endpoint with setup slack below $limit ps"
 }
 set handle [open $out w]
 puts $handle [join {slack_ps start end start_unit end_unit depth cell_ps wire_ps port sram} "\t"]
@@ -68,4 +74,4 @@ foreach path_end $paths {
         $depth [format %.1f $cell_delay] [format %.1f $wire_delay] $port $sram] "\t"]
 }
 close $handle
-puts "CLASSES [llength $paths] failing endpoints written to $out"
+puts "CLASSES [llength $paths] endpoints below $limit ps written to $out"
