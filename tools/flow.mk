@@ -150,14 +150,16 @@ report-paths: final
 	    grep -h "^PATH" $(FLOW_BUILD)/paths_$${mode}_$$corner.txt; \
 	done; done
 
-# Failing setup endpoints of one mode at SS by slack bin and class: the
-# sign-off run's slacks, with each path's shape timed on the same layout
-# and parasitics
+# Setup endpoints of one mode at SS by slack bin, and those below
+# CLASSES_NEAR ps by class: the sign-off run's slacks, with each path's
+# shape timed on the same layout and parasitics. The shapes are taken 20 ps
+# further, since port paths read up to 14 ps lower there than in sign-off.
 CLASSES_RUN    ?= $(FLOW_ROOT)/build/signoff/olingo_sre_1g5
 CLASSES_MODE   ?= 1g5_func
 CLASSES_PERIOD ?= 666
 CLASSES_DB     ?= $(FLOW_SIGNED_RESULTS)/6_final.odb
 CLASSES_OUT    ?= $(FLOW_BUILD)/classes
+CLASSES_NEAR   ?= 20
 report-classes:
 	@for path in $(CLASSES_RUN)/parasitics/SS.spef $(CLASSES_RUN)/timing/func/SS/sta.tsv $(CLASSES_DB); do \
 	    test -s $$path || { echo "report-classes: no $$path"; exit 1; }; \
@@ -165,9 +167,10 @@ report-classes:
 	@mkdir -p $(CLASSES_OUT)
 	@cd $(FLOW_ROOT) && $(call flow_session,classes_$(CLASSES_MODE),"read_db $(CLASSES_DB)" \
 	    "set mode $(CLASSES_MODE)" "set spef $(CLASSES_RUN)/parasitics/SS.spef" "set out $(CLASSES_OUT)/shapes.tsv" \
+	    "set limit [expr {$(CLASSES_NEAR) + 20}]" \
 	    "source flow/endpoint_classes.tcl") || { tail -20 $(FLOW_BUILD)/classes_$(CLASSES_MODE).txt; exit 1; }
 	@$(PYTHON) flow/endpoint_classes.py $(CLASSES_RUN)/timing/func/SS/sta.tsv $(CLASSES_OUT)/shapes.tsv \
-	    $(CLASSES_PERIOD) --markdown $(CLASSES_OUT)/classes.md
+	    $(CLASSES_PERIOD) --near $(CLASSES_NEAR) --markdown $(CLASSES_OUT)/classes.md
 
 # Cells and delay of the scan enable tree, on a sign-off run's SS parasitics
 report-scan-enable: final
@@ -206,8 +209,9 @@ report-scan-enable-bad: final
 	done; \
 	echo "report-scan-enable-bad: the report failed on each fault, as it must"
 
-# Step of each endpoint's FF hold slack from the estimate that repair uses
-# to sign-off's extraction, against the margin of flow/config.mk
+# Step of each endpoint's FF hold slack from the two estimates that repair
+# uses, after the tree (placement) and after global routing, to sign-off's
+# extraction, against the margin of flow/config.mk
 report-hold-step: final
 	@test -s $(FLOW_PATHS_SPEF)/FF.spef || { echo "report-hold-step: no $(FLOW_PATHS_SPEF)/FF.spef"; exit 1; }
 	@cd $(FLOW_ROOT) && $(call flow_session,hold_estimate,"read_db $(FLOW_SIGNED_RESULTS)/6_final.odb" \
@@ -216,7 +220,14 @@ report-hold-step: final
 	@cd $(FLOW_ROOT) && $(call flow_session,hold_extracted,"read_db $(FLOW_SIGNED_RESULTS)/6_final.odb" \
 	    "set spef $(FLOW_PATHS_SPEF)/FF.spef" "set out $(FLOW_BUILD)/hold_extracted.slacks" "source flow/hold_step.tcl") \
 	    || { tail -20 $(FLOW_BUILD)/hold_extracted.txt; exit 1; }
+	@cd $(FLOW_ROOT) && $(call flow_session,hold_estimate_grt,"read_db $(FLOW_RESULTS)/5_1_grt.odb" \
+	    "set spef {}" "set estimate global_routing" "set out $(FLOW_BUILD)/hold_estimate_grt.slacks" \
+	    "source flow/hold_step.tcl") || { tail -20 $(FLOW_BUILD)/hold_estimate_grt.txt; exit 1; }
+	@echo "Placement estimate:"
 	@python3 $(FLOW_ROOT)/flow/hold_step.py $(FLOW_BUILD)/hold_estimate.slacks $(FLOW_BUILD)/hold_extracted.slacks \
+	    --margin $$(sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' $(FLOW_CONFIG))
+	@echo "Global-route estimate:"
+	@python3 $(FLOW_ROOT)/flow/hold_step.py $(FLOW_BUILD)/hold_estimate_grt.slacks $(FLOW_BUILD)/hold_extracted.slacks \
 	    --margin $$(sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' $(FLOW_CONFIG))
 
 # The step from the estimate to three damaged copies of it: one slack that
