@@ -15,8 +15,9 @@ for a 5G baseband SoC. A UE with one transmit chain sounds its four antennas
 in four occasions. The block receives the channel estimates of each
 occasion, removes each occasion's delay drift, forms the Gram matrix of the
 aligned 4 x 32 channel, and scores transmission ranks 1 to 4. It is one flat
-hard macro, ``olingo_sre``, on ASAP7 at 1.4 GHz (714 ps) at the SS corner,
-with 17 SRAM macros. The SoC carries four instances, each serving the
+hard macro, ``olingo_sre``, on ASAP7 with 17 SRAM macros, in two speed
+grades from one layout: 1.4 GHz (714 ps) and 1.5 GHz (666 ps) at the SS
+corner. The SoC carries four instances, each serving the
 sounding of two 100 MHz carriers.
 
 The ports, packet formats, arithmetic and ordering rules are given in the
@@ -147,7 +148,8 @@ The table below gives the clock and the two modes.
 =====================  ===================================================
 Item                   Value
 =====================  ===================================================
-Clock                  ``clk`` on port ``clk``, 714 ps in ``func``, 5.0 ns in ``shift``
+Clock                  ``clk`` on port ``clk``, 714 ps (1.4 GHz grade) or 666 ps (1.5 GHz
+                       grade) in ``func``, 5.0 ns in ``shift``
 Uncertainty            setup 21 ps, hold 8 ps
 Derate                 5% early and late on cells and nets
 Modes                  ``func`` (``scan_en`` = 0), ``shift`` (``scan_en`` timed as a live input)
@@ -163,6 +165,15 @@ before the tree is built and joined to the register tree after it, each
 through a buffer of its own, one level above the leaf that clocks its
 nearest registers. Hung from the leaf's own branch, the SRAMs were the
 latest sinks of the tree (381.6 ps against 380 ps, run 10b).
+
+The tree's buffers, and the SRAMs' own, are SLVT. Built from LVT buffers
+for the 666 ps layout, with 14,135 registers and 94 gates, the tree clocked
+its latest register 382.3 ps after the pin and spread the clock pins over
+65.3 ps; from SLVT buffers 337.5 ps and 56.4 ps (run 19). The shorter clock
+paths also leave less on-chip variation on the unshared part of two
+registers' paths behind different gates, which the hold buffers between
+gated groups pad (run 13). The tree's cells count towards the 32% SLVT
+limit.
 
 6.1 Clock gating
 ----------------
@@ -183,7 +194,7 @@ add a second gate delay and a second branch level to those clock paths,
 against the 380 ps insertion delay and 60 ps skew limits. Every enable
 comes from registers through a few gates at most, since the gate's clock
 pin is reached earlier than the registers' and the enable must meet the
-714 ps cycle with no exception.
+666 ps cycle of the faster grade with no exception.
 
 The table below gives the cell figures that set the smallest group. They
 are read from the LVT Liberty at SS (0.63 V, 100 C) at 20 ps clock slew,
@@ -232,6 +243,8 @@ Unit              Registers                                      Bits      Freez
                   ``end_gain``, ``end_status``, ``end_offsets``
 ``u_ingress``     ``offsets``                                    64                offsets header at the head, or reset
 ``u_ingress``     ``gain``                                       9                 gain header at the head, or reset
+``u_correlator``  ``product_ii``, ``product_qq``,                 8 x 64            ``fill_write``
+                  ``product_qi``, ``product_iq``
 ``u_correlator``  ``sum_i``, ``sum_q``                           48                ``port_sum_end``
 ``u_tracker``     ``ue_ready_record``, ``ue_ready_half``         126               state ``WRITE``
 ``u_tracker``     ``x``, ``y``, ``z``, ``step``                  72                ``start`` or state ``ROTATE``
@@ -281,7 +294,8 @@ buffer and the rank pairs of ``group_rank``. The buffer's ``word_count``
 come through the read issue or the header decision, several gates deep,
 and together they hold under 1% of the registers. The egress output
 registers (257 and 128 bits) load under their ready pins, which leave
-303 ps and 338 ps inside the block counted from the registers' clock. A gate
+303 ps and 338 ps inside the block at 714 ps and 255 ps and 290 ps at
+666 ps, counted from the registers' clock. A gate
 takes its enable about 180 ps before the registers' clock edge, so these
 registers keep their multiplexers. A layout with them gated missed setup
 from ``m_axis_mat_tready`` to the gate by 0.9 ps, and the workload keeps
@@ -290,23 +304,30 @@ both readies high, so the gates would save almost nothing there.
 7. Port budgets
 ===============
 
-The budgets count from the mean clock arrival at the registers. The time
-left inside the block for each interface is the period less the outside
-delay and the setup uncertainty, as the table below shows.
+The budgets count from the mean clock arrival at the registers. They are
+the same at both grades, because most of each is wire flight and the
+neighbour's own path, which a faster clock does not shorten. The time left
+inside the block for each interface is the period less the outside delay
+and the 21 ps setup uncertainty, as the table below shows.
 
-=================  ==========  ===============  =========================
-Interface          Edge        Outside delay    Left inside
-=================  ==========  ===============  =========================
-Ingress            west        285 ps           714 - 285 - 21 = 408 ps
-Matrix egress      east        390 ps           714 - 390 - 21 = 303 ps
-Report egress      east        355 ps           714 - 355 - 21 = 338 ps
-rst_n              southwest   357 ps           714 - 357 - 21 = 336 ps
-scan_en            southwest   2.5 ns (shift)   5,000 - 2,500 - 21 = 2,479 ps
-Scan data          west, east  2.5 ns (shift)   5,000 - 2,500 - 21 = 2,479 ps
-=================  ==========  ===============  =========================
+=================  ==========  ===============  ===================  ===================
+Interface          Edge        Outside delay    Left at 714 ps       Left at 666 ps
+=================  ==========  ===============  ===================  ===================
+Ingress            west        285 ps           408 ps               360 ps
+Matrix egress      east        390 ps           303 ps               255 ps
+Report egress      east        355 ps           338 ps               290 ps
+rst_n              southwest   357 ps           336 ps               288 ps
+scan_en            southwest   2.5 ns (shift)   2,479 ps             2,479 ps
+Scan data          west, east  2.5 ns (shift)   2,479 ps             2,479 ps
+=================  ==========  ===============  ===================  ===================
 
 The matrix ready pin drives the select of the output register and skid
-buffer, 257 loads, within its 303 ps.
+buffer, 257 loads, within its 255 ps at the faster grade, and the report
+ready the selects of its 128 output registers and the queue state within
+its 290 ps. Each ready reaches only these final selects: every other input
+of the output registers' next state comes from registers, and a ready that
+is registered first would move the stream one edge late and repeat a beat
+(design review, case 8).
 
 8. Floorplan
 ============
@@ -443,33 +464,44 @@ Trunk       ``BUFx12f``    1                     3
 
 The tree must reach its farthest pin within 500 ps at SS, a fifth of the
 2,479 ps that the scan enable budget leaves inside the block, so that the
-shift clock can rise soon after capture. The cells are RVT, since the tree
-is static in functional mode and only leaks there.
+shift clock can rise soon after capture. The cells were RVT up to release
+1.2.1, since the tree is static in functional mode and only leaks there.
+On the 666 ps layout, with 14,229 pins, the RVT tree took 531.6 ps, and
+the cells are now LVT, which take it in 440.0 ps (run 20). Its 785 cells
+leak under 0.001 mW at the workload's corner in either flavour.
 
 11. Repair margins
 ==================
 
-Repair works on wires estimated from the placement, and sign-off times the
-extracted layout. Hold repair aims at a margin above zero, which must cover
-the step between the two. ``make report-hold-step`` times every FF hold
-endpoint of the final layout both ways. The table below gives the steps,
-estimate less extraction, at endpoints that the estimate put within 20 ps
-above a 10 ps margin (run 10a).
+Repair works on wires estimated from the placement, and later from the
+global routes, and sign-off times the extracted layout. Hold repair aims at
+a margin above zero, which must cover the step between the estimate that
+the last repair works on and the extraction. ``make report-hold-step``
+times every FF hold endpoint of the final layout three ways: on the
+placement estimate of the repair after the tree, on the global-route
+estimate of the repair after global routing, and on sign-off's extraction.
+The table below gives the steps, estimate less extraction, at endpoints
+that each estimate put within 5 ps above the 13 ps margin of the first
+layout built for 666 ps (layout 19a, run 19).
 
-================  =========  =========  =======
-Endpoint          Count      99%        Largest
-================  =========  =========  =======
-Scan inputs       10,666     2.9 ps     9.3 ps
-Data inputs       590        10.6 ps    12.7 ps
-SRAM inputs       108        12.4 ps    16.4 ps
-================  =========  =========  =======
+================================  =====  ======  ======  =======
+Estimate and endpoints            Count  Median  99%     Largest
+================================  =====  ======  ======  =======
+Global route, data inputs         228    -3.3    +3.2    +7.3
+Global route, scan inputs         900    +0.3    +2.0    +4.6
+Placement, data inputs            69     +5.9    +7.8    +7.8
+Placement, scan inputs            915    +0.4    +2.1    +3.3
+================================  =====  ======  ======  =======
 
-The hold margin is 13 ps, the largest step at a register, rounded up. The
-SRAM inputs step up to 4 ps further, so the layout constraints give their
-clock pins 12 ps of hold uncertainty in place of 8 ps, and repair aims 4 ps
-higher there alone. Sign-off keeps the 8 ps. On the released layout the
-step at the 557 endpoints within 5 ps above the margin was at most 7.5 ps,
-and sign-off's worst hold slack at FF was +12.5 ps (run 11).
+The hold margin is 8 ps, the largest step of the global-route estimate at
+a register, rounded up, since the repair after global routing is the last
+one and takes up what the earlier repair left short. Releases 1.0 to 1.2.1
+used 13 ps, the largest step of the placement estimate at a register in
+run 10a (12.7 ps at a data input). The SRAM inputs step up to 4 ps further,
+so the layout constraints give their clock pins 12 ps of hold uncertainty
+in place of 8 ps, and repair aims 4 ps higher there alone. Sign-off keeps
+the 8 ps. The 8 ps margin took the hold buffers from 3,324 to 2,691, and
+the SLVT clock tree of section 6 then to 2,146 (run 19).
 
 The setup margin is 10 ps. Each clock gate drives a branch of its own, and
 the tree builder balances those branches against each other only coarsely,
@@ -536,3 +568,19 @@ bit wider than in release 1.1 as a result. The six registers that the
 patch adds to the parser (the four head clip flags, the UE's flag and its
 end field) hold one bit each and are clocked by ``clk``. They join no gated
 group, so the parser's rows are unchanged.
+
+Release 1.3 lifts the freeze for the 1.5 GHz grade (Olingo-SRE
+Architecture Plan, section 13), and makes two RTL changes, each with its
+reason. The
+clip bit's patch is written into ``rtl/``, so that release 1.3 is
+synthesized and laid out from one RTL; the function is release 1.2's. The
+correlator registers its four 8 x 8 products per port before it sums and
+rounds them into the terms (section 6.1, ``product_*``), because that path
+held two multipliers and an adder in one cycle and missed 666 ps by 22 ps
+on release 1.2.1's layout, the worst class of run 18. The correlation sum
+reaches the tracker one cycle later, well within its 40-cycle bound, and
+the locked testbench passes unchanged. The other classes of run 18 (the
+lanes' products, the LDL, the scorer, the Gram accumulator and both ready
+ports) closed by synthesis and layout for 666 ps without an RTL change
+(run 19). The RTL freeze is declared again at the release 1.3 commit that
+the README names.

@@ -3,7 +3,11 @@
 # Port timing of the hand-off Liberty models against budgets
 # ==============================================================================
 #
-# Usage: python3 liberty_table.py HANDOFF_DIR [SIGNOFF_DIR]
+# Usage: python3 liberty_table.py HANDOFF_DIR [SIGNOFF_DIR] [--grade PERIOD_PS PREFIX]
+#
+# By default the models are olingo_sre_SS.lib and _FF.lib, judged at 714 ps.
+# With --grade, they are PREFIX_SS.lib and PREFIX_FF.lib of a speed grade,
+# judged at its period, such as --grade 666 olingo_sre_1g5.
 
 import json
 import os
@@ -361,16 +365,31 @@ def corner_table(corner, model, signoff_dir):
 
 
 def main():
-    if len(sys.argv) not in (2, 3):
-        fail("usage: liberty_table.py HANDOFF_DIR [SIGNOFF_DIR]")
-    handoff_dir = sys.argv[1]
-    signoff_dir = sys.argv[2] if len(sys.argv) == 3 else None
+    global PERIOD
+    arguments = sys.argv[1:]
+    prefix = "olingo_sre"
+    if "--grade" in arguments:
+        index = arguments.index("--grade")
+        if len(arguments) < index + 3:
+            fail("--grade needs a period in ps and a library prefix")
+        try:
+            PERIOD = float(arguments[index + 1])
+        except ValueError:
+            fail("period %r is not a number" % arguments[index + 1])
+        prefix = arguments[index + 2]
+        del arguments[index:index + 3]
+    if len(arguments) not in (1, 2):
+        fail("usage: liberty_table.py HANDOFF_DIR [SIGNOFF_DIR] [--grade PERIOD_PS PREFIX]")
+    handoff_dir = arguments[0]
+    signoff_dir = arguments[1] if len(arguments) == 2 else None
     if signoff_dir and not os.path.isdir(signoff_dir):
         fail("no sign-off folder " + signoff_dir)
     corners = ("SS", "FF")
     summaries = []
+    print("Models %s_SS.lib and %s_FF.lib at %.0f ps" % (prefix, prefix, PERIOD))
+    print("")
     for corner in corners:
-        path = os.path.join(handoff_dir, "olingo_sre_%s.lib" % corner)
+        path = os.path.join(handoff_dir, "%s_%s.lib" % (prefix, corner))
         if not os.path.isfile(path):
             fail("no model " + path)
         table, items = corner_table(corner, Model(path), signoff_dir)

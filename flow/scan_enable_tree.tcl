@@ -7,19 +7,23 @@ set block [ord::get_db_block]
 set dbu   [[$block getTech] getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
-# Levels from the leaves up: buffer and the most loads it drives
+# Levels from the leaves up: buffer and the most loads it drives. The cells
+# are LVT: in RVT the tree of the 666 ps layout took 531.6 ps to its
+# farthest pin at SS, against the 500 ps target, and in LVT 440.0 ps. It is
+# static in functional mode, where its 785 cells leak under 0.001 mW at the
+# workload's corner.
 set enable_levels {
-    {BUFx6f_ASAP7_75t_R  20}
-    {BUFx12f_ASAP7_75t_R 12}
-    {BUFx16f_ASAP7_75t_R 8}
+    {BUFx6f_ASAP7_75t_L  20}
+    {BUFx12f_ASAP7_75t_L 12}
+    {BUFx16f_ASAP7_75t_L 8}
 }
 
 # The top buffer drives branches across the whole die.
-set enable_top_master BUFx24_ASAP7_75t_R
+set enable_top_master BUFx24_ASAP7_75t_L
 
 # The trunk from the pin to the top of the tree has a repeater at least
 # every this many microns.
-set enable_trunk_master BUFx12f_ASAP7_75t_R
+set enable_trunk_master BUFx12f_ASAP7_75t_L
 set enable_trunk_step   80
 
 # Splits a list of {iterm x y} into groups of at most limit entries, halving
