@@ -3,6 +3,7 @@
 # Synthesis and layout targets for olingo_sre
 # ==============================================================================
 
+SHELL        := /bin/bash
 FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_BUILD   ?= $(FLOW_ROOT)/build/flow
 FLOW_THREADS ?= 8
@@ -466,7 +467,8 @@ handoff: final
 	@rm -rf $(FLOW_HANDOFF) && mkdir -p $(FLOW_HANDOFF)
 	@for corner in SS FF; do \
 	    cp $(dir $(FLOW_SIGNOFF_REPORT))parasitics/$$corner.spef $(FLOW_HANDOFF)/olingo_sre_$$corner.spef || exit 1; \
-	    cmp -s $(FLOW_HANDOFF)/olingo_sre_$$corner.spef $(dir $(FLOW_SIGNOFF_REPORT_1G5))parasitics/$$corner.spef || \
+	    cmp -s <(grep -v '^\*DATE ' $(FLOW_HANDOFF)/olingo_sre_$$corner.spef) \
+	        <(grep -v '^\*DATE ' $(dir $(FLOW_SIGNOFF_REPORT_1G5))parasitics/$$corner.spef) || \
 	        { echo "handoff: the two grades' sign-off runs extracted different $$corner parasitics"; exit 1; }; \
 	done
 	$(call flow_handoff_grade,)
@@ -553,8 +555,10 @@ FLOW_PINS_BAD   = $(FLOW_BUILD)/handoff_pins_bad
 .PHONY: interface-table handoff-pins handoff-pins-bad
 
 # These read the views and layout already built, and fail if they are missing.
+FLOW_SIGNOFF_1G5 ?= $(dir $(FLOW_SIGNOFF_REPORT_1G5))
 interface-table:
 	@cd $(FLOW_ROOT) && python3 flow/liberty_table.py $(FLOW_VIEWS) $(FLOW_SIGNOFF)
+	@cd $(FLOW_ROOT) && python3 flow/liberty_table.py $(FLOW_VIEWS) $(FLOW_SIGNOFF_1G5) --grade 666 olingo_sre_1g5
 
 handoff-pins:
 	@mkdir -p $(FLOW_BUILD)
