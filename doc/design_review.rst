@@ -448,3 +448,61 @@ their run in the table.
        whose only net the change removes. It stays placed and is listed
        in the netlist with no connection.
      - Run 17, from the frozen check's own dumps of both layouts.
+
+4. Review of the 1.5 GHz grade
+==============================
+
+Section 13 of the Olingo-SRE Architecture Plan, the 1.5 GHz grade, was
+reviewed against the requirements, both grades' limits and release 1.2.1's
+records. The review
+numbers its cases 8 to 11, after the plan review's seven; they are listed
+here as G8 to G11, since section 2's cases 8 to 11 are other cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G8
+     - A ready that only feeds a register tells the block of a transfer
+       one edge late, so with ready held high a report is offered again
+       and taken twice; dropping tvalid early instead breaks the AXI4-Stream
+       rule, and a second register before the freeze puts a fourth beat
+       into the three-entry skid buffer.
+     - Serious
+     - Each ready stays on its output registers' final selects, with every
+       other input of their next state from registers. Its registered copy
+       feeds the freeze alone. The egress RTL was not changed for the grade.
+     - The locked bench's workload and random backpressure runs (no lost or
+       repeated beat, 1,028 cycles per UE), and the ready-to-output paths at
+       666 ps in runs 19 and 20.
+   * - G9
+     - Port budgets scaled with the cycle would take 19 to 26 ps from the
+       neighbours, so a chip path could miss while both blocks pass.
+     - Serious
+     - Both grades keep 285, 390, 355 and 357 ps. The ready paths became
+       classes of their own in the baseline and must meet 255 and 290 ps.
+     - Sign-off of ``olingo_sre_1g5`` with the locked budgets, and the worst
+       port path of each interface in run 20.
+   * - G10
+     - Inside figures that leave out the 21 ps setup uncertainty overrun by
+       nearly the whole shortfall.
+     - Serious
+     - Every inside figure is the period less the budget less 21 ps: 360,
+       255, 290 and 288 ps (block specification, section 7).
+     - Run 18, whose classes and ready paths are judged against these
+       figures.
+   * - G11
+     - With ``clk`` at 0.714 ns in the design file, the bench and the
+       workload power run at the wrong clock for the faster grade, and
+       sign-off's power check holds the workload clock to the SDC's period.
+     - Serious
+     - ``olingo_sre_1g5`` has its own design file, ``design_1g5.json``, with
+       ``clk`` at 0.666 ns, written from ``design.json`` and compared in
+       ``make check-generated``.
+     - The power figures of both grades' sign-off runs in run 20, each at
+       its own workload period.

@@ -284,3 +284,12 @@ What was not checked: the layout sessions of the stage (places, arrivals,
 probe and route) are repeated only by the three whole builds above, not by
 ``make eco-repeat``. The GDS of the release run was not compared with the
 working tree's, since its date records differ.
+
+The picture of the change, ``doc/eco.png`` at 9059972, reads "122 of 658
+spare cells" and "244 nets routed again", where this record says 705
+spare cells and 245 nets. The picture counts the spare gates and flops
+alone, leaving out the 47 tie-low cells (705 less 47 is 658), and the nets
+that the changed layout holds with other wiring than release 1.1's,
+leaving out ``net65``, which the change removed (244 and 1 make the 245
+touched nets). The picture and its script stay at 9059972; release 1.3 is
+a full layout, and its repository no longer builds the change.

@@ -99,8 +99,8 @@ into the rotation products (``input_sample`` into ``i_cos``, ``q_sin``,
 ==================
 
 Left inside is the period less the port budget and the 21 ps setup
-uncertainty (plan, section 13; design review case 10). Used is left inside
-less the slack.
+uncertainty (Olingo-SRE Architecture Plan, section 13; case G10 of the
+design review). Used is left inside less the slack.
 
 =====================  ===========  =====================================  ======  ====
 Ready                  Left inside  Worst endpoint                         Slack   Used
@@ -119,7 +119,7 @@ after the mean (report 319.2 ps, matrix 323.0 ps, against 317.6 ps).
 ===============
 
 Every class lies within 22 ps of the worst, so every class needs work
-(plan, section 13). The correlator's terms and the lanes' products are
+(Olingo-SRE Architecture Plan, section 13). The correlator's terms and the lanes' products are
 long arithmetic of 13 to 22 cells; the ready paths are a fan-out tree of
 seven to nine cells to 129 and 258 registers; the rest are 16 to 21 cells
 that miss by 12 ps or less.

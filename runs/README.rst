@@ -45,6 +45,9 @@ Run  Purpose          Commit   Stage      WNS (ps)       TNS (ps)  Hold (ps)  DR
 17e  ECO, columns     9059972  sign-off   +26.0          0         +12.5      n/a  not read  11,368
 17   Release 1.2.1    9059972  release    +26.0          0         +12.5      0    not read  11,368
 18   1.2.1 at 666 ps  ab01e47  sign-off   -22.0          -2,591    n/a        n/a  not read  11,368
+19a  666 ps layout   b29945e  sign-off   +10.6          0         +8.7       n/a  not read  n/a
+19b  Hold margin      65d9727  sign-off   +17.0          0         +3.5       n/a  not read  n/a
+19c  SLVT tree        65d9727  sign-off   +12.0          0         +8.0       n/a  not read  n/a
 ===  ===============  =======  =========  =============  ========  =========  ===  ========  ========
 
 Area in runs 01 and 02 includes the 17,556 um2 of macros, and later runs
