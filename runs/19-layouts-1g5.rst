@@ -36,8 +36,9 @@ No.   Change                                  Aimed at
 19a was built on b29945e, and 19x on b29945e with the tree builder's
 option to copy gates. 19b and 19y were built on b29945e with the 8 ps
 margin that 65d9727 then committed (19y with its skew bound too), and 19c
-on 65d9727 (final DEF ``9b93daf3...``), which is also the layout of run
-20.
+on 65d9727 (final DEF ``9b93daf3...``). Its own checks and the full
+sign-off run of its working tree passed but for the scan enable tree,
+which took 531.6 ps against 500 ps; run 20 mends that.
 19x gave a layout equal to 19a's at every stage report (the same tree,
 latency 339.3 to 366.3 ps, and the same timing after routing): the tree
 builder made no copy of any clock gate, so step 1 of run 13's plan could
