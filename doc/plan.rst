@@ -407,8 +407,8 @@ them with ``get_cells spare_*``.
 10. Scan chains and scan enable
 ===============================
 
-The 13,606 scan flops, the spare flops included, form 16 chains of 850 or
-851 flops. The chains are first stitched by location after the first global
+The 14,135 scan flops of release 1.3, the 48 spare flops included, form 16
+chains of 883 or 884 flops. The chains are first stitched by location after the first global
 placement, which places the scan pins and their port buffers, and are
 stitched again once the clock tree is built, when each flop's leaf net and
 clock arrival are known. A link needs a hold buffer when the capturing
@@ -430,19 +430,19 @@ few picoseconds of each other, so the restitch keeps whole leaves together.
    end. The scan pins and their port buffers follow the chain ends along
    the west and east edges.
 
-The table below compares the links and their hold buffers with release
-1.0 (run 09 and run 11).
+The table below compares the scan shift hold buffers of the releases
+(runs 09, 11 and 20). The links of release 1.3 were not counted.
 
-==========================  ===========  ===========
-Item                        Release 1.0  Release 1.1
-==========================  ===========  ===========
-Links within a leaf         6,975        13,023
-Links between leaves        6,136        567
-Scan shift hold buffers     3,986        802
-==========================  ===========  ===========
+==========================  ===========  ===========  ===========
+Item                        Release 1.0  Release 1.1  Release 1.3
+==========================  ===========  ===========  ===========
+Links within a leaf         6,975        13,023       not counted
+Links between leaves        6,136        567          not counted
+Scan shift hold buffers     3,986        802          422
+==========================  ===========  ===========  ===========
 
-Scan enable reaches the scan enable pins of the 13,606 flops and the 93
-clock gates from its pin at the southwest corner. Placement buffers the net
+Scan enable reaches the scan enable pins of the 14,135 flops and the 94
+clock gates (release 1.3) from its pin at the southwest corner. Placement buffers the net
 as it goes, and in release 1.0 repair had left a chain of 22 small cells,
 1.56 ns deep at SS. The tree is now planned after the first global
 placement, in place of those buffers, and its buffers and nets are
@@ -452,15 +452,15 @@ centre, level by level, as the table below gives. The top buffer, near the
 centre of the die, is reached from the pin's port buffer by a trunk with a
 repeater at least every 80 um.
 
-==========  =============  ====================  =======
-Level       Cell           Loads per buffer      Buffers
-==========  =============  ====================  =======
-Leaves      ``BUFx6f``     at most 20 pins       685
-1           ``BUFx12f``    at most 12            58
-2           ``BUFx16f``    at most 8             8
-Top         ``BUFx24``     8                     1
-Trunk       ``BUFx12f``    1                     3
-==========  =============  ====================  =======
+==========  =============  ====================  =============  =============
+Level       Cell           Loads per buffer      Buffers (1.1)  Buffers (1.3)
+==========  =============  ====================  =============  =============
+Leaves      ``BUFx6f``     at most 20 pins       685            712
+1           ``BUFx12f``    at most 12            58             60
+2           ``BUFx16f``    at most 8             8              8
+Top         ``BUFx24``     8                     1              1
+Trunk       ``BUFx12f``    1                     3              3
+==========  =============  ====================  =============  =============
 
 The tree must reach its farthest pin within 500 ps at SS, a fifth of the
 2,479 ps that the scan enable budget leaves inside the block, so that the
@@ -468,7 +468,7 @@ shift clock can rise soon after capture. The cells were RVT up to release
 1.2.1, since the tree is static in functional mode and only leaks there.
 On the 666 ps layout, with 14,229 pins, the RVT tree took 531.6 ps, and
 the cells are now LVT, which take it in 440.0 ps (run 20). Its 785 cells
-leak under 0.001 mW at the workload's corner in either flavour.
+draw 0.003 mW at the workload, where the RVT tree drew under 0.001 mW.
 
 11. Repair margins
 ==================

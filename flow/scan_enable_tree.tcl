@@ -10,8 +10,8 @@ set core  [$block getCoreArea]
 # Levels from the leaves up: buffer and the most loads it drives. The cells
 # are LVT: in RVT the tree of the 666 ps layout took 531.6 ps to its
 # farthest pin at SS, against the 500 ps target, and in LVT 440.0 ps. It is
-# static in functional mode, where its 785 cells leak under 0.001 mW at the
-# workload's corner.
+# static in functional mode, where its 785 cells draw 0.003 mW at the
+# workload (run 20).
 set enable_levels {
     {BUFx6f_ASAP7_75t_L  20}
     {BUFx12f_ASAP7_75t_L 12}

@@ -9,7 +9,8 @@ Olingo-SRE Run Table
 
 Each run that decided something is listed below with its record. Slack is
 at SS with 5% derate and 21 ps setup uncertainty, and hold is at FF. Cell
-area excludes fill.
+area excludes fill. From run 18 on, slack is the 1.5 GHz grade's, at
+666 ps.
 
 ===  ===============  =======  =========  =============  ========  =========  ===  ========  ========
 Run  Purpose          Commit   Stage      WNS (ps)       TNS (ps)  Hold (ps)  DRC  Overflow  Area um2
@@ -38,16 +39,17 @@ Run  Purpose          Commit   Stage      WNS (ps)       TNS (ps)  Hold (ps)  DR
 15c  ECO, timed map   e594e6f  sign-off   pass           0         +12.5      n/a  not read  11,368
 15d  ECO, final       65e29ae  sign-off   +16.0          0         +12.5      0    not read  11,368
 16   Release 1.2      65e29ae  release    +16.0          0         +12.5      0    not read  11,368
-17a  ECO, wires kept   21ba273  route      not timed      n/a       n/a        0    not read  11,368
+17a  ECO, wires kept  21ba273  route      not timed      n/a       n/a        0    not read  11,368
 17b  ECO, held nets   21ba273  route      -244.5 (flow)  n/a       +12.1      0    not read  11,368
 17c  ECO, top M5      21ba273  route      not timed      n/a       n/a        0    not read  11,368
 17d  ECO, probe       605ce26  sign-off   +20.0          0         +12.5      n/a  not read  11,368
 17e  ECO, columns     9059972  sign-off   +26.0          0         +12.5      n/a  not read  11,368
 17   Release 1.2.1    9059972  release    +26.0          0         +12.5      0    not read  11,368
 18   1.2.1 at 666 ps  ab01e47  sign-off   -22.0          -2,591    n/a        n/a  not read  11,368
-19a  666 ps layout   b29945e  sign-off   +10.6          0         +8.7       n/a  not read  n/a
+19a  666 ps layout    b29945e  sign-off   +10.6          0         +8.7       n/a  not read  n/a
 19b  Hold margin      65d9727  sign-off   +17.0          0         +3.5       n/a  not read  n/a
 19c  SLVT tree        65d9727  sign-off   +12.0          0         +8.0       n/a  not read  n/a
+20   Make signoff     ed7f643  sign-off   +9.7           0         +7.8       0    not read  11,654
 ===  ===============  =======  =========  =============  ========  =========  ===  ========  ========
 
 Area in runs 01 and 02 includes the 17,556 um2 of macros, and later runs
@@ -74,8 +76,13 @@ judged by sign-off's slack, electrical and frozen checks alone, and run 17
 is the release run of 9059972. The metal-only runs route incrementally and read no
 overflow.
 ``eco_spares.tsv`` (which spare serves which function, and where) and
-``eco_shapes.tsv`` (changed shapes by layer) are written by ``make eco``
-through ``flow/eco_assign.py`` and ``flow/eco_shapes.py``.
+``eco_shapes.tsv`` (changed shapes by layer) are release 1.2.1's, written
+by ``make eco`` at commit 9059972 through its ``flow/eco_assign.py`` and
+``flow/eco_shapes.py``.
+
+``power_release_1_3.txt`` and ``power_release_1_3_1g5.txt`` give the
+workload power of release 1.3's layout at 1.4 and 1.5 GHz, from the two
+sign-off runs of run 20.
 
 ``power_release_1_0.txt`` gives the workload power of the release 1.0
 layout, from the sign-off run of run 08, by class and by unit,

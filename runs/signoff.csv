@@ -1,16 +1,31 @@
 name,figure,value
-olingo_sre,bench_cycles,12118
+olingo_sre,bench_cycles,12119
 olingo_sre,bench_cycles_per_ue,1028
-olingo_sre,cell_area_um2,11367.6
+olingo_sre,cell_area_um2,11654
 olingo_sre,core_area_um2,44103.9
 olingo_sre,die_area_um2,45072
 olingo_sre,excepted_endpoints,0
 olingo_sre,exceptions,1
-olingo_sre,hold_slack_ns,0.012481
+olingo_sre,hold_slack_ns,0.007795
 olingo_sre,period_ns,0.714
-olingo_sre,power_mw,149.987
-olingo_sre,power_outside_macros_mw,50.0914
-olingo_sre,setup_slack_ns,0.025968
-olingo_sre,synth_cells,64405
-olingo_sre,timed_endpoints,72491
-olingo_sre,wire_length_um,510742
+olingo_sre,power_mw,152.936
+olingo_sre,power_outside_macros_mw,53.0409
+olingo_sre,setup_slack_ns,0.057699
+olingo_sre,synth_cells,65040
+olingo_sre,timed_endpoints,75109
+olingo_sre,wire_length_um,512307
+olingo_sre_1g5,bench_cycles,12119
+olingo_sre_1g5,bench_cycles_per_ue,1028
+olingo_sre_1g5,cell_area_um2,11654
+olingo_sre_1g5,core_area_um2,44103.9
+olingo_sre_1g5,die_area_um2,45072
+olingo_sre_1g5,excepted_endpoints,0
+olingo_sre_1g5,exceptions,1
+olingo_sre_1g5,hold_slack_ns,0.007795
+olingo_sre_1g5,period_ns,0.666
+olingo_sre_1g5,power_mw,163.797
+olingo_sre_1g5,power_outside_macros_mw,56.8449
+olingo_sre_1g5,setup_slack_ns,0.009699
+olingo_sre_1g5,synth_cells,65040
+olingo_sre_1g5,timed_endpoints,75109
+olingo_sre_1g5,wire_length_um,512307
