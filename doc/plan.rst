@@ -582,5 +582,5 @@ reaches the tracker one cycle later, well within its 40-cycle bound, and
 the locked testbench passes unchanged. The other classes of run 18 (the
 lanes' products, the LDL, the scorer, the Gram accumulator and both ready
 ports) closed by synthesis and layout for 666 ps without an RTL change
-(run 19). The RTL freeze is declared again at the release 1.3 commit that
-the README names.
+(run 19). The RTL freeze is declared again at the release 1.3 commit,
+6e0b2f6.

@@ -50,6 +50,7 @@ Run  Purpose          Commit   Stage      WNS (ps)       TNS (ps)  Hold (ps)  DR
 19b  Hold margin      65d9727  sign-off   +17.0          0         +3.5       n/a  not read  n/a
 19c  SLVT tree        65d9727  sign-off   +12.0          0         +8.0       n/a  not read  n/a
 20   Make signoff     ed7f643  sign-off   +9.7           0         +7.8       0    not read  11,654
+21   Release 1.3      6e0b2f6  release    +9.7           0         +7.8       0    not read  11,654
 ===  ===============  =======  =========  =============  ========  =========  ===  ========  ========
 
 Area in runs 01 and 02 includes the 17,556 um2 of macros, and later runs
