@@ -408,14 +408,15 @@ them with ``get_cells spare_*``.
 ===============================
 
 The 14,135 scan flops of release 1.3, the 48 spare flops included, form 16
-chains of 883 or 884 flops. The chains are first stitched by location after the first global
-placement, which places the scan pins and their port buffers, and are
-stitched again once the clock tree is built, when each flop's leaf net and
-clock arrival are known. A link needs a hold buffer when the capturing
-flop's clock arrives later than the launching flop's by more than the
-link's clock-to-output delay leaves above the hold time, the 8 ps of hold
-uncertainty and the repair margin. Flops on one leaf are clocked within a
-few picoseconds of each other, so the restitch keeps whole leaves together.
+chains of 883 or 884 flops. The chains are first stitched by location after
+the first global placement, which places the scan pins and their port
+buffers, and are stitched again once the clock tree is built, when each
+flop's leaf net and clock arrival are known. A link needs a hold buffer when
+the capturing flop's clock arrives later than the launching flop's by more
+than the link's clock-to-output delay leaves above the hold time, the 8 ps
+of hold uncertainty and the repair margin. Flops on one leaf are clocked
+within a few picoseconds of each other, so the restitch keeps whole leaves
+together.
 
 1. The leaves are taken from south to north by the centre of their flops,
    and fill the chains in turn to equal lengths. A leaf that straddles two
@@ -442,15 +443,15 @@ Scan shift hold buffers     3,986        802          422
 ==========================  ===========  ===========  ===========
 
 Scan enable reaches the scan enable pins of the 14,135 flops and the 94
-clock gates (release 1.3) from its pin at the southwest corner. Placement buffers the net
-as it goes, and in release 1.0 repair had left a chain of 22 small cells,
-1.56 ns deep at SS. The tree is now planned after the first global
-placement, in place of those buffers, and its buffers and nets are
+clock gates (release 1.3) from its pin at the southwest corner. Placement
+buffers the net as it goes, and in release 1.0 repair had left a chain of 22
+small cells, 1.56 ns deep at SS. The tree is now planned after the first
+global placement, in place of those buffers, and its buffers and nets are
 dont_touch. The pins are split into compact groups by halving each set
-across its wider side, and each group is driven from a buffer at its
-centre, level by level, as the table below gives. The top buffer, near the
-centre of the die, is reached from the pin's port buffer by a trunk with a
-repeater at least every 80 um.
+across its wider side, and each group is driven from a buffer at its centre,
+level by level, as the table below gives. The top buffer, near the centre of
+the die, is reached from the pin's port buffer by a trunk with a repeater at
+least every 80 um.
 
 ==========  =============  ====================  =============  =============
 Level       Cell           Loads per buffer      Buffers (1.1)  Buffers (1.3)

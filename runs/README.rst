@@ -49,6 +49,8 @@ Run  Purpose          Commit   Stage      WNS (ps)       TNS (ps)  Hold (ps)  DR
 19a  666 ps layout    b29945e  sign-off   +10.6          0         +8.7       n/a  not read  n/a
 19b  Hold margin      65d9727  sign-off   +17.0          0         +3.5       n/a  not read  n/a
 19c  SLVT tree        65d9727  sign-off   +12.0          0         +8.0       n/a  not read  n/a
+19x  Gate copies      b29945e  route      +5.0 (flow)    0         +0.7       0    not read  n/a
+19y  Skew bound 30    b29945e  cts        stopped        n/a       n/a        n/a  n/a       n/a
 20   Make signoff     ed7f643  sign-off   +9.7           0         +7.8       0    not read  11,654
 21   Release 1.3      6e0b2f6  release    +9.7           0         +7.8       0    not read  11,654
 ===  ===============  =======  =========  =============  ========  =========  ===  ========  ========
@@ -76,6 +78,10 @@ by their shape counts and on the router's extraction; 17d and 17e were
 judged by sign-off's slack, electrical and frozen checks alone, and run 17
 is the release run of 9059972. The metal-only runs route incrementally and read no
 overflow.
+Layouts 19a to 19c and 19x were built to GDS; 19x was judged by the
+router's own extraction (flow) and gave 19a's layout, since the tree
+builder made no gate copy, and 19y was stopped after its clock tree, whose
+latency (373.6 to 390.9 ps) was already later than 19a's.
 ``eco_spares.tsv`` (which spare serves which function, and where) and
 ``eco_shapes.tsv`` (changed shapes by layer) are release 1.2.1's, written
 by ``make eco`` at commit 9059972 through its ``flow/eco_assign.py`` and
