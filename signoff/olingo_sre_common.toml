@@ -1,16 +1,11 @@
 # ==============================================================================
 # olingo_sre_common.toml
-# Sign-off configuration shared by both speed grades of olingo_sre
+# Sign-off configuration shared by every level of olingo_sre
 # ==============================================================================
 
-# Both grades judge one layout: the same netlist, layout, macros, scan and
-# structure. Each grade's own file adds its limits, design file and modes.
-
-# Release 1.3: one layout from synthesis to GDS, built for the 1.5 GHz grade.
-[files]
-synth = "build/flow/synth/olingo_sre.v"
-def   = "build/flow/final/olingo_sre.def"
-gds   = "build/flow/final/olingo_sre.gds"
+# Every level of the block shares its macros, scan and structure. Each
+# level's own file adds its limits, design file and modes, and the files of
+# the layout that it judges.
 
 # ------------------------------------------------------------------------------
 # Macros, with the project's own simulation models
