@@ -3,11 +3,16 @@
 # Layout constraints: functional timing with scan enable free
 # ==============================================================================
 
-# One layout serves both speed grades, so it is built to the faster one's
-# functional constraints: clk at 666 ps with the same budgets, which bind
-# every path at least as hard as the 1.4 GHz grade's.
+# The 2:1 layout serves both speed grades, so it is built to the faster
+# one's functional constraints: clk at 666 ps with the same budgets, which
+# bind every path at least as hard as the 1.4 GHz grade's. The square
+# derivative is signed off at 1.4 GHz only and is built to those.
 
-source [file join [file dirname [info script]] olingo_sre_1g5_func.sdc]
+if {[info exists ::env(FLOORPLAN_OUTLINE)] && $::env(FLOORPLAN_OUTLINE) eq "square"} {
+    source [file join [file dirname [info script]] olingo_sre_func.sdc]
+} else {
+    source [file join [file dirname [info script]] olingo_sre_1g5_func.sdc]
+}
 
 # ------------------------------------------------------------------------------
 # Scan enable

@@ -38,6 +38,8 @@ proc check {name body} {
 set die  [$block getDieArea]
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set outline [floorplan_outline]
+set plan [floorplan_plan $block]
 
 # ------------------------------------------------------------------------------
 # Outline and utilization
@@ -46,10 +48,11 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 check outline {
     set faults {}
     set ratio [expr {double([$die dx]) / [$die dy]}]
-    if {abs($ratio - 2.0) > 0.01} {
-        lappend faults "die aspect $ratio"
+    set aspect [expr {$outline eq "square" ? 1.0 : 2.0}]
+    if {abs($ratio - $aspect) > 0.01} {
+        lappend faults "die aspect $ratio for the $outline outline"
     }
-    list $faults [format "die %.2f x %.2f um" [um [$die dx]] [um [$die dy]]]
+    list $faults [format "%s die %.2f x %.2f um" $outline [um [$die dx]] [um [$die dy]]]
 }
 
 # The core is sized for 62% at synthesis; scan flops, port buffers and
@@ -94,6 +97,7 @@ check macro_count {
 
 check macro_orientation {
     set faults {}
+    set state_orientation [expr {$outline eq "square" ? "MY" : "R0"}]
     foreach inst $macros {
         set name [$inst getName]
         set orientation [$inst getOrient]
@@ -103,9 +107,11 @@ check macro_orientation {
             lappend faults "$name $orientation, half A faces east (MY)"
         } elseif {[regexp {u_bank_b[0-3]} $name] && $orientation ne "R0"} {
             lappend faults "$name $orientation, half B faces west (N)"
+        } elseif {[regexp {u_state_ram} $name] && $orientation ne $state_orientation} {
+            lappend faults "$name $orientation, the state memory faces [expr {$outline eq "square" ? "east (MY)" : "west (N)"}]"
         }
     }
-    list $faults "half A in MY, half B and the state memory in N"
+    list $faults "half A in MY, half B in N, the state memory in $state_orientation"
 }
 
 check macro_grid {
@@ -120,11 +126,66 @@ check macro_grid {
         if {$y % $track} {
             lappend faults "[$inst getName] pins off the M4 tracks"
         }
-        if {[regexp {_high(\.|$)|u_state_ram} [$inst getName]] && [[$inst getBBox] yMax] != [$core yMax]} {
+        set flush [expr {$outline eq "square" ? {_high(\.|$)} : {_high(\.|$)|u_state_ram}}]
+        if {[regexp $flush [$inst getName]] && [[$inst getBBox] yMax] != [$core yMax]} {
             lappend faults "[$inst getName] not flush with the north core edge"
         }
     }
-    list $faults "on the manufacturing grid, pins on M4 tracks, stacks flush north"
+    list $faults "on the manufacturing grid, origins on the M4 pitch, stacks flush north"
+}
+
+# Every signal pin of every SRAM has its centre on an M4 track. Only the N
+# and MY orientations, which keep the pins' heights, are read.
+check sram_pin_tracks {
+    set faults {}
+    set tracks {}
+    foreach y [[$block findTrackGrid [$tech findLayer M4]] getGridY] {
+        dict set tracks $y 1
+    }
+    set pins 0
+    foreach inst $macros {
+        if {[$inst getOrient] ni {R0 MY}} {
+            lappend faults "[$inst getName] in [$inst getOrient]"
+            continue
+        }
+        set origin_y [lindex [$inst getLocation] 1]
+        foreach mterm [[$inst getMaster] getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[[$box getTechLayer] getName] ne "M4"} continue
+                    set centre [expr {$origin_y + ([$box yMin] + [$box yMax]) / 2}]
+                    if {![dict exists $tracks $centre]} {
+                        lappend faults "[$inst getName]/[$mterm getName] at [um $centre] um"
+                    }
+                    incr pins
+                }
+            }
+        }
+    }
+    if {!$pins} {
+        lappend faults "no SRAM pin on M4"
+    }
+    list $faults "$pins SRAM pin centres on M4 tracks"
+}
+
+# The square outline's macros stand exactly where its plan puts them: the
+# stacks in one row flush north, A0 on the west core edge, the state memory
+# one stack gap under A0's stack.
+if {$outline eq "square"} {
+    check macro_plan {
+        set faults {}
+        dict for {name place} [dict get $plan macros] {
+            lassign $place x y orientation
+            set inst [$block findInst $name]
+            lassign [$inst getLocation] placed_x placed_y
+            if {abs($placed_x - round($x * $dbu)) > 1 || abs($placed_y - round($y * $dbu)) > 1 || [$inst getOrient] ne $orientation} {
+                lappend faults [format "%s at %.3f %.3f %s, planned %.3f %.3f %s" $name \
+                    [um $placed_x] [um $placed_y] [$inst getOrient] $x $y $orientation]
+            }
+        }
+        list $faults "17 macros at their planned places, channels of [format %.2f [expr {[lindex [dict get $plan channels] 0 1] - [lindex [dict get $plan channels] 0 0]}]] um"
+    }
 }
 
 check macro_overlap {
@@ -186,6 +247,36 @@ check macro_keepout {
     list $faults "no row within $::floorplan_keepout um of a macro"
 }
 
+# Rows under 14 um get no tap, so none may be left beside a macro. In the
+# square outline the band's rows also span the core, but for the state memory.
+check rows {
+    set faults {}
+    set least [expr {round(14.0 * $dbu)}]
+    set count 0
+    set band_rows 0
+    set band_top [expr {round([lindex [dict get $plan band] 1] * $dbu)}]
+    set state_box [[lindex [lmap inst $macros { if {![regexp {u_state_ram} [$inst getName]]} continue; set inst }] 0] getBBox]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        incr count
+        if {[$box dx] < $least} {
+            lappend faults "[$row getName] is [um [$box dx]] um wide at [um [$box xMin]] [um [$box yMin]]"
+        }
+        if {$outline eq "square" && [$box yMax] <= $band_top} {
+            incr band_rows
+            set keepout [expr {round($::floorplan_keepout * $dbu)}]
+            set beside_state [expr {[$box yMax] > [$state_box yMin] - $keepout && [$box yMin] < [$state_box yMax] + $keepout}]
+            if {!$beside_state && ([$box xMin] != [$core xMin] || [$box xMax] != [$core xMax])} {
+                lappend faults "band row [$row getName] spans [um [$box xMin]] to [um [$box xMax]] um"
+            }
+        }
+    }
+    if {$outline eq "square" && !$band_rows} {
+        lappend faults "no row in the band"
+    }
+    list $faults "$count rows, none under 14 um[expr {$outline eq "square" ? ", $band_rows in the band" : ""}]"
+}
+
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
@@ -221,6 +312,65 @@ check pin_sides {
         }
     }
     list $faults "stream and scan pins on their edges, clock, reset and scan enable at the southwest corner"
+}
+
+# Side pins stay within their edge's span: the core's height, or in the
+# square outline the band, clear of the state memory on the west edge. The
+# corner pins lie in the band too.
+check pin_spans {
+    set faults {}
+    set spans [dict get $plan spans]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        lassign [pin_place $bterm] x y layer
+        if {[regexp {^(s_axis_|scan_in)} $name]} {
+            set span [dict get $spans west]
+        } elseif {[regexp {^(m_axis_|scan_out)} $name]} {
+            set span [dict get $spans east]
+        } else {
+            set span [list [um [$die yMin]] [lindex [dict get $plan band] 1]]
+        }
+        lassign $span low high
+        if {[um $y] < $low || [um $y] > $high} {
+            lappend faults [format "%s at %.2f um, outside %.2f-%.2f" $name [um $y] $low $high]
+        }
+    }
+    list $faults [format "pins within their spans, west %.2f-%.2f um, east %.2f-%.2f um" \
+        {*}[dict get $plan spans west] {*}[dict get $plan spans east]]
+}
+
+# The stream pins of each edge run south to north in the order of the
+# interface: the ingress word from bit 0, then its handshake, and on the east
+# edge the report stream below the matrix stream.
+check pin_order {
+    set faults {}
+    foreach {side patterns} {
+        west {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tready}
+        east {m_axis_rpt_tdata* m_axis_rpt_tvalid m_axis_rpt_tready
+              m_axis_mat_tdata* m_axis_mat_tvalid m_axis_mat_tlast m_axis_mat_tready}
+    } {
+        set expected {}
+        foreach pattern $patterns {
+            set found [lsort -dictionary [lmap bterm [$block getBTerms] {
+                if {![string match $pattern [$bterm getName]]} continue
+                $bterm getName
+            }]]
+            if {![llength $found]} {
+                lappend faults "no port matches $pattern"
+            }
+            lappend expected {*}$found
+        }
+        set placed [lmap name $expected { list $name [lindex [pin_place [$block findBTerm $name]] 1] }]
+        set order [lmap entry [lsort -integer -index 1 $placed] { lindex $entry 0 }]
+        for {set index 0} {$index < [llength $expected]} {incr index} {
+            if {[lindex $order $index] ne [lindex $expected $index]} {
+                lappend faults "$side edge: [lindex $order $index] where [lindex $expected $index] belongs"
+                break
+            }
+        }
+    }
+    list $faults "ingress pins in interface order on the west edge, report then matrix pins on the east edge"
 }
 
 # Pins sit on their layer's tracks, two tracks apart or more.

@@ -31,11 +31,20 @@ set utilization 0.62
 set row_height  0.270
 set margin      1.080
 
-# The die is twice as wide as it is tall, and the core sits a fixed margin
-# inside it. Solving (2h - 2m)(h - 2m) = A for the die height h gives the
-# core area A at the target utilization.
+# The 2:1 die is twice as wide as it is tall, and the core sits a fixed
+# margin inside it. Solving (2h - 2m)(h - 2m) = A for the die height h gives
+# the core area A at the target utilization. The square die's core is the
+# root of A.
+set outline [expr {[info exists ::env(FLOORPLAN_OUTLINE)] ? $::env(FLOORPLAN_OUTLINE) : "wide"}]
+if {$outline ni {wide square}} {
+    error "die: unknown outline $outline"
+}
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set die_height  [expr {(6.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_target)) / 4.0}]
+if {$outline eq "square"} {
+    set die_height [expr {sqrt($core_target) + 2.0 * $margin}]
+} else {
+    set die_height [expr {(6.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_target)) / 4.0}]
+}
 
 # The row count is rounded to 4 modulo 8. The core's north edge then lies on
 # an M4 track less a whole number of SRAM pin pitches, so that SRAMs placed
@@ -49,7 +58,7 @@ if {$step < 4} {
 }
 
 set die_height  [expr {$rows * $row_height + 2.0 * $margin}]
-set die_width   [expr {2.0 * $die_height}]
+set die_width   [expr {$outline eq "square" ? $die_height : 2.0 * $die_height}]
 set core_width  [expr {$die_width - 2.0 * $margin}]
 set core_height [expr {$die_height - 2.0 * $margin}]
 

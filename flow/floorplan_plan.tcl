@@ -30,6 +30,15 @@ proc floorplan_snap {value step} {
     expr {ceil($value / $step - 1e-6) * $step}
 }
 
+# The 2:1 outline of the specification, or the square derivative
+proc floorplan_outline {} {
+    set outline [expr {[info exists ::env(FLOORPLAN_OUTLINE)] ? $::env(FLOORPLAN_OUTLINE) : "wide"}]
+    if {$outline ni {wide square}} {
+        error "floorplan: unknown outline $outline"
+    }
+    return $outline
+}
+
 # Returns a dict with the core box, the macro places, the column edges and a
 # report, all in microns.
 proc floorplan_plan {block} {
@@ -102,18 +111,29 @@ proc floorplan_plan {block} {
 
     # Field width: four pairs of stacks, a channel inside each pair, and the
     # stacks of neighbouring pairs back to back
+    set outline [floorplan_outline]
     set stack_width [lindex [dict get $banks 0 a high] 1]
     set channel [expr {$::floorplan_channel_row + 2.0 * $::floorplan_keepout}]
     set field_width [expr {4.0 * (2.0 * $stack_width + $channel)}]
     set side_width [expr {$core_ux - $core_lx - $field_width}]
-    if {$side_width <= $state_width + $::floorplan_channel_row + $::floorplan_keepout} {
-        error "floorplan: core width [expr {$core_ux - $core_lx}] um leaves no room beside the macro field"
-    }
+    if {$outline eq "square"} {
+        # The field spans the core, A0 on its west edge, and the channels
+        # share the width that the stacks leave.
+        if {$side_width < 0} {
+            error "floorplan: core width [expr {$core_ux - $core_lx}] um is narrower than the macro field"
+        }
+        set channel [expr {floor(($core_ux - $core_lx - 8.0 * $stack_width) / 4.0 / $::floorplan_site_width) * $::floorplan_site_width}]
+        set field_x0 $core_lx
+    } else {
+        if {$side_width <= $state_width + $::floorplan_channel_row + $::floorplan_keepout} {
+            error "floorplan: core width [expr {$core_ux - $core_lx}] um leaves no room beside the macro field"
+        }
 
-    # The columns share what the field leaves in proportion to their areas.
-    set west_width [expr {$side_width * $west_total / ($west_total + $east)}]
-    set west_width [expr {max($west_width, $state_width + $::floorplan_channel_row + $::floorplan_keepout)}]
-    set field_x0 [floorplan_snap [expr {$core_lx + $west_width}] $::floorplan_site_width]
+        # The columns share what the field leaves in proportion to their areas.
+        set west_width [expr {$side_width * $west_total / ($west_total + $east)}]
+        set west_width [expr {max($west_width, $state_width + $::floorplan_channel_row + $::floorplan_keepout)}]
+        set field_x0 [floorplan_snap [expr {$core_lx + $west_width}] $::floorplan_site_width]
+    }
 
     # Places
     set macros {}
@@ -133,26 +153,58 @@ proc floorplan_plan {block} {
         set x [expr {$b_x + $stack_width}]
     }
     set field_x1 $x
+    if {$field_x1 > $core_ux + 1e-6} {
+        error "floorplan: the macro field ends at $field_x1 um, east of the core"
+    }
 
-    # The tracker memory sits back to back with the first half A stack, its
-    # pins facing west into the tracker.
-    dict set macros $state_ram [list [expr {$field_x0 - $state_width}] [expr {$core_uy - $state_height}] R0]
+    # In the 2:1 outline the tracker memory sits back to back with the first
+    # half A stack, its pins facing west into the tracker. In the square one
+    # it stands one stack gap under A0's stack, its pins facing channel 0.
+    set band_top [expr {$high_y - $::floorplan_stack_gap - $low_height - $::floorplan_keepout}]
+    if {$outline eq "square"} {
+        set state_y [expr {$band_top + $::floorplan_keepout - $::floorplan_stack_gap - $state_height}]
+        dict set macros $state_ram [list $field_x0 $state_y MY]
+        set spans [dict create \
+            west [list $core_ly [expr {$state_y - $::floorplan_keepout}]] \
+            east [list $core_ly $band_top]]
+    } else {
+        dict set macros $state_ram [list [expr {$field_x0 - $state_width}] [expr {$core_uy - $state_height}] R0]
+        set spans [dict create west [list $core_ly $core_uy] east [list $core_ly $core_uy]]
+    }
 
     set stack_height [expr {[lindex [dict get $banks 0 a high] 2] + $::floorplan_stack_gap + [lindex [dict get $banks 0 a low] 2]}]
-    set report [list \
-        "west units"      [format "%.1f um2" $west] \
-        "east units"      [format "%.1f um2" $east] \
-        "buffer and rest" [format "%.1f um2" $other] \
-        "west column"     [format "%.2f um" [expr {$field_x0 - $core_lx}]] \
-        "macro field"     [format "%.2f um" [expr {$field_x1 - $field_x0}]] \
-        "east region"     [format "%.2f um" [expr {$core_ux - $field_x1}]] \
-        "channel"         [format "%.2f um" $channel] \
-        "south band"      [format "%.2f um" [expr {$core_uy - $stack_height - $core_ly}]]]
+    if {$outline eq "square"} {
+        set mouths [join [lmap gap $channels { format "%.1f-%.1f" {*}$gap }] ", "]
+        set report [list \
+            "west units"      [format "%.1f um2" $west] \
+            "east units"      [format "%.1f um2" $east] \
+            "buffer and rest" [format "%.1f um2" $other] \
+            "macro field"     [format "%.2f um" [expr {$field_x1 - $field_x0}]] \
+            "channel"         [format "%.2f um" [expr {[lindex $channels 0 1] - [lindex $channels 0 0]}]] \
+            "channel mouths"  "x $mouths um" \
+            "band"            [format "%.2f x %.2f um" [expr {$core_ux - $core_lx}] [expr {$band_top - $core_ly}]] \
+            "state memory"    [format "%.2f %.2f MY" $field_x0 $state_y] \
+            "west pin span"   [format "%.2f-%.2f um" {*}[dict get $spans west]] \
+            "east pin span"   [format "%.2f-%.2f um" {*}[dict get $spans east]]]
+    } else {
+        set report [list \
+            "west units"      [format "%.1f um2" $west] \
+            "east units"      [format "%.1f um2" $east] \
+            "buffer and rest" [format "%.1f um2" $other] \
+            "west column"     [format "%.2f um" [expr {$field_x0 - $core_lx}]] \
+            "macro field"     [format "%.2f um" [expr {$field_x1 - $field_x0}]] \
+            "east region"     [format "%.2f um" [expr {$core_ux - $field_x1}]] \
+            "channel"         [format "%.2f um" $channel] \
+            "south band"      [format "%.2f um" [expr {$core_uy - $stack_height - $core_ly}]]]
+    }
 
     return [dict create \
+        outline $outline \
         core [list $core_lx $core_ly $core_ux $core_uy] \
         field [list $field_x0 $field_x1] \
         channels $channels \
+        band [list $core_ly $band_top] \
+        spans $spans \
         macros $macros \
         report $report]
 }

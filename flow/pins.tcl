@@ -3,14 +3,18 @@
 # Port placement by interface and edge
 # ==============================================================================
 
+source [file join [file dirname [info script]] floorplan_plan.tcl]
+
 set block [ord::get_db_block]
 set dbu   [[$block getTech] getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set die_width  [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
-set core  [$block getCoreArea]
-set core_ly [expr {double([$core yMin]) / $dbu}]
-set core_uy [expr {double([$core yMax]) / $dbu}]
+
+# Each edge's pins stay within its span: the core's height, or in the square
+# outline the band below the macro row, clear of the state memory on the
+# west edge.
+set spans [dict get [floorplan_plan $block] spans]
 
 # ------------------------------------------------------------------------------
 # Tracks
@@ -21,12 +25,16 @@ set side_layer   M4
 set corner_layer M5
 set side_grid   [$block findTrackGrid [[$block getTech] findLayer $side_layer]]
 set corner_grid [$block findTrackGrid [[$block getTech] findLayer $corner_layer]]
-set side_tracks {}
-foreach y [$side_grid getGridY] {
-    set y [expr {double($y) / $dbu}]
-    if {$y > $core_ly + 0.5 && $y < $core_uy - 0.5} {
-        lappend side_tracks $y
+foreach side {west east} {
+    lassign [dict get $spans $side] low high
+    set tracks {}
+    foreach y [$side_grid getGridY] {
+        set y [expr {double($y) / $dbu}]
+        if {$y > $low + 0.5 && $y < $high - 0.5} {
+            lappend tracks $y
+        }
     }
+    dict set side_tracks $side $tracks
 }
 set corner_tracks [lmap x [$corner_grid getGridX] { expr {double($x) / $dbu} }]
 
@@ -52,8 +60,9 @@ proc ports_named {block patterns} {
 
 # Scan pins start in the middle of 16 equal bands. The stitching after
 # placement moves each one level with the end of its chain.
-proc band_middle {core_ly core_uy index} {
-    expr {$core_ly + ($index + 0.5) * ($core_uy - $core_ly) / 16.0}
+proc band_middle {span index} {
+    lassign $span low high
+    expr {$low + ($index + 0.5) * ($high - $low) / 16.0}
 }
 
 proc nearest_free {tracks taken y} {
@@ -96,29 +105,31 @@ proc spread_pins {ports tracks taken layer x} {
 # West edge: ingress and scan inputs
 # ------------------------------------------------------------------------------
 
+set tracks [dict get $side_tracks west]
 set taken {}
 for {set chain 0} {$chain < 16} {incr chain} {
-    set y [nearest_free $side_tracks $taken [band_middle $core_ly $core_uy $chain]]
-    set taken [claim_track $side_tracks $taken $y]
+    set y [nearest_free $tracks $taken [band_middle [dict get $spans west] $chain]]
+    set taken [claim_track $tracks $taken $y]
     place_pin -pin_name "scan_in\[$chain\]" -layer $side_layer -location [list 0 $y] -force_to_die_boundary
 }
 spread_pins [ports_named $block {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tready}] \
-    $side_tracks $taken $side_layer 0
+    $tracks $taken $side_layer 0
 
 # ------------------------------------------------------------------------------
 # East edge: matrix and report egress, scan outputs
 # ------------------------------------------------------------------------------
 
+set tracks [dict get $side_tracks east]
 set taken {}
 for {set chain 0} {$chain < 16} {incr chain} {
     set port "scan_out\[$chain\]"
-    set y [nearest_free $side_tracks $taken [band_middle $core_ly $core_uy $chain]]
-    set taken [claim_track $side_tracks $taken $y]
+    set y [nearest_free $tracks $taken [band_middle [dict get $spans east] $chain]]
+    set taken [claim_track $tracks $taken $y]
     place_pin -pin_name $port -layer $side_layer -location [list $die_width $y] -force_to_die_boundary
 }
 spread_pins [ports_named $block {m_axis_rpt_tdata* m_axis_rpt_tvalid m_axis_rpt_tready \
                                  m_axis_mat_tdata* m_axis_mat_tvalid m_axis_mat_tlast m_axis_mat_tready}] \
-    $side_tracks $taken $side_layer $die_width
+    $tracks $taken $side_layer $die_width
 
 # ------------------------------------------------------------------------------
 # Southwest corner: clock, reset and scan enable

@@ -3,6 +3,8 @@
 # Scan flop and port register queries
 # ==============================================================================
 
+set ::scan_common_dir [file dirname [info script]]
+
 proc is_scan_flop {inst} {
     string match SDFH* [[$inst getMaster] getName]
 }
@@ -128,12 +130,28 @@ proc link_net {block inst} {
     return $net
 }
 
+# The span of an edge that its pins keep to, in database units, from the
+# floorplan plan
+proc scan_pin_span {block side} {
+    if {![info exists ::scan_pin_spans]} {
+        source [file join $::scan_common_dir floorplan_plan.tcl]
+        set ::scan_pin_spans [dict get [floorplan_plan $block] spans]
+    }
+    set dbu [[$block getTech] getDbUnitsPerMicron]
+    lmap value [dict get $::scan_pin_spans $side] { expr {round($value * $dbu)} }
+}
+
 # Moves a scan pin along its edge to the free M4 track nearest the height of
-# its chain's end, two tracks clear of every other pin.
+# its chain's end, two tracks clear of every other pin, within its edge's
+# span.
 proc move_scan_pin {block bterm height} {
     set dbu [[$block getTech] getDbUnitsPerMicron]
     set box [$bterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set core [$block getCoreArea]
+    set side [expr {$x < ([$core xMin] + [$core xMax]) / 2 ? "west" : "east"}]
+    lassign [scan_pin_span $block $side] span_low span_high
+    set narrowed [expr {$span_low > [$core yMin] || $span_high < [$core yMax]}]
     set pitch 48
     set used {}
     foreach other [$block getBTerms] {
@@ -150,11 +168,11 @@ proc move_scan_pin {block bterm height} {
             if {abs($other - $y) <= 2 * $pitch} { set clear 0; break }
         }
         if {!$clear} continue
+        if {$narrowed && ($y < $span_low + 2 * $pitch || $y > $span_high - 2 * $pitch)} continue
         if {$best eq "" || abs($y - $height) < abs($best - $height)} {
             set best $y
         }
     }
-    set core [$block getCoreArea]
     set best [expr {min(max($best, [$core yMin]), [$core yMax])}]
     place_pin -pin_name [$bterm getName] -layer M4 \
         -location [list [expr {double($x) / $dbu}] [expr {double($best) / $dbu}]] -force_to_die_boundary

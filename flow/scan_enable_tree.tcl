@@ -91,13 +91,13 @@ while {[llength $frontier]} {
             lappend frontier [list $enable_net 0]
             continue
         }
-        if {[regexp {^(BUF|INV|HB)} $master] && ![$inst isDoNotTouch]} {
+        if {[regexp {^(BUF|INV|HB|CKINV)} $master] && ![$inst isDoNotTouch]} {
             lappend old_repeaters $inst
-            lappend frontier [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]]
+            lappend frontier [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [regexp {^(CK)?INV} $master]}]]
             continue
         }
         if {[[$iterm getMTerm] getName] ne "SE" || $inverted} {
-            error "scan enable: [$inst getName]/[[$iterm getMTerm] getName] is not a scan enable pin"
+            error "scan enable: [$inst getName]/[[$iterm getMTerm] getName] ($master, dont_touch [$inst isDoNotTouch], inverted $inverted) is not a scan enable pin"
         }
         lassign [$inst getLocation] x y
         lappend items [list $iterm $x $y]

@@ -200,6 +200,7 @@ puts "Scan order: [expr {$dropped_before - [llength [$block getInsts]]}] buffers
 
 set links_same 0
 set links_cross 0
+set port_buffers_renewed 0
 for {set chain 0} {$chain < $chains} {incr chain} {
     set order [order_chain [lindex $members $chain]]
 
@@ -213,9 +214,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
 
     # Head: the scan input's port buffer drives the first flop.
+    # Where timing repair has replaced the port buffer by its own repeaters,
+    # those went with the old links, and a new port buffer goes in.
     set head_net [$block findNet "scan_head_$chain"]
     if {$head_net eq "NULL"} {
-        error "scan order: no net scan_head_$chain"
+        set scan_in [$block findBTerm "scan_in\[$chain\]"]
+        set port_net [$scan_in getNet]
+        if {$port_net eq "NULL" || [llength [$port_net getITerms]]} {
+            error "scan order: no net scan_head_$chain, and scan_in\[$chain\] still drives cells"
+        }
+        set head_net [odb::dbNet_create $block "scan_head_$chain"]
+        port_buffer $block $port_net $head_net "" $scan_in
+        incr port_buffers_renewed
     }
     [[lindex $order 0] findITerm SI] connect $head_net
 
@@ -251,3 +261,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     puts [format "Scan order: chain %2d  %5d flops  ends at %s" $chain [llength $order] [$previous getName]]
 }
 puts "Scan order: $links_same links within a leaf, $links_cross between leaves"
+if {$port_buffers_renewed} {
+    puts "Scan order: $port_buffers_renewed scan input port buffers renewed"
+}
