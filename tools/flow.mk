@@ -5,8 +5,26 @@
 
 SHELL        := /bin/bash
 FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-FLOW_BUILD   ?= $(FLOW_ROOT)/build/flow
 FLOW_THREADS ?= 8
+
+# The 2:1 layout (wide) and the square derivative (square) are variants of
+# one flow, each with its own build folder, work area and results.
+FLOW_OUTLINE ?= wide
+ifeq ($(FLOW_OUTLINE),wide)
+FLOW_VARIANT = base
+FLOW_SUFFIX  =
+else ifeq ($(FLOW_OUTLINE),square)
+FLOW_VARIANT = sq
+FLOW_SUFFIX  = _sq
+else
+$(error FLOW_OUTLINE must be wide or square, not $(FLOW_OUTLINE))
+endif
+export FLOORPLAN_OUTLINE := $(FLOW_OUTLINE)
+FLOW_BUILD   ?= $(FLOW_ROOT)/build/flow$(FLOW_SUFFIX)
+
+# The sign-off run of the layout's 1.4 GHz level, whose parasitics and
+# figures the reports and views read
+FLOW_SIGNOFF_RUN ?= $(FLOW_ROOT)/build/signoff/olingo_sre$(FLOW_SUFFIX)
 export FLOW_HOME ?= /opt/orfs/flow
 
 FLOW_SYNTH_TOOL  = gatesyn
@@ -19,14 +37,14 @@ FLOW_CONFIG  = $(FLOW_ROOT)/flow/config.mk
 FLOW_RTL     = $(shell cd $(FLOW_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 FLOW_WORK    = $(FLOW_BUILD)/orfs
-FLOW_RESULTS = $(FLOW_WORK)/results/asap7/olingo_sre/base
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/olingo_sre/$(FLOW_VARIANT)
 FLOW_LOGS    = $(FLOW_BUILD)/logs
 FLOW_STAMPS  = $(FLOW_BUILD)/stamps
 
 # The layout runs in the stock flow, on the layout tool, from the netlist
 # that synthesis wrote.
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-            DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
+            DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
             OPENROAD_EXE=$(FLOW_LAYOUT_TOOL) NUM_CORES=$(FLOW_THREADS)
 
 FLOW_LAYOUT_RUN = $(FLOW_LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS)
@@ -46,12 +64,22 @@ flow_session = printf '%s\n' $(2) > $(FLOW_BUILD)/$(1).tcl && \
 # Synthesis
 # ------------------------------------------------------------------------------
 
+# The square derivative takes a copy of the 2:1 layout's synthesized netlist.
+FLOW_WIDE_BUILD = $(FLOW_ROOT)/build/flow
+
 synth:
 	@mkdir -p $(FLOW_BUILD)/synth $(FLOW_RESULTS)
+ifeq ($(FLOW_OUTLINE),wide)
 	@cd $(FLOW_ROOT) && $(FLOW_STAGE) synth $(FLOW_BUILD) $(FLOW_BUILD)/synth/olingo_sre.v \
 	    design.json $(FLOW_RTL) tools/synth.tcl $(FLOW_SDCS) -- \
 	    sh -c '$(FLOW_SYNTH_TOOL) tools/synth.tcl $(FLOW_BUILD)/synth $(FLOW_SDC) $(FLOW_RTL) \
 	        > $(FLOW_LOGS)/synth.log 2>&1 || { tail -20 $(FLOW_LOGS)/synth.log; exit 1; }'
+else
+	@$(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk synth FLOW_OUTLINE=wide FLOW_BUILD=$(FLOW_WIDE_BUILD)
+	@cd $(FLOW_ROOT) && $(FLOW_STAGE) synth $(FLOW_BUILD) $(FLOW_BUILD)/synth/olingo_sre.v \
+	    $(FLOW_WIDE_BUILD)/synth/olingo_sre.v -- \
+	    sh -c 'rm -rf $(FLOW_BUILD)/synth && cp -r $(FLOW_WIDE_BUILD)/synth $(FLOW_BUILD)/synth'
+endif
 	@cd $(FLOW_ROOT) && $(FLOW_STAGE) synth_odb $(FLOW_BUILD) $(FLOW_RESULTS)/1_synth.odb \
 	    $(FLOW_STAMPS)/synth $(FLOW_CONFIG) -- \
 	    sh -c 'cp $(FLOW_BUILD)/synth/olingo_sre.v $(FLOW_RESULTS)/1_2_yosys.v && \
@@ -141,7 +169,7 @@ report-hold: final
 	@sed -n '/^Hold buffers/,$$p' $(FLOW_BUILD)/hold_report.txt
 
 # Worst paths of each mode and corner, on the parasitics of a sign-off run
-FLOW_PATHS_SPEF ?= $(FLOW_ROOT)/build/signoff/olingo_sre/parasitics
+FLOW_PATHS_SPEF ?= $(FLOW_SIGNOFF_RUN)/parasitics
 report-paths: final
 	@for mode in func shift; do for corner in SS FF; do \
 	    test -s $(FLOW_PATHS_SPEF)/$$corner.spef || { echo "report-paths: no $(FLOW_PATHS_SPEF)/$$corner.spef"; exit 1; }; \
@@ -279,6 +307,50 @@ report-hold-trace: final
 	    "source flow/hold_trace.tcl") || { tail -20 $(FLOW_BUILD)/hold_trace.txt; exit 1; }
 	@sed -n '/^Functional chains/,$$p' $(FLOW_BUILD)/hold_trace.txt
 
+ifeq ($(FLOW_OUTLINE),square)
+
+# The square level's DEF, as its sign-off configuration names it, read with
+# the kit's LEFs
+FLOW_LEF_DIR   = $(FLOW_HOME)/platforms/asap7/lef
+FLOW_LEFS      = $(FLOW_LEF_DIR)/asap7_tech_1x_201209.lef \
+                 $(foreach vt,L R SL,$(FLOW_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(FLOW_LEF_DIR)/fakeram_256x128.lef $(FLOW_LEF_DIR)/fakeram_256x64.lef
+FLOW_LEVEL_DEF = $(shell cd $(FLOW_ROOT) && python3 -c 'import sys, tomllib; \
+                     print(tomllib.load(open(sys.argv[1], "rb"))["files"]["def"])' signoff/olingo_sre_sq.toml)
+flow_read_def  = $(foreach lef,$(FLOW_LEFS),"read_lef $(lef)") "read_def $(1)"
+
+check-floorplan: final
+	@test -n "$(FLOW_LEVEL_DEF)" || { echo "check-floorplan: signoff/olingo_sre_sq.toml names no DEF"; exit 1; }
+	@cd $(FLOW_ROOT) && $(call flow_session,check_floorplan,$(call flow_read_def,$(FLOW_LEVEL_DEF)) \
+	    "source flow/check_floorplan.tcl"); \
+	    echo "check-floorplan: $(FLOW_LEVEL_DEF)"; \
+	    grep -E "^(PASS|FAIL|CHECK)" $(FLOW_BUILD)/check_floorplan.txt; \
+	    grep -q "^CHECK PASS" $(FLOW_BUILD)/check_floorplan.txt
+
+# The same check on the 2:1 layout's final DEF, and on the square one with
+# the state memory half a track high and with one half B stack turned to MY.
+# Each must fail on its own item.
+check-floorplan-bad: final
+	@$(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk final FLOW_OUTLINE=wide FLOW_BUILD=$(FLOW_WIDE_BUILD)
+	@mkdir -p $(FLOW_BUILD)/check_floorplan_bad
+	@cd $(FLOW_ROOT) && for fault in wide off_track flipped; do \
+	    case $$fault in \
+	        wide)      def=$(FLOW_WIDE_BUILD)/final/olingo_sre.def; fault_case=""; item=outline ;; \
+	        off_track) def=$(FLOW_LEVEL_DEF); fault_case="source tests/cases/floorplan_state_ram_off_track.tcl"; item=sram_pin_tracks ;; \
+	        flipped)   def=$(FLOW_LEVEL_DEF); fault_case="source tests/cases/floorplan_flipped_macro.tcl"; item=macro_orientation ;; \
+	    esac; \
+	    $(call flow_session,check_floorplan_bad/$$fault,$(call flow_read_def,$$def) "$$fault_case" \
+	        "source flow/check_floorplan.tcl"); \
+	    echo "$$fault fault:"; grep -E "^(Case|FAIL|CHECK)" $(FLOW_BUILD)/check_floorplan_bad/$$fault.txt; \
+	    if ! grep -q "^CHECK FAIL" $(FLOW_BUILD)/check_floorplan_bad/$$fault.txt || \
+	            ! grep -q "^FAIL $$item:" $(FLOW_BUILD)/check_floorplan_bad/$$fault.txt; then \
+	        echo "check-floorplan-bad: the check did not fail on the $$fault fault"; exit 1; \
+	    fi; \
+	done; \
+	echo "check-floorplan-bad: the check failed on each fault, as it must"
+
+else
+
 check-floorplan: place
 	@cd $(FLOW_ROOT) && $(call flow_session,check_floorplan,"read_db $(FLOW_RESULTS)/3_place.odb" \
 	    "source flow/check_floorplan.tcl"); \
@@ -296,6 +368,8 @@ check-floorplan-bad: place
 	    else \
 	        echo "check-floorplan-bad: the check did not fail on the flipped macro"; exit 1; \
 	    fi
+
+endif
 
 # The placed layout for utilization, then the final one at each corner for
 # all checks. A session that stops early leaves no CHECK PASS line.
@@ -406,10 +480,10 @@ equivalence-bad: equivalence
 # Hand-off views and picture
 # ------------------------------------------------------------------------------
 
-FLOW_HANDOFF        ?= $(FLOW_ROOT)/build/handoff
+FLOW_HANDOFF        ?= $(FLOW_ROOT)/build/handoff$(FLOW_SUFFIX)
 FLOW_HANDOFF_ODB    ?= $(FLOW_SIGNED_RESULTS)/6_final.odb
 FLOW_HANDOFF_FINAL  ?= $(FLOW_SIGNED)
-FLOW_SIGNOFF_REPORT ?= $(FLOW_ROOT)/build/signoff/olingo_sre/report.json
+FLOW_SIGNOFF_REPORT ?= $(FLOW_SIGNOFF_RUN)/report.json
 FLOW_HANDOFF_MODES   = func shift
 FLOW_HANDOFF_BAD     = $(FLOW_BUILD)/handoff_bad
 FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -432,7 +506,7 @@ flow_signed_off = grep -q "\"$$(sha256sum $(1) | cut -d' ' -f1)\"" $(or $(2),$(F
 # its own timing models and SDCs, against its own sign-off run; the
 # abstract, netlist, GDS and parasitics are the one layout's.
 FLOW_SIGNOFF_REPORT_1G5 ?= $(FLOW_ROOT)/build/signoff/olingo_sre_1g5/report.json
-FLOW_GRADES = 1g5
+FLOW_GRADES = $(if $(FLOW_SUFFIX),,1g5)
 
 # $(call flow_grade_report,GRADE): the sign-off report of a grade ("" for
 # the 1.4 GHz grade, 1g5 for the 1.5 GHz one)
@@ -467,12 +541,12 @@ handoff: final
 	@rm -rf $(FLOW_HANDOFF) && mkdir -p $(FLOW_HANDOFF)
 	@for corner in SS FF; do \
 	    cp $(dir $(FLOW_SIGNOFF_REPORT))parasitics/$$corner.spef $(FLOW_HANDOFF)/olingo_sre_$$corner.spef || exit 1; \
-	    cmp -s <(grep -v '^\*DATE ' $(FLOW_HANDOFF)/olingo_sre_$$corner.spef) \
+	    [ -z "$(FLOW_GRADES)" ] || cmp -s <(grep -v '^\*DATE ' $(FLOW_HANDOFF)/olingo_sre_$$corner.spef) \
 	        <(grep -v '^\*DATE ' $(dir $(FLOW_SIGNOFF_REPORT_1G5))parasitics/$$corner.spef) || \
 	        { echo "handoff: the two grades' sign-off runs extracted different $$corner parasitics"; exit 1; }; \
 	done
 	$(call flow_handoff_grade,)
-	$(call flow_handoff_grade,1g5)
+	$(foreach grade,$(FLOW_GRADES),$(call flow_handoff_grade,$(grade)))
 	@cd $(FLOW_BUILD) && grep -h "^Handoff:" handoff_SS.txt handoff_FF.txt \
 	    $(foreach grade,$(FLOW_GRADES),handoff_$(grade)_SS.txt handoff_$(grade)_FF.txt)
 	@cp $(FLOW_HANDOFF_FINAL)/olingo_sre.gds $(FLOW_HANDOFF_FINAL)/olingo_sre.v $(FLOW_HANDOFF)/
@@ -533,7 +607,7 @@ handoff-check-bad: handoff
 	echo "handoff-check-bad: the check failed on the missing input delay, as it must"
 
 FLOW_FINAL_DEF ?= $(FLOW_SIGNED)/olingo_sre.def
-FLOW_PICTURE   ?= $(FLOW_ROOT)/doc/layout.png
+FLOW_PICTURE   ?= $(FLOW_ROOT)/doc/layout$(FLOW_SUFFIX).png
 
 picture: final
 	@mkdir -p $(FLOW_LOGS)
@@ -549,7 +623,7 @@ picture: final
 # ------------------------------------------------------------------------------
 
 FLOW_VIEWS     ?= $(FLOW_HANDOFF)
-FLOW_SIGNOFF   ?= $(FLOW_ROOT)/build/signoff/olingo_sre
+FLOW_SIGNOFF   ?= $(FLOW_SIGNOFF_RUN)
 FLOW_PINS_BAD   = $(FLOW_BUILD)/handoff_pins_bad
 
 .PHONY: interface-table handoff-pins handoff-pins-bad
@@ -558,7 +632,7 @@ FLOW_PINS_BAD   = $(FLOW_BUILD)/handoff_pins_bad
 FLOW_SIGNOFF_1G5 ?= $(dir $(FLOW_SIGNOFF_REPORT_1G5))
 interface-table:
 	@cd $(FLOW_ROOT) && python3 flow/liberty_table.py $(FLOW_VIEWS) $(FLOW_SIGNOFF)
-	@cd $(FLOW_ROOT) && python3 flow/liberty_table.py $(FLOW_VIEWS) $(FLOW_SIGNOFF_1G5) --grade 666 olingo_sre_1g5
+	@$(if $(FLOW_GRADES),cd $(FLOW_ROOT) && python3 flow/liberty_table.py $(FLOW_VIEWS) $(FLOW_SIGNOFF_1G5) --grade 666 olingo_sre_1g5,true)
 
 handoff-pins:
 	@mkdir -p $(FLOW_BUILD)
