@@ -66,6 +66,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # ------------------------------------------------------------------------------
 
 export PRE_CTS_TCL  = $(FLOW_DIR)cts_before.tcl
+# Copies of the large clock gates by region before the tree is built. On
+# the square layout they cut the functional hold buffers from 1,527 to 472
+# but widened the skew from 40.7 to 51.7 ps, so they are left off.
+export CLOCK_GATE_COPIES = 0
 export POST_CTS_TCL = $(FLOW_DIR)cts_after.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The tree is built from large SLVT buffers, with its skew bounded well

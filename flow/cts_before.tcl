@@ -32,3 +32,11 @@ foreach inst [$block getInsts] {
     $clock_pin disconnect
 }
 puts "Clock: [dict size $::sram_clock_pins] SRAM clock pins taken off the tree"
+
+# ------------------------------------------------------------------------------
+# Clock gate copies
+# ------------------------------------------------------------------------------
+
+if {[info exists ::env(CLOCK_GATE_COPIES)] && $::env(CLOCK_GATE_COPIES)} {
+    source [file join [file dirname [info script]] clock_gate_copies.tcl]
+}

@@ -3,7 +3,7 @@
 # Picture of the final layout by unit
 # ==============================================================================
 #
-# Usage: python picture.py DEF PNG WIDTH
+# Usage: python picture.py DEF PNG WIDTH [--regions]
 
 import glob
 import os
@@ -14,6 +14,9 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_file, image_file, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
+regions = sys.argv[4:] == ["--regions"]
+if sys.argv[4:] and not regions:
+    sys.exit("picture: unknown option " + " ".join(sys.argv[4:]))
 lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 lef_files = sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_220121a.lef")))
 lef_files += [os.path.join(lef_dir, name + ".lef") for name in ("fakeram_256x128", "fakeram_256x64")]
@@ -100,7 +103,7 @@ if die is None or not components or not pins:
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("olingo_sre")
-layers = {key: layout.layer(number, 0) for number, key in enumerate(list(COLOURS) + ["frame", "text"])}
+layers = {key: layout.layer(number, 0) for number, key in enumerate(list(COLOURS) + ["frame", "region", "text"])}
 
 
 # Text as polygons, so that it scales with the picture. The default font's
@@ -141,6 +144,27 @@ for name, box in srams:
     else:
         text("state", box.center().x, box.top - 8, 3.0, centred=True)
 
+# Channels and band of the square outline: each channel between the facing
+# stacks of a pair, the band below the lowest stack
+if regions:
+    stacks = {}
+    for name, box in srams:
+        bank = re.search(r"u_bank_([ab])(\d)_", name)
+        if bank:
+            key = (bank.group(1), bank.group(2))
+            stacks[key] = stacks[key] + box if key in stacks else box
+    if len(stacks) != 8:
+        sys.exit("picture: %d bank stacks found, 8 expected" % len(stacks))
+    band_top = min(box.bottom for box in stacks.values())
+    for occasion in "0123":
+        a_stack, b_stack = stacks[("a", occasion)], stacks[("b", occasion)]
+        channel = db.DBox(a_stack.right, band_top, b_stack.left, a_stack.top)
+        top.shapes(layers["region"]).insert(channel)
+        text("C" + occasion, channel.center().x, channel.top - 8, 3.6, centred=True)
+    band = db.DBox(die.left + 1.08, die.bottom + 1.08, die.right - 1.08, band_top)
+    top.shapes(layers["region"]).insert(band)
+    text("band", band.right - 14, band.top - 6, 3.6)
+
 # Signal pins as ticks outside the die edge. The supply pins are the M7
 # straps, which lie inside the die and are left out.
 for x, y in pins:
@@ -175,15 +199,18 @@ view = lay.LayoutView()
 view.show_layout(layout, False)
 view.clear_layers()
 
-# Layers later in the list are drawn on top.
-for key in list(COLOURS) + ["frame", "text"]:
+# Layers later in the list are drawn on top. Regions are drawn as dashed
+# outlines only.
+for key in list(COLOURS) + ["frame", "region", "text"]:
     node = lay.LayerPropertiesNode()
     node.source = "%d/0" % layout.get_info(layers[key]).layer
-    colour = {"frame": 0x303030, "text": 0x000000}.get(key, COLOURS.get(key))
+    colour = {"frame": 0x303030, "region": 0x202020, "text": 0x000000}.get(key, COLOURS.get(key))
     node.fill_color = colour
     node.frame_color = colour
-    node.dither_pattern = 1 if key == "frame" else 0
-    node.width = 2 if key == "frame" else 1
+    node.dither_pattern = 1 if key in ("frame", "region") else 0
+    node.width = 2 if key in ("frame", "region") else 1
+    if key == "region":
+        node.line_style = 2
     view.insert_layer(view.end_layers(), node)
 
 view.max_hier()
