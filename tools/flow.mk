@@ -58,7 +58,7 @@ flow_session = printf '%s\n' $(2) > $(FLOW_BUILD)/$(1).tcl && \
         check-physical check-physical-bad equivalence equivalence-bad handoff picture \
         report-place report-cts report-route report-hold report-hold-step report-hold-step-bad \
         report-hold-trace report-scan-enable report-scan-enable-bad report-paths report-classes \
-        flow-clean
+        report-input-loads report-band report-congestion flow-clean
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -111,7 +111,8 @@ place: floorplan
 
 cts: place
 	@cd $(FLOW_ROOT) && $(FLOW_STAGE) cts $(FLOW_BUILD) $(FLOW_RESULTS)/4_cts.odb \
-	    $(FLOW_STAMPS)/place flow/cts_before.tcl flow/cts_after.tcl flow/scan_common.tcl flow/scan_order.tcl -- \
+	    $(FLOW_STAMPS)/place flow/cts_before.tcl flow/clock_gate_copies.tcl flow/cts_after.tcl flow/scan_common.tcl \
+	    flow/scan_order.tcl -- \
 	    sh -c '$(FLOW_ORFS) do-cts > $(FLOW_LOGS)/cts.log 2>&1 || { tail -30 $(FLOW_LOGS)/cts.log; exit 1; }'
 	@$(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk report-cts
 
@@ -208,6 +209,32 @@ report-scan-enable: final
 	    "set spef $(FLOW_PATHS_SPEF)/SS.spef" "source flow/scan_enable_report.tcl") \
 	    || { tail -20 $(FLOW_BUILD)/scan_enable.txt; exit 1; }
 	@grep "^Scan enable:" $(FLOW_BUILD)/scan_enable.txt
+
+# Capacitance at each input port, on a layout and its SS parasitics
+INPUT_LOADS_DB   ?= $(FLOW_SIGNED_RESULTS)/6_final.odb
+INPUT_LOADS_SPEF ?= $(FLOW_PATHS_SPEF)/SS.spef
+INPUT_LOADS_OUT  ?= $(FLOW_BUILD)/input_loads.tsv
+report-input-loads: final
+	@for path in $(INPUT_LOADS_DB) $(INPUT_LOADS_SPEF); do \
+	    test -s $$path || { echo "report-input-loads: no $$path"; exit 1; }; \
+	done
+	@cd $(FLOW_ROOT) && $(call flow_session,input_loads,"read_db $(INPUT_LOADS_DB)" \
+	    "set spef $(INPUT_LOADS_SPEF)" "set out $(INPUT_LOADS_OUT)" "source flow/input_loads.tcl") \
+	    || { tail -20 $(FLOW_BUILD)/input_loads.txt; exit 1; }
+	@grep "^Input load: interface" $(FLOW_BUILD)/input_loads.txt
+
+# Placed density by unit, band segment and channel segment of the square
+# outline
+report-band: place
+	@cd $(FLOW_ROOT) && $(call flow_session,band_place,"read_db $(FLOW_RESULTS)/3_place.odb" \
+	    "source flow/band_report.tcl") || { tail -20 $(FLOW_BUILD)/band_place.txt; exit 1; }
+	@grep -E "^(Band|Unit):" $(FLOW_BUILD)/band_place.txt
+
+# Global-route usage by layer and region, and its map
+report-congestion: final
+	@cd $(FLOW_ROOT) && $(FLOW_PYTHON) flow/congestion_map.py $(FLOW_RESULTS)/route.guide $(FLOW_SIGNED)/olingo_sre.def \
+	    $(FLOW_BUILD)/congestion.png --table $(FLOW_BUILD)/congestion.tsv > $(FLOW_BUILD)/congestion.txt 2>&1; \
+	    status=$$?; grep -E "^(Congestion|FAIL)" $(FLOW_BUILD)/congestion.txt; exit $$status
 
 # The same report on the final layout with one flop's scan enable moved to a
 # net of its own and with one leaf buffer taken off its branch, and on a copy
@@ -608,11 +635,12 @@ handoff-check-bad: handoff
 
 FLOW_FINAL_DEF ?= $(FLOW_SIGNED)/olingo_sre.def
 FLOW_PICTURE   ?= $(FLOW_ROOT)/doc/layout$(FLOW_SUFFIX).png
+FLOW_PICTURE_OPTIONS = $(if $(FLOW_SUFFIX),--regions)
 
 picture: final
 	@mkdir -p $(FLOW_LOGS)
 	@rm -f $(FLOW_BUILD)/layout.png
-	@cd $(FLOW_ROOT) && $(FLOW_PYTHON) flow/picture.py $(FLOW_FINAL_DEF) $(FLOW_BUILD)/layout.png 800 \
+	@cd $(FLOW_ROOT) && $(FLOW_PYTHON) flow/picture.py $(FLOW_FINAL_DEF) $(FLOW_BUILD)/layout.png 800 $(FLOW_PICTURE_OPTIONS) \
 	    > $(FLOW_LOGS)/picture.log 2>&1 || { grep -v '^Warning' $(FLOW_LOGS)/picture.log | tail -10; exit 1; }
 	@size=$$(stat -c %s $(FLOW_BUILD)/layout.png) && test $$size -lt 300000 || { echo "picture: over 300 kB"; exit 1; }
 	@cp $(FLOW_BUILD)/layout.png $(FLOW_PICTURE)
