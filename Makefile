@@ -19,9 +19,17 @@ export PDK_ROOT  ?= /opt/pdk
 export DESIGN_JSON := design.json
 CONFIG_1G5         := signoff/olingo_sre_1g5.toml
 
+# The square derivative is a second layout of the same netlist at 1.4 GHz,
+# built by the flow's square variant and signed off under
+# signoff/olingo_sre_sq.toml.
+CONFIG_SQ := signoff/olingo_sre_sq.toml
+SQUARE     = $(MAKE) --no-print-directory FLOW_OUTLINE=square \
+             SIM_NETLIST=$(abspath $(BUILD))/flow_sq/final/olingo_sre.v SIM_BUILD=$(abspath $(BUILD))/sim3_sq
+
 .PHONY: all tables cases check-generated case-reference case-compare case-compare-bad bench bench-bad \
         lanes1 function layout-checks early handoff-views handoff-ci ci signoff release power-breakdown \
-        power-breakdown-1g5 power-breakdown-bad clean
+        power-breakdown-1g5 power-breakdown-sq power-breakdown-bad layout-sq ci-sq signoff-wide signoff-sq \
+        signoff-sq-reports check-wide-def check-wide-def-bad clean
 
 all: ci
 
@@ -143,15 +151,30 @@ layout-checks: final
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/layout
 	$(SIGNOFF) run $(CONFIG_1G5) -j $(THREADS) --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/layout_1g5
 
-# Every check on a full rebuild, at both grades, one after the other. The
-# sign-off runs record their figures in runs/signoff.csv, and the hand-off
-# views take their parasitics.
-signoff: final picture check-floorplan check-physical equivalence equivalence-bad scan-sim xprop lanes1 \
-         bench-bad case-compare case-compare-bad
+# Every check on a full rebuild of both layouts, at every level, one after
+# the other. The sign-off runs record their figures in runs/signoff.csv, and
+# the hand-off views take their parasitics.
+signoff: signoff-wide signoff-sq
+
+signoff-wide: final check-wide-def picture check-floorplan check-physical equivalence equivalence-bad scan-sim xprop lanes1 \
+              bench-bad case-compare case-compare-bad
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --record --out $(BUILD)/signoff/olingo_sre
 	$(SIGNOFF) run $(CONFIG_1G5) -j $(THREADS) --record --out $(BUILD)/signoff/olingo_sre_1g5
 	$(MAKE) --no-print-directory handoff-views report-hold report-hold-step report-scan-enable \
-	    report-scan-enable-bad report-paths report-classes power-breakdown power-breakdown-1g5
+	    report-scan-enable-bad report-paths report-classes report-input-loads power-breakdown power-breakdown-1g5
+
+# The square derivative: its layout, its own checks, its sign-off run and
+# its hand-off views and reports
+signoff-sq:
+	$(SQUARE) final picture check-floorplan check-floorplan-bad check-physical equivalence equivalence-bad \
+	    scan-sim xprop
+	$(SIGNOFF) run $(CONFIG_SQ) -j $(THREADS) --record --out $(BUILD)/signoff/olingo_sre_sq
+	$(MAKE) --no-print-directory signoff-sq-reports
+
+signoff-sq-reports:
+	$(SQUARE) handoff-views report-hold report-hold-step report-scan-enable report-paths report-input-loads \
+	    report-band report-congestion
+	$(MAKE) --no-print-directory power-breakdown-sq
 
 # The hand-off views and their checks, against the sign-off run of the same
 # layout
@@ -168,6 +191,31 @@ handoff-ci: layout-checks
 release: signoff
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff/release
 	$(SIGNOFF) run $(CONFIG_1G5) -j $(THREADS) --release --out $(BUILD)/signoff/release_1g5
+	$(SIGNOFF) run $(CONFIG_SQ) -j $(THREADS) --release --out $(BUILD)/signoff/release_sq
+
+# The 2:1 layout stays as released in 1.3, so its final DEF must rebuild to
+# the released one. The bad case compares the square layout's DEF, which
+# must differ.
+RELEASED_DEF ?= 37ded585dd5eb720baf9ebf7f89fe7ae0372c0111f465b590c47e0df6763f5c4
+WIDE_DEF     ?= $(BUILD)/flow/final/olingo_sre.def
+check-wide-def: final
+	@test -s $(WIDE_DEF) || { echo "check-wide-def: no $(WIDE_DEF)"; exit 1; }
+	@sum=$$(sha256sum $(WIDE_DEF) | cut -d' ' -f1); \
+	    if [ "$$sum" = "$(RELEASED_DEF)" ]; then echo "check-wide-def: $(WIDE_DEF) is release 1.3's (SHA-256 $$sum)"; \
+	    else echo "check-wide-def: $(WIDE_DEF) differs from release 1.3's (SHA-256 $$sum)"; exit 1; fi
+
+check-wide-def-bad: layout-sq
+	@if $(MAKE) --no-print-directory check-wide-def WIDE_DEF=$(BUILD)/flow_sq/final/olingo_sre.def; then \
+	    echo "check-wide-def-bad: the square DEF passed as the released one"; exit 1; \
+	else echo "check-wide-def-bad: the square DEF was told apart, as it must"; fi
+
+# The square layout in CI: built to GDS, its floorplan check with the bad
+# cases, and the sign-off's layout checks
+layout-sq:
+	$(SQUARE) final check-floorplan check-floorplan-bad
+
+ci-sq: layout-sq
+	$(SIGNOFF) run $(CONFIG_SQ) -j $(THREADS) --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/layout_sq
 
 # ------------------------------------------------------------------------------
 # Power report
@@ -185,6 +233,11 @@ POWER_BAD      = $(BUILD)/power_bad
 power-breakdown-1g5:
 	@$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(BUILD)/signoff/olingo_sre_1g5 \
 	    POWER_TEXT=$(BUILD)/power/power_breakdown_1g5.txt POWER_TSV=$(BUILD)/power/power_breakdown_1g5.tsv
+
+power-breakdown-sq:
+	@$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(BUILD)/signoff/olingo_sre_sq \
+	    POWER_NETLIST=$(BUILD)/flow_sq/final/olingo_sre.v \
+	    POWER_TEXT=$(BUILD)/power/power_breakdown_sq.txt POWER_TSV=$(BUILD)/power/power_breakdown_sq.tsv
 
 power-breakdown:
 	@mkdir -p $(dir $(POWER_TEXT)) $(dir $(POWER_TSV))
@@ -234,7 +287,7 @@ power-breakdown-bad:
 ci: check-generated case-compare case-compare-bad function bench-bad lanes1 final \
     check-floorplan check-floorplan-bad early \
     layout-checks handoff-ci check-physical check-physical-bad report-hold-step-bad equivalence equivalence-bad \
-    scan-sim scan-sim-bad xprop xprop-bad
+    scan-sim scan-sim-bad xprop xprop-bad check-wide-def ci-sq check-wide-def-bad
 	@echo "ci: $(words $^) passed, 0 failed"
 
 clean:
