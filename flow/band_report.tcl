@@ -165,7 +165,7 @@ foreach segment $segments {
 }
 
 puts ""
-puts "Units along the band (x from the core's west edge, 5th to 95th percentile of cells in the band)"
+puts "Units along the band (x in die coordinates, 5th to 95th percentile of cells in the band)"
 foreach unit $units {
     set total 0.0
     set in_channels 0.0
@@ -182,7 +182,7 @@ foreach unit $units {
         set count [llength $xs]
         set low  [lindex $xs [expr {int(0.05 * ($count - 1))}]]
         set high [lindex $xs [expr {int(0.95 * ($count - 1))}]]
-        set extent [format "x %5.1f to %5.1f" [expr {$low - $core_lx}] [expr {$high - $core_lx}]]
+        set extent [format "x %5.1f to %5.1f" $low $high]
     } else {
         set extent "not in the band"
     }
