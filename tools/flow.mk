@@ -58,7 +58,7 @@ flow_session = printf '%s\n' $(2) > $(FLOW_BUILD)/$(1).tcl && \
         check-physical check-physical-bad equivalence equivalence-bad handoff picture \
         report-place report-cts report-route report-hold report-hold-step report-hold-step-bad \
         report-hold-trace report-scan-enable report-scan-enable-bad report-paths report-classes \
-        report-input-loads report-band report-congestion flow-clean
+        report-input-loads report-band report-congestion picture-placed flow-clean
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -645,6 +645,15 @@ picture: final
 	@size=$$(stat -c %s $(FLOW_BUILD)/layout.png) && test $$size -lt 300000 || { echo "picture: over 300 kB"; exit 1; }
 	@cp $(FLOW_BUILD)/layout.png $(FLOW_PICTURE)
 	@echo "picture: $(FLOW_PICTURE), $$(stat -c %s $(FLOW_PICTURE)) bytes"
+
+# The placed layout, drawn the same way
+FLOW_PICTURE_PLACED ?= $(FLOW_ROOT)/doc/layout$(FLOW_SUFFIX)_placed.png
+picture-placed: place
+	@mkdir -p $(FLOW_LOGS)
+	@cd $(FLOW_ROOT) && $(FLOW_PYTHON) flow/picture.py $(FLOW_BUILD)/placed/olingo_sre.def $(FLOW_PICTURE_PLACED) 800 \
+	    $(FLOW_PICTURE_OPTIONS) > $(FLOW_LOGS)/picture_placed.log 2>&1 || \
+	    { grep -v '^Warning' $(FLOW_LOGS)/picture_placed.log | tail -10; exit 1; }
+	@echo "picture-placed: $(FLOW_PICTURE_PLACED), $$(stat -c %s $(FLOW_PICTURE_PLACED)) bytes"
 
 # ------------------------------------------------------------------------------
 # Hand-off view checks
