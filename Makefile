@@ -166,8 +166,9 @@ signoff-wide: final check-wide-def picture check-floorplan check-physical equiva
 # The square derivative: its layout, its own checks, its sign-off run and
 # its hand-off views and reports
 signoff-sq:
-	$(SQUARE) final picture check-floorplan check-floorplan-bad check-physical equivalence equivalence-bad \
-	    scan-sim xprop
+	$(SQUARE) final picture picture-placed check-floorplan check-floorplan-bad check-physical equivalence \
+	    equivalence-bad scan-sim xprop
+	$(MAKE) --no-print-directory check-wide-def-bad
 	$(SIGNOFF) run $(CONFIG_SQ) -j $(THREADS) --record --out $(BUILD)/signoff/olingo_sre_sq
 	$(MAKE) --no-print-directory signoff-sq-reports
 
@@ -195,7 +196,8 @@ release: signoff
 
 # The 2:1 layout stays as released in 1.3, so its final DEF must rebuild to
 # the released one. The bad case compares the square layout's DEF, which
-# must differ.
+# must differ. Both run in make signoff; CI leaves them out, because a
+# machine of another kind need not repeat the layout bit for bit.
 RELEASED_DEF ?= 37ded585dd5eb720baf9ebf7f89fe7ae0372c0111f465b590c47e0df6763f5c4
 WIDE_DEF     ?= $(BUILD)/flow/final/olingo_sre.def
 check-wide-def: final
@@ -287,7 +289,7 @@ power-breakdown-bad:
 ci: check-generated case-compare case-compare-bad function bench-bad lanes1 final \
     check-floorplan check-floorplan-bad early \
     layout-checks handoff-ci check-physical check-physical-bad report-hold-step-bad equivalence equivalence-bad \
-    scan-sim scan-sim-bad xprop xprop-bad check-wide-def ci-sq check-wide-def-bad
+    scan-sim scan-sim-bad xprop xprop-bad ci-sq
 	@echo "ci: $(words $^) passed, 0 failed"
 
 clean:
