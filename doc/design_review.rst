@@ -506,3 +506,86 @@ here as G8 to G11, since section 2's cases 8 to 11 are other cases.
        ``make check-generated``.
      - The power figures of both grades' sign-off runs in run 20, each at
        its own workload period.
+
+5. Review of the square derivative
+==================================
+
+Section 14 of the Olingo-SRE Architecture Plan, the square derivative, was
+reviewed against the requirements, the locked limits of ``olingo_sre_sq``
+and release 1.3's floorplan scripts, records and picture. The review
+numbers its cases 12 to 17; they are listed here as D12 to D17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D12
+     - A level that shares the 2:1 layout's ``[files]`` would judge the 2:1
+       DEF and pass, since its die also meets the area goal, and with one
+       build folder the last layout built would be judged by every level.
+     - Serious
+     - The 2:1 files moved to ``signoff/olingo_sre_wide.toml``, which only
+       the two 2:1 levels include. The square layout is the flow's square
+       variant with its own build folder, work area, results, hand-off
+       folder and picture, and ``signoff/olingo_sre_sq.toml`` names its
+       own netlist, DEF and GDS. Its floorplan check reads the DEF that
+       the level names.
+     - ``make check-floorplan-bad FLOW_OUTLINE=square``, whose first bad
+       case is the 2:1 final DEF (outline, macro plan, orientation and pin
+       spans fail), and ``make check-wide-def``, which compares the 2:1
+       final DEF with release 1.3's (runs 22 and 23).
+   * - D13
+     - Split macro rows filled the south edge with macros and put the
+       corner pins under a 256x64, far from the root buffer and port
+       cells.
+     - Serious
+     - The released stacks stand in one row flush north, and the band
+       below holds the logic, with the southwest corner in it.
+     - The floorplan check (rows, channels, macro plan, corner pins in the
+       band) and the own check's insertion and skew (run 22: 289.3 ps and
+       40.7 ps at SS).
+   * - D14
+     - The band is about 20% short for its units, so logic must go up the
+       channels, which also carry each SRAM pair's wiring and hold buffers.
+     - Serious
+     - The band is budgeted unit by unit from the synthesized areas, and
+       half of the lanes, part of the ramp generators and the occasion
+       buffer are assigned to the channels (block specification, section
+       8.1).
+     - ``make report-band`` and ``make report-congestion`` on layout 22a
+       (run 22, sections 2 and 3): about 3,440 um2 of logic in the
+       channels, no channel segment over 56% dense, and no region at the
+       router's capacity.
+   * - D15
+     - A macro row flush with the south core edge puts the SRAM pins half a
+       track off M4.
+     - Serious
+     - The single row flush north keeps the released alignment, and the
+       state memory stands one stack gap under A0's stack, its lower edge
+       on a track.
+     - The floorplan check ``sram_pin_tracks`` (3,387 SRAM pin centres on
+       M4 tracks) and its bad case, the state memory moved 0.024 um north.
+   * - D16
+     - With the new level in ``make signoff`` and ``make release`` from the
+       start, a listed miss of the derivative would take sign-off from the
+       2:1 levels too.
+     - Serious
+     - The level had its own target, ``make signoff-sq``, and joined
+       ``make signoff`` and ``make release`` once it passed (run 22).
+     - The README's statement of the signed-off commit and the release run
+       of all three levels.
+   * - D17
+     - Units laid along the band without regard to the channel mouths leave
+       nothing at the mouths for the bank multiplexers and capture
+       registers, and put occasion 0's queue where the correlator belongs.
+     - Serious
+     - The band table plans the west units around channel 0, each
+       occasion's logic in and under its own channel, and the east units
+       back as far as channel 1.
+     - The placed density by unit and segment of layout 22a (run 22,
+       section 2) and the band table in the block specification.

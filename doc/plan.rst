@@ -356,6 +356,89 @@ The placer also puts part of the lanes into the field, in the channels of
 occasions 1 and 2 and in the south band below them. The layout picture
 shows the cells by unit.
 
+8.1 Square derivative
+---------------------
+
+The same netlist is also laid out in a square die, for an SoC whose slot is
+as tall as it is wide. The 2:1 layout above stays the product, and the
+square one is signed off as a level of its own, ``olingo_sre_sq``, at the
+1.4 GHz targets. The square layout is the flow's square variant
+(``FLOW_OUTLINE=square``), built from a copy of release 1.3's synthesized
+netlist into ``build/flow_sq``. That netlist was built for 666 ps and
+gives the square layout's longer band wires some room at 714 ps. A new
+synthesis for 714 ps would have cost a second netlist, its own equivalence
+proof and a die sized from a different area, so it was not made.
+
+The die script takes the core as the root of the synthesized area over
+62%, with the same row rounding as the 2:1 outline. The 27,413 um2 of
+cells and macros give a core of 210.60 um square and a die of 212.76 um
+(45,267 um2) at 61.8% starting utilization. The derived sizes are given in
+the table below, in die coordinates.
+
+================================  ==============================================
+Item                              Value
+================================  ==============================================
+Die, core                         212.76 x 212.76 um, 210.60 x 210.60 um
+Macro row                         released stacks in one row flush north, from x 1.08 um
+Stack, channel                    16.72 x 126.48 um, 19.19 um (rows 17.03 um wide)
+Channel mouths                    x 17.8-37.0, 70.4-89.6, 123.1-142.3, 175.7-194.9 um
+Band                              210.60 x 83.04 um, y 1.08 to 84.12 um
+State memory                      MY at (1.08, 42.72) um, pins facing channel 0's mouth
+West and east pin spans           y 1.08-41.64 um and y 1.08-84.12 um
+Corner pins                       ``clk``, ``rst_n``, ``scan_en`` at x 3 to 5 um, M5
+================================  ==============================================
+
+The macro row keeps release 1.3's order and orientations, and its north
+edge keeps every SRAM pin centre on an M4 track. The width that eight stacks
+leave goes into the channels, since a strip under 14.04 um beside a macro
+gets no tap. The state memory does not fit in the row and stands one stack
+gap under A0's stack, so its lower edge is on a track too, and the band
+keeps a 40.6 um opening under it for the west pins and port registers. The
+ingress and ``scan_in`` pins lie on the west edge below the state memory,
+and both egress streams and ``scan_out`` on the east edge within the band,
+in the order of the 2:1 layout. The scan chains are stitched by location
+over the band and the channels as in section 10, and their pins are kept in
+their edge's span.
+
+The band is budgeted from release 1.3's synthesized unit areas at the
+densities of the 2:1 layout's placement, 50.6% in the west column and 47.6%
+in the east region. Each unit's band length is its area over 83.04 um of
+band at that density. The table below gives the budget, the place planned
+for each unit and the overflow assigned to the channels.
+
+=====================  ========  ===========  ====================================================
+Unit                   Area um2  Band length  Place planned
+=====================  ========  ===========  ====================================================
+Ingress                611.7     14.6 um      west edge under the state memory, x 1 to 30 um
+Drift tracker          285.2     6.8 um       mouth 0, facing the state memory's pins
+Delay correlator       1,155.9   27.5 um      x 25 to 57 um, between mouths 0 and 1
+Occasion buffer        1,757.1   (channels)   each occasion's share in its own channel and mouth
+Ramp generators        158.9     4.0 um       100 um2 in channel 2 high, the rest at mouth 1
+Lanes                  2,835.7   71.7 um      1,418 um2 in channels 1 to 3, the rest x 90 to 145 um
+Gram accumulator       939.9     23.8 um      x 110 to 180 um, under mouth 2 and east of it
+LDL, log2 and scorer   1,344.6   34.0 um      x 120 to 190 um, south part of the band
+Egress                 682.8     17.3 um      east edge and mouth 3, x 175 to 211 um
+=====================  ========  ===========  ====================================================
+
+Without overflow the west units take 48.9 um of band and the east units
+150.8 um, which with the state memory's column leaves no room at the
+mouths. Half of the lanes (1,418 um2) and 100 um2 of the ramp generators
+are therefore assigned to channels 1 to 3, about 240 um2 to each channel
+segment beside a 256x64 or a 256x128, as in release 1.3, and the occasion
+buffer's 1,757 um2 stay in the channels and mouths. That puts about
+3,280 um2 of logic in the four channels (8,670 um2 of rows). The east units
+left in the band then take about 113 um, from x 98 um, and the lanes reach
+back to channel 1.
+
+The first placement of the square layout (layout 22a, run 22), which was
+not guided by regions, matched the plan. The measured areas are given by
+``make report-band FLOW_OUTLINE=square`` and ``doc/layout_sq_placed.png``
+shows them. The occasion buffer put 1,738 of its 2,041 um2 in the
+channels and the lanes 1,537 of 2,846 um2, the correlator lay between
+x 28 and 69 um, the lanes between 87 and 182 um, and the densest band
+segment was the one between mouths 2 and 3 (63.6%, the scorer, lanes and
+Gram accumulator).
+
 9. Spare cells
 ==============
 

@@ -29,3 +29,18 @@ olingo_sre_1g5,setup_slack_ns,0.009699
 olingo_sre_1g5,synth_cells,65040
 olingo_sre_1g5,timed_endpoints,75109
 olingo_sre_1g5,wire_length_um,512307
+olingo_sre_sq,bench_cycles,12119
+olingo_sre_sq,bench_cycles_per_ue,1028
+olingo_sre_sq,cell_area_um2,11518.6
+olingo_sre_sq,core_area_um2,44352.4
+olingo_sre_sq,die_area_um2,45266.8
+olingo_sre_sq,excepted_endpoints,0
+olingo_sre_sq,exceptions,1
+olingo_sre_sq,hold_slack_ns,0.006952
+olingo_sre_sq,period_ns,0.714
+olingo_sre_sq,power_mw,151.696
+olingo_sre_sq,power_outside_macros_mw,51.7867
+olingo_sre_sq,setup_slack_ns,0.027559
+olingo_sre_sq,synth_cells,65040
+olingo_sre_sq,timed_endpoints,75103
+olingo_sre_sq,wire_length_um,475330
