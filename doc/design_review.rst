@@ -576,7 +576,8 @@ numbers its cases 12 to 17; they are listed here as D12 to D17.
        2:1 levels too.
      - Serious
      - The level had its own target, ``make signoff-sq``, and joined
-       ``make signoff`` and ``make release`` once it passed (run 22).
+       ``make signoff`` and ``make release`` once it passed (runs 22 and
+       23).
      - The README's statement of the signed-off commit and the release run
        of all three levels.
    * - D17

@@ -26,7 +26,8 @@ the 12-bit rounding (interface description, section 6.2). The SoC carries
 four instances, each serving the sounding of two 100 MHz carriers. The
 macro is placed in N or MX only, so that its west edge faces the channel
 estimator and its east edge the cluster that holds the downlink weight
-engine and the scheduler interface.
+engine and the scheduler interface. Section 6 describes the square
+derivative, a second layout of the same block.
 
 2. Pins
 =======
@@ -203,9 +204,16 @@ Inputs without setup arc              s_axis_tdata (31), scan_en   s_axis_tdata 
 The 31 bits of ``s_axis_tdata`` without a setup arc are bit 18 and bits
 16k to 16k + 2 for k from 6 to 15. They drive no cell in the layout. The
 functional constraints hold ``scan_en`` at 0, so it has no arc either. The
-largest input load is that of ``s_axis_tdata[17]``, 10.4 fF; in release
-1.2.1 it was 5.7 fF on ``s_axis_tdata[75]``. Why that pin's load grew with
-the new layout was not traced.
+largest input load is that of ``s_axis_tdata[17]``, 10.4 fF, of which
+9.9 fF is wire; in release 1.2.1 it was 5.7 fF on ``s_axis_tdata[75]``.
+The pin lies at y 11.5 um on the west edge, and its only load is a repair
+buffer 92.5 um away, at (51.1, 52.9) um, because placement pulled the two
+slot registers of bit 17 up to y 144 to 147 um beside the parser's
+handshake logic and the ``tvalid``, ``tlast`` and ``tready`` pins. Bits 17
+and 16 are the header's occasion field, which that logic compares, and
+bit 16 has the next largest load (6.9 fF). Every bit feeds the same two
+slot registers, so no bit has more fan-out than another. Section 6 gives
+the largest load of each interface for both layouts.
 
 3.2 Hand-off constraints
 ------------------------
@@ -262,3 +270,79 @@ the block stays within 3% of the supply with 2.5 mW in each 256x128 and
 1.5 mW in each 256x64 macro at 1.4 GHz, and with 2.68 and 1.61 mW at
 1.5 GHz (0.63% and 0.67% in run 20). The drop of the SoC grid above the block adds
 to it, so the SoC must allow for the block's share when it budgets its own.
+
+6. Square derivative
+====================
+
+``olingo_sre`` is also delivered in a square outline of 212.76 x 212.76 um
+(45,267 um2), for an SoC whose slot is as tall as it is wide, at the
+1.4 GHz grade only. It is a second layout of the same netlist, with the
+same function, ports, port order, pin edges, modes and budgets, signed off
+as the level ``olingo_sre_sq`` (run 23). ``make handoff FLOW_OUTLINE=square``
+writes its views into ``build/handoff_sq``: GDS, abstract LEF, netlist,
+SPEF, SS and FF Liberty models and the SDC of each mode and corner, under
+the same file names as the 2:1 views.
+
+The two outlines share the cell name ``olingo_sre``, because the locked
+testbench and the gate-level runs bind that name. They serve different
+SoCs, and one chip that holds both needs a renamed copy of one of them, in
+its GDS top cell, LEF macro, Liberty cell and netlist module alike.
+
+The pins lie on the same edges and in the same order as in the 2:1
+outline, within the band below the macro row, as the table below gives.
+
+=========================================  ============  ==============================
+Pins                                       Edge          Span
+=========================================  ============  ==============================
+``s_axis_*``, ``scan_in[15:0]``            west          y 1.1 to 41.6 um, below the
+                                                         state memory
+``m_axis_rpt_*``, ``m_axis_mat_*``,        east          y 1.1 to 84.1 um
+``scan_out[15:0]``
+``clk``, ``rst_n``, ``scan_en``            southwest     x 3 to 5 um on the south edge
+VDD, VSS                                   M7 straps     SoC power grid
+=========================================  ============  ==============================
+
+The port timing of the square layout's models at SS, in ps, is given in
+the table below, read as in section 3.1 (run 23).
+
+=========  ===============================  ================  =====  =========  ======  ======  ========
+Interface  Pins                             Check             Model  From mean  Limit   Margin  Sign-off
+=========  ===============================  ================  =====  =========  ======  ======  ========
+Ingress    s_axis_tdata, tvalid, tlast      setup             10.2   260.1      <= 408  +147.9  120.0
+Ingress    s_axis_tdata, tvalid, tlast      hold              192.7  -57.2      <= -8   +49.2   40.2
+Ingress    s_axis_tready                    clock to out      443.2  193.3      <= 408  +214.7  187.2
+Ingress    s_axis_tready                    min clock to out  418.8  168.9      >= 8    +160.9  178.3
+Matrix     m_axis_mat_tready                setup             4.2    254.2      <= 303  +48.8   27.6
+Matrix     m_axis_mat_tready                hold              172.5  -77.4      <= -8   +69.4   46.7
+Matrix     m_axis_mat_tdata, tvalid, tlast  clock to out      432.6  182.7      <= 303  +120.3  104.0
+Matrix     m_axis_mat_tdata, tvalid, tlast  min clock to out  349.7  99.8       >= 8    +91.8   117.1
+Report     m_axis_rpt_tready                setup             16.4   266.3      <= 338  +71.7   47.9
+Report     m_axis_rpt_tready                hold              176.9  -73.0      <= -8   +65.0   44.7
+Report     m_axis_rpt_tdata, tvalid         clock to out      467.1  217.2      <= 338  +120.8  110.0
+Report     m_axis_rpt_tdata, tvalid         min clock to out  368.3  118.4      >= 8    +110.4  133.6
+=========  ===============================  ================  =====  =========  ======  ======  ========
+
+At FF the ingress hold margin is the smallest, +17.5 ps from the models
+and +7.0 ps in sign-off. The square layout's clock insertion is shorter
+than the 2:1 layout's: 226.3 to 273.5 ps at SS in the models (249.9 ps
+taken as the mean) and 251.5 ps mean arrival in sign-off, against 280.5 ps.
+
+The largest input load of each interface, on sign-off's SS parasitics, is
+given below for both layouts (``make report-input-loads``).
+
+=============  ===============================  ===============================
+Interface      2:1 layout (run 20)              Square layout (run 23)
+=============  ===============================  ===============================
+Ingress        10.39 fF, ``s_axis_tdata[17]``   11.70 fF, ``s_axis_tdata[87]``
+Matrix         2.99 fF, ``m_axis_mat_tready``   1.54 fF, ``m_axis_mat_tready``
+Report         3.30 fF, ``m_axis_rpt_tready``   2.43 fF, ``m_axis_rpt_tready``
+Scan data      0.65 fF, ``scan_in[8]``          0.79 fF, ``scan_in[2]``
+Other          4.19 fF, ``scan_en``             6.71 fF, ``scan_en``
+=============  ===============================  ===============================
+
+The cause of the square layout's largest input load, on
+``s_axis_tdata[87]``, was not traced.
+
+The static drop within the square layout is 0.44% with the same SRAM
+power as the 1.4 GHz grade of the 2:1 layout, and ``scan_en`` reaches every
+scan enable pin within 472.5 ps at SS (run 23).

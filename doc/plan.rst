@@ -668,3 +668,6 @@ lanes' products, the LDL, the scorer, the Gram accumulator and both ready
 ports) closed by synthesis and layout for 666 ps without an RTL change
 (run 19). The RTL freeze is declared again at the release 1.3 commit,
 6e0b2f6.
+
+Release 1.4 changes no RTL. It adds the square layout of section 8.1 from
+the same synthesized netlist, and the freeze declared at 6e0b2f6 stands.

@@ -10,7 +10,7 @@ Olingo-SRE Run Table
 Each run that decided something is listed below with its record. Slack is
 at SS with 5% derate and 21 ps setup uncertainty, and hold is at FF. Cell
 area excludes fill. From run 18 on, slack is the 1.5 GHz grade's, at
-666 ps.
+666 ps, but for the square layout of runs 22 and 23, at 714 ps.
 
 ===  ===============  =======  =========  =============  ========  =========  ===  ========  ========
 Run  Purpose          Commit   Stage      WNS (ps)       TNS (ps)  Hold (ps)  DRC  Overflow  Area um2
@@ -53,6 +53,12 @@ Run  Purpose          Commit   Stage      WNS (ps)       TNS (ps)  Hold (ps)  DR
 19y  Skew bound 30    b29945e  cts        stopped        n/a       n/a        n/a  n/a       n/a
 20   Make signoff     ed7f643  sign-off   +9.7           0         +7.8       0    not read  11,654
 21   Release 1.3      6e0b2f6  release    +9.7           0         +7.8       0    not read  11,654
+22a  Square layout    45c9bf1  route      +16.8 (flow)   0         +1.2       0    0         n/a
+22b  Gate copies 40   45c9bf1  route      +17.6 (flow)   0         +5.4       0    not read  n/a
+22c  Gate copies 60   45c9bf1  route      +21.2 (flow)   0         +5.4       0    not read  n/a
+22d  SRAM clock leaf  45c9bf1  route      +22.7 (flow)   0         -4.6       0    not read  n/a
+22   Square sign-off  45c9bf1  sign-off   +27.6          0         +7.0       0    0         11,519
+23   signoff-sq       3137381  sign-off   +27.6          0         +7.0       0    0         11,519
 ===  ===============  =======  =========  =============  ========  =========  ===  ========  ========
 
 Area in runs 01 and 02 includes the 17,556 um2 of macros, and later runs
@@ -82,10 +88,21 @@ Layouts 19a to 19c and 19x were built to GDS; 19x was judged by the
 router's own extraction (flow) and gave 19a's layout, since the tree
 builder made no gate copy, and 19y was stopped after its clock tree, whose
 latency (373.6 to 390.9 ps) was already later than 19a's.
+Layouts 22a to 22d are the square derivative's, built on the working tree
+of the changes that commits 970b446 to 45c9bf1 then committed, and judged
+at placement, global route and on the layout tool's own extraction (flow,
+also for hold); run 22 is the sign-off run of 22a without ``--record``, and
+run 23 the ``make signoff-sq`` of the same layout, which recorded the
+square level's row in ``signoff.csv``. 22b and 22c copied the clock gates
+by region, 22d also hung the SRAM clock buffers lower; none was kept.
+
 ``eco_spares.tsv`` (which spare serves which function, and where) and
 ``eco_shapes.tsv`` (changed shapes by layer) are release 1.2.1's, written
 by ``make eco`` at commit 9059972 through its ``flow/eco_assign.py`` and
 ``flow/eco_shapes.py``.
+
+``power_release_1_4_sq.txt`` gives the workload power of the square
+layout at 1.4 GHz, from the sign-off run of run 23.
 
 ``power_release_1_3.txt`` and ``power_release_1_3_1g5.txt`` give the
 workload power of release 1.3's layout at 1.4 and 1.5 GHz, from the two
