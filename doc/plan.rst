@@ -365,9 +365,14 @@ square one is signed off as a level of its own, ``olingo_sre_sq``, at the
 1.4 GHz targets. The square layout is the flow's square variant
 (``FLOW_OUTLINE=square``), built from a copy of release 1.3's synthesized
 netlist into ``build/flow_sq``. That netlist was built for 666 ps and
-gives the square layout's longer band wires some room at 714 ps. A new
-synthesis for 714 ps would have cost a second netlist, its own equivalence
-proof and a die sized from a different area, so it was not made.
+gives the square layout's longer band wires some room at 714 ps. It has
+65,040 cells and 9,857 um2 of standard cells (27,413 um2 with the
+macros), and laid out square it gave +27.6 ps of setup slack at 714 ps,
+11,519 um2 of standard cells after layout and 51.79 mW outside the SRAMs
+at the workload (run 23). A new synthesis for 714 ps would have cost a
+second netlist, its own equivalence proof and a die sized from a different
+area, and the release 1.3 netlist met every target, so it was not made and
+its figures were not measured.
 
 The die script takes the core as the root of the synthesized area over
 62%, with the same row rounding as the 2:1 outline. The 27,413 um2 of

@@ -74,7 +74,9 @@ between mouths 2 and 3, where the scorer, the Gram accumulator and the
 lanes meet.
 
 ``make report-congestion FLOW_OUTLINE=square`` maps the global-route
-guides. The usage of the tracks, mean and 95th percentile per gcell, is
+guides, and ``22-congestion-sq.png`` beside this record is its map of
+layout 22a (``build/flow_sq/congestion.png`` of run 23, which read the
+same layout). The usage of the tracks, mean and 95th percentile per gcell, is
 highest in the band between mouths 2 and 3 and in mouth 2 (M2 44 and
 87%, M3 48 and 88%, M4 42 and 75%), where the read words of channels 2
 and 3 run out to the lanes beside the scorer's logic. The channels carry
