@@ -165,7 +165,7 @@ Hold, func, FF and SS              +7.8 ps, +22.0 ps        +7.0 ps, +22.4 ps
 Setup, shift, SS                   +1,828.3 ps              +1,823.7 ps
 Clock latency, skew (sign-off)     280.5 ps, 38.0 ps        251.5 ps, 35.3 ps
 Insertion, skew, SS (own check)    322.9 ps, 44.9 ps        289.3 ps, 40.7 ps
-Port register skew                 14.3 ps                  22.6 ps
+Port register skew, func, SS       14.3 ps                  19.8 ps
 SLVT share (own check)             29.9%                    25.5%
 Standard-cell area                 11,654 um2               11,519 um2
 Die                                300.24 x 150.12 um       212.76 x 212.76 um
@@ -182,7 +182,7 @@ Run 20's hold buffers are counted on its 666 ps layout, and its setup
 slack at 714 ps is that layout's; the square layout was built for 714 ps
 and has 30 ps less. Its insertion is 33.6 ps shorter, as the plan
 expected from the shorter distances to the farthest registers and SRAM
-clock pins. The port registers spread 22.6 ps from the mean arrival
+clock pins. The port registers spread 19.8 ps from the mean arrival
 against 30 ps, more than in the 2:1 layout; the cause was not traced.
 
 Not run here: the hand-off views, the scan shift and four-state

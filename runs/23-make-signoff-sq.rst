@@ -44,7 +44,7 @@ Worst output port path by interface    285, 390, 355 ps            s_axis_tready
                                                                    +110.0 ps
 Clock insertion, skew, SS (own)        380 ps, 60 ps               289.3 ps, 40.7 ps
 Clock latency, skew (sign-off)         none                        251.5 ps, 35.3 ps
-Port registers from the mean           within 30 ps                22.6 ps
+Port registers from the mean, func SS  within 30 ps                19.8 ps
 SLVT share (own check)                 at most 32%                 25.5%
 Scan enable tree, SS                   at most 500 ps              472.5 ps, 785 cells
 Static IR drop, worst rail             3%                          0.44%
