@@ -59,6 +59,7 @@ Run  Purpose          Commit   Stage      WNS (ps)       TNS (ps)  Hold (ps)  DR
 22d  SRAM clock leaf  45c9bf1  route      +22.7 (flow)   0         -4.6       0    not read  n/a
 22   Square sign-off  45c9bf1  sign-off   +27.6          0         +7.0       0    0         11,519
 23   signoff-sq       3137381  sign-off   +27.6          0         +7.0       0    0         11,519
+24   Release 1.4      a4242f3  release    +9.7 / +27.6   0         +7.8/+7.0  0    0         11,654 / 11,519
 ===  ===============  =======  =========  =============  ========  =========  ===  ========  ========
 
 Area in runs 01 and 02 includes the 17,556 um2 of macros, and later runs
@@ -95,6 +96,8 @@ also for hold); run 22 is the sign-off run of 22a without ``--record``, and
 run 23 the ``make signoff-sq`` of the same layout, which recorded the
 square level's row in ``signoff.csv``. 22b and 22c copied the clock gates
 by region, 22d also hung the SRAM clock buffers lower; none was kept.
+Run 24, the release run of a4242f3, gives the 2:1 layout's slack at
+666 ps and the square layout's at 714 ps, each layout's hold and area.
 
 ``eco_spares.tsv`` (which spare serves which function, and where) and
 ``eco_shapes.tsv`` (changed shapes by layer) are release 1.2.1's, written
