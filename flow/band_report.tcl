@@ -17,12 +17,9 @@ if {[dict get $plan outline] ne "square"} {
 }
 
 # Macros must stand where the plan puts them, or the segments mean nothing.
-dict for {name place} [dict get $plan macros] {
-    lassign $place x y
-    lassign [[$block findInst $name] getLocation] placed_x placed_y
-    if {abs($placed_x - round($x * $dbu)) > 1 || abs($placed_y - round($y * $dbu)) > 1} {
-        error "band report: $name is not at its planned place"
-    }
+set misplaced [floorplan_misplaced $block $plan]
+if {[llength $misplaced]} {
+    error "band report: [llength $misplaced] macros away from the plan, first: [lindex $misplaced 0]"
 }
 
 # ------------------------------------------------------------------------------

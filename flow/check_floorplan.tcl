@@ -174,17 +174,7 @@ check sram_pin_tracks {
 # one stack gap under A0's stack.
 if {$outline eq "square"} {
     check macro_plan {
-        set faults {}
-        dict for {name place} [dict get $plan macros] {
-            lassign $place x y orientation
-            set inst [$block findInst $name]
-            lassign [$inst getLocation] placed_x placed_y
-            if {abs($placed_x - round($x * $dbu)) > 1 || abs($placed_y - round($y * $dbu)) > 1 || [$inst getOrient] ne $orientation} {
-                lappend faults [format "%s at %.3f %.3f %s, planned %.3f %.3f %s" $name \
-                    [um $placed_x] [um $placed_y] [$inst getOrient] $x $y $orientation]
-            }
-        }
-        list $faults "17 macros at their planned places, channels of [format %.2f [expr {[lindex [dict get $plan channels] 0 1] - [lindex [dict get $plan channels] 0 0]}]] um"
+        list [floorplan_misplaced $block $plan] "17 macros at their planned places, channels of [format %.2f [expr {[lindex [dict get $plan channels] 0 1] - [lindex [dict get $plan channels] 0 0]}]] um"
     }
 }
 
@@ -256,6 +246,7 @@ check rows {
     set band_rows 0
     set band_top [expr {round([lindex [dict get $plan band] 1] * $dbu)}]
     set state_box [[lindex [lmap inst $macros { if {![regexp {u_state_ram} [$inst getName]]} continue; set inst }] 0] getBBox]
+    set keepout [expr {round($::floorplan_keepout * $dbu)}]
     foreach row [$block getRows] {
         set box [$row getBBox]
         incr count
@@ -264,7 +255,6 @@ check rows {
         }
         if {$outline eq "square" && [$box yMax] <= $band_top} {
             incr band_rows
-            set keepout [expr {round($::floorplan_keepout * $dbu)}]
             set beside_state [expr {[$box yMax] > [$state_box yMin] - $keepout && [$box yMin] < [$state_box yMax] + $keepout}]
             if {!$beside_state && ([$box xMin] != [$core xMin] || [$box xMax] != [$core xMax])} {
                 lappend faults "band row [$row getName] spans [um [$box xMin]] to [um [$box xMax]] um"
@@ -345,22 +335,8 @@ check pin_spans {
 # edge the report stream below the matrix stream.
 check pin_order {
     set faults {}
-    foreach {side patterns} {
-        west {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tready}
-        east {m_axis_rpt_tdata* m_axis_rpt_tvalid m_axis_rpt_tready
-              m_axis_mat_tdata* m_axis_mat_tvalid m_axis_mat_tlast m_axis_mat_tready}
-    } {
-        set expected {}
-        foreach pattern $patterns {
-            set found [lsort -dictionary [lmap bterm [$block getBTerms] {
-                if {![string match $pattern [$bterm getName]]} continue
-                $bterm getName
-            }]]
-            if {![llength $found]} {
-                lappend faults "no port matches $pattern"
-            }
-            lappend expected {*}$found
-        }
+    foreach {side patterns} [list west $::floorplan_west_ports east $::floorplan_east_ports] {
+        set expected [floorplan_ports $block $patterns]
         set placed [lmap name $expected { list $name [lindex [pin_place [$block findBTerm $name]] 1] }]
         set order [lmap entry [lsort -integer -index 1 $placed] { lindex $entry 0 }]
         for {set index 0} {$index < [llength $expected]} {incr index} {

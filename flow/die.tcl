@@ -3,6 +3,8 @@
 # Die and core outline from the synthesized area
 # ==============================================================================
 
+source [file join [file dirname [info script]] floorplan_plan.tcl]
+
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$tech getDbUnitsPerMicron]
@@ -35,10 +37,7 @@ set margin      1.080
 # margin inside it. Solving (2h - 2m)(h - 2m) = A for the die height h gives
 # the core area A at the target utilization. The square die's core is the
 # root of A.
-set outline [expr {[info exists ::env(FLOORPLAN_OUTLINE)] ? $::env(FLOORPLAN_OUTLINE) : "wide"}]
-if {$outline ni {wide square}} {
-    error "die: unknown outline $outline"
-}
+set outline [floorplan_outline]
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 if {$outline eq "square"} {
     set die_height [expr {sqrt($core_target) + 2.0 * $margin}]

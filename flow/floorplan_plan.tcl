@@ -22,12 +22,50 @@ set ::floorplan_site_width  0.054
 # upper one.
 set ::floorplan_stack_gap   0.480
 
+# Stream pins of each side edge, south to north
+set ::floorplan_west_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tready}
+set ::floorplan_east_ports {m_axis_rpt_tdata* m_axis_rpt_tvalid m_axis_rpt_tready
+                            m_axis_mat_tdata* m_axis_mat_tvalid m_axis_mat_tlast m_axis_mat_tready}
+
 # ------------------------------------------------------------------------------
 # Plan
 # ------------------------------------------------------------------------------
 
 proc floorplan_snap {value step} {
     expr {ceil($value / $step - 1e-6) * $step}
+}
+
+# Port names matching each pattern in turn, each group in dictionary order
+proc floorplan_ports {block patterns} {
+    set ports {}
+    foreach pattern $patterns {
+        set found [lsort -dictionary [lmap bterm [$block getBTerms] {
+            set name [$bterm getName]
+            if {![string match $pattern $name]} continue
+            set name
+        }]]
+        if {![llength $found]} {
+            error "floorplan: no port matches $pattern"
+        }
+        lappend ports {*}$found
+    }
+    return $ports
+}
+
+# Macros away from their place in a plan, one line each
+proc floorplan_misplaced {block plan} {
+    set dbu [[$block getTech] getDbUnitsPerMicron]
+    set faults {}
+    dict for {name place} [dict get $plan macros] {
+        lassign $place x y orientation
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] placed_x placed_y
+        if {abs($placed_x - round($x * $dbu)) > 1 || abs($placed_y - round($y * $dbu)) > 1 || [$inst getOrient] ne $orientation} {
+            lappend faults [format "%s at %.3f %.3f %s, planned %.3f %.3f %s" $name \
+                [expr {double($placed_x) / $dbu}] [expr {double($placed_y) / $dbu}] [$inst getOrient] $x $y $orientation]
+        }
+    }
+    return $faults
 }
 
 # The 2:1 outline of the specification, or the square derivative

@@ -38,22 +38,6 @@ foreach side {west east} {
 }
 set corner_tracks [lmap x [$corner_grid getGridX] { expr {double($x) / $dbu} }]
 
-proc ports_named {block patterns} {
-    set ports {}
-    foreach pattern $patterns {
-        set found [lsort -dictionary [lmap bterm [$block getBTerms] {
-            set name [$bterm getName]
-            if {![string match $pattern $name]} continue
-            set name
-        }]]
-        if {![llength $found]} {
-            error "pins: no port matches $pattern"
-        }
-        lappend ports {*}$found
-    }
-    return $ports
-}
-
 # ------------------------------------------------------------------------------
 # Track choice
 # ------------------------------------------------------------------------------
@@ -112,7 +96,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set taken [claim_track $tracks $taken $y]
     place_pin -pin_name "scan_in\[$chain\]" -layer $side_layer -location [list 0 $y] -force_to_die_boundary
 }
-spread_pins [ports_named $block {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tready}] \
+spread_pins [floorplan_ports $block $::floorplan_west_ports] \
     $tracks $taken $side_layer 0
 
 # ------------------------------------------------------------------------------
@@ -127,8 +111,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set taken [claim_track $tracks $taken $y]
     place_pin -pin_name $port -layer $side_layer -location [list $die_width $y] -force_to_die_boundary
 }
-spread_pins [ports_named $block {m_axis_rpt_tdata* m_axis_rpt_tvalid m_axis_rpt_tready \
-                                 m_axis_mat_tdata* m_axis_mat_tvalid m_axis_mat_tlast m_axis_mat_tready}] \
+spread_pins [floorplan_ports $block $::floorplan_east_ports] \
     $tracks $taken $side_layer $die_width
 
 # ------------------------------------------------------------------------------
