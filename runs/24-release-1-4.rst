@@ -28,7 +28,11 @@ The 2:1 final DEF came out as release 1.3's (SHA-256 ``37ded585...``,
 committed one. Its three pictures hold the same pixels as the committed
 ones; their PNG files differ in metadata chunks (``pHYs`` and the text
 chunk's encoding), because the clone drew them with the ``klayout`` module
-of the plain ``python3``. Commits after a4242f3 change documents only.
+of the plain ``python3``. Commits after a4242f3 change documents, but for
+5c87352, which merges repeated code of the floorplan scripts (the port
+lists, the test of macros at their planned places and the outline reader)
+and changes no layout: both layouts rebuilt from it to the same final
+DEFs, and the floorplan checks passed with every bad case failing.
 The hand-off views of release 1.4 are those that ``make handoff`` writes
 from a4242f3: ``build/handoff`` for the 2:1 layout at both grades and
 ``build/handoff_sq`` for the square layout.
