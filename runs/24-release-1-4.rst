@@ -118,4 +118,6 @@ State memory           beside A0's stack, N,          under A0's stack, MY, at
 ``.ci/run`` on a clean clone of commit 3137381, whose code, scripts and
 constraints are those of a4242f3, with an empty home folder, passed its 22
 targets in 2,151 s, with 7.3 GB in its largest process. It built both
-layouts to GDS and ran the layout checks of all three levels.
+layouts to GDS and ran the layout checks of all three levels. The same
+run on a clean clone of 5c87352, after the floorplan scripts' refactor,
+passed its 22 targets in 2,182 s, with 7.3 GB in its largest process.
