@@ -101,3 +101,10 @@ max    = 1028
 [[goal]]
 figure = "die_area_um2"
 max    = 46600
+
+# The specified 2:1 outline, width over height
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.99
+max    = 2.01

@@ -107,6 +107,13 @@ max    = 1028
 figure = "die_area_um2"
 max    = 46600
 
+# The specified 2:1 outline, width over height
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.99
+max    = 2.01
+
 # Workload power outside the SRAM macros: the 1.4 GHz grade's 58.1 mW
 # times 1.5 / 1.4
 [[goal]]

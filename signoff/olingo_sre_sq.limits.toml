@@ -107,6 +107,13 @@ max    = 1028
 figure = "die_area_um2"
 max    = 46600
 
+# The square outline of the derivative, width over height
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 0.99
+max    = 1.01
+
 # Workload power outside the SRAM macros, as for olingo_sre at 1.4 GHz
 [[goal]]
 figure = "power_outside_macros_mw"
