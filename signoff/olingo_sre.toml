@@ -3,7 +3,7 @@
 # Sign-off configuration of the olingo_sre block
 # ==============================================================================
 
-include = ["signoff/olingo_sre.limits.toml", "signoff/olingo_sre_common.toml", "signoff/olingo_sre_wide.toml"]
+include = ["signoff/olingo_sre.limits.toml", "signoff/olingo_sre_macros.toml", "signoff/olingo_sre_common.toml", "signoff/olingo_sre_wide.toml"]
 design  = "design.json"
 patience = 3
 

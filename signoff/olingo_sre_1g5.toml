@@ -3,7 +3,7 @@
 # Sign-off configuration of the 1.5 GHz grade of the olingo_sre block
 # ==============================================================================
 
-include = ["signoff/olingo_sre_1g5.limits.toml", "signoff/olingo_sre_common.toml", "signoff/olingo_sre_wide.toml"]
+include = ["signoff/olingo_sre_1g5.limits.toml", "signoff/olingo_sre_macros.toml", "signoff/olingo_sre_common.toml", "signoff/olingo_sre_wide.toml"]
 design  = "design_1g5.json"
 patience = 3
 

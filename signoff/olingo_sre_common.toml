@@ -3,21 +3,9 @@
 # Sign-off configuration shared by every level of olingo_sre
 # ==============================================================================
 
-# Every level of the block shares its macros, scan and structure. Each
-# level's own file adds its limits, design file and modes, and the files of
-# the layout that it judges.
-
-# ------------------------------------------------------------------------------
-# Macros, with the project's own simulation models
-# ------------------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeram_256x128"
-model = ["sim/fakeram_256x128.v"]
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["sim/fakeram_256x64.v"]
+# Every level of the block shares its scan and structure. Each level's own
+# files add its limits, design file, macros and modes, and the files of the
+# layout that it judges.
 
 # ------------------------------------------------------------------------------
 # Scan

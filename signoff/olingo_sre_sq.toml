@@ -3,7 +3,7 @@
 # Sign-off configuration of the square derivative
 # ==============================================================================
 
-include = ["signoff/olingo_sre_sq.limits.toml", "signoff/olingo_sre_common.toml"]
+include = ["signoff/olingo_sre_sq.limits.toml", "signoff/olingo_sre_macros.toml", "signoff/olingo_sre_common.toml"]
 design  = "design.json"
 patience = 3
 
