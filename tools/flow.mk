@@ -7,19 +7,36 @@ SHELL        := /bin/bash
 FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_THREADS ?= 8
 
-# The 2:1 layout (wide) and the square derivative (square) are variants of
-# one flow, each with its own build folder, work area and results.
-FLOW_OUTLINE ?= wide
-ifeq ($(FLOW_OUTLINE),wide)
+# The 2:1 layout (wide), the square derivative (square) and the single-macro
+# derivative (FLOW_MEMORIES=m64, in the 2:1 outline) are variants of one
+# flow, each with its own design file, build folder, work area and results.
+FLOW_OUTLINE  ?= wide
+FLOW_MEMORIES ?= released
+ifeq ($(FLOW_MEMORIES),m64)
+ifneq ($(FLOW_OUTLINE),wide)
+$(error FLOW_MEMORIES=m64 is built in the wide outline only, not $(FLOW_OUTLINE))
+endif
+FLOW_VARIANT = m64
+FLOW_SUFFIX  = _m64
+FLOW_DESIGN  = design_m64.json
+else ifneq ($(FLOW_MEMORIES),released)
+$(error FLOW_MEMORIES must be released or m64, not $(FLOW_MEMORIES))
+else ifeq ($(FLOW_OUTLINE),wide)
 FLOW_VARIANT = base
 FLOW_SUFFIX  =
+FLOW_DESIGN  = design.json
 else ifeq ($(FLOW_OUTLINE),square)
 FLOW_VARIANT = sq
 FLOW_SUFFIX  = _sq
+FLOW_DESIGN  = design.json
 else
 $(error FLOW_OUTLINE must be wide or square, not $(FLOW_OUTLINE))
 endif
-export FLOORPLAN_OUTLINE := $(FLOW_OUTLINE)
+export FLOORPLAN_OUTLINE  := $(FLOW_OUTLINE)
+export FLOORPLAN_MEMORIES := $(FLOW_MEMORIES)
+
+# The sign-off configuration of the layout's 1.4 GHz level
+FLOW_LEVEL_TOML = signoff/olingo_sre$(FLOW_SUFFIX).toml
 FLOW_BUILD   ?= $(FLOW_ROOT)/build/flow$(FLOW_SUFFIX)
 
 # The sign-off run of the layout's 1.4 GHz level, whose parasitics and
@@ -34,7 +51,7 @@ FLOW_STAGE   = sh $(FLOW_ROOT)/flow/stage.sh
 FLOW_SDC     = $(FLOW_ROOT)/constraints/olingo_sre_flow.sdc
 FLOW_SDCS    = $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
 FLOW_CONFIG  = $(FLOW_ROOT)/flow/config.mk
-FLOW_RTL     = $(shell cd $(FLOW_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_RTL     = $(shell cd $(FLOW_ROOT) && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_DESIGN))
 
 FLOW_WORK    = $(FLOW_BUILD)/orfs
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/olingo_sre/$(FLOW_VARIANT)
@@ -65,17 +82,19 @@ flow_session = printf '%s\n' $(2) > $(FLOW_BUILD)/$(1).tcl && \
 # ------------------------------------------------------------------------------
 
 # The square derivative takes a copy of the 2:1 layout's synthesized netlist.
+# The single-macro derivative is synthesized from its own design file by the
+# same script and settings.
 FLOW_WIDE_BUILD = $(FLOW_ROOT)/build/flow
 
 synth:
 	@mkdir -p $(FLOW_BUILD)/synth $(FLOW_RESULTS)
-ifeq ($(FLOW_OUTLINE),wide)
+ifneq ($(FLOW_VARIANT),sq)
 	@cd $(FLOW_ROOT) && $(FLOW_STAGE) synth $(FLOW_BUILD) $(FLOW_BUILD)/synth/olingo_sre.v \
-	    design.json $(FLOW_RTL) tools/synth.tcl $(FLOW_SDCS) -- \
+	    $(FLOW_DESIGN) $(FLOW_RTL) tools/synth.tcl $(FLOW_SDCS) -- \
 	    sh -c '$(FLOW_SYNTH_TOOL) tools/synth.tcl $(FLOW_BUILD)/synth $(FLOW_SDC) $(FLOW_RTL) \
 	        > $(FLOW_LOGS)/synth.log 2>&1 || { tail -20 $(FLOW_LOGS)/synth.log; exit 1; }'
 else
-	@$(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk synth FLOW_OUTLINE=wide FLOW_BUILD=$(FLOW_WIDE_BUILD)
+	@$(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk synth FLOW_OUTLINE=wide FLOW_MEMORIES=released FLOW_BUILD=$(FLOW_WIDE_BUILD)
 	@cd $(FLOW_ROOT) && $(FLOW_STAGE) synth $(FLOW_BUILD) $(FLOW_BUILD)/synth/olingo_sre.v \
 	    $(FLOW_WIDE_BUILD)/synth/olingo_sre.v -- \
 	    sh -c 'rm -rf $(FLOW_BUILD)/synth && cp -r $(FLOW_WIDE_BUILD)/synth $(FLOW_BUILD)/synth'
@@ -334,38 +353,49 @@ report-hold-trace: final
 	    "source flow/hold_trace.tcl") || { tail -20 $(FLOW_BUILD)/hold_trace.txt; exit 1; }
 	@sed -n '/^Functional chains/,$$p' $(FLOW_BUILD)/hold_trace.txt
 
-ifeq ($(FLOW_OUTLINE),square)
+ifneq ($(FLOW_VARIANT),base)
 
-# The square level's DEF, as its sign-off configuration names it, read with
-# the kit's LEFs
+# The derivative level's DEF, as its sign-off configuration names it, read
+# with the kit's LEFs
 FLOW_LEF_DIR   = $(FLOW_HOME)/platforms/asap7/lef
 FLOW_LEFS      = $(FLOW_LEF_DIR)/asap7_tech_1x_201209.lef \
                  $(foreach vt,L R SL,$(FLOW_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                  $(FLOW_LEF_DIR)/fakeram_256x128.lef $(FLOW_LEF_DIR)/fakeram_256x64.lef
 FLOW_LEVEL_DEF = $(shell cd $(FLOW_ROOT) && python3 -c 'import sys, tomllib; \
-                     print(tomllib.load(open(sys.argv[1], "rb"))["files"]["def"])' signoff/olingo_sre_sq.toml)
+                     print(tomllib.load(open(sys.argv[1], "rb"))["files"]["def"])' $(FLOW_LEVEL_TOML))
 flow_read_def  = $(foreach lef,$(FLOW_LEFS),"read_lef $(lef)") "read_def $(1)"
 
 check-floorplan: final
-	@test -n "$(FLOW_LEVEL_DEF)" || { echo "check-floorplan: signoff/olingo_sre_sq.toml names no DEF"; exit 1; }
+	@test -n "$(FLOW_LEVEL_DEF)" || { echo "check-floorplan: $(FLOW_LEVEL_TOML) names no DEF"; exit 1; }
 	@cd $(FLOW_ROOT) && $(call flow_session,check_floorplan,$(call flow_read_def,$(FLOW_LEVEL_DEF)) \
 	    "source flow/check_floorplan.tcl"); \
 	    echo "check-floorplan: $(FLOW_LEVEL_DEF)"; \
 	    grep -E "^(PASS|FAIL|CHECK)" $(FLOW_BUILD)/check_floorplan.txt; \
 	    grep -q "^CHECK PASS" $(FLOW_BUILD)/check_floorplan.txt
 
-# The same check on the 2:1 layout's final DEF, and on the square one with
-# the state memory half a track high and with one half B stack turned to MY.
-# Each must fail on its own item.
+# The same check on the 2:1 layout's final DEF and on damaged copies of the
+# level's own DEF. The square layout's copies have the state memory half a
+# track high and one half B stack turned to MY; the single-macro layout's
+# have the two upper macros of one stack swapped and its middle macro half a
+# track high. Each must fail on its own item.
+ifeq ($(FLOW_VARIANT),sq)
+FLOW_FLOORPLAN_FAULTS = wide:outline: \
+                        off_track:sram_pin_tracks:floorplan_state_ram_off_track.tcl \
+                        flipped:macro_orientation:floorplan_flipped_macro.tcl
+else
+FLOW_FLOORPLAN_FAULTS = wide:macro_count: \
+                        swapped:macro_plan:floorplan_stack_swapped.tcl \
+                        off_track:sram_pin_tracks:floorplan_middle_macro_off_track.tcl
+endif
+
 check-floorplan-bad: final
-	@$(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk final FLOW_OUTLINE=wide FLOW_BUILD=$(FLOW_WIDE_BUILD)
+	@$(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk final FLOW_OUTLINE=wide FLOW_MEMORIES=released \
+	    FLOW_BUILD=$(FLOW_WIDE_BUILD)
 	@mkdir -p $(FLOW_BUILD)/check_floorplan_bad
-	@cd $(FLOW_ROOT) && for fault in wide off_track flipped; do \
-	    case $$fault in \
-	        wide)      def=$(FLOW_WIDE_BUILD)/final/olingo_sre.def; fault_case=""; item=outline ;; \
-	        off_track) def=$(FLOW_LEVEL_DEF); fault_case="source tests/cases/floorplan_state_ram_off_track.tcl"; item=sram_pin_tracks ;; \
-	        flipped)   def=$(FLOW_LEVEL_DEF); fault_case="source tests/cases/floorplan_flipped_macro.tcl"; item=macro_orientation ;; \
-	    esac; \
+	@cd $(FLOW_ROOT) && for entry in $(FLOW_FLOORPLAN_FAULTS); do \
+	    IFS=: read -r fault item case_file <<< "$$entry"; \
+	    if [ $$fault = wide ]; then def=$(FLOW_WIDE_BUILD)/final/olingo_sre.def; fault_case=""; \
+	    else def=$(FLOW_LEVEL_DEF); fault_case="source tests/cases/$$case_file"; fi; \
 	    $(call flow_session,check_floorplan_bad/$$fault,$(call flow_read_def,$$def) "$$fault_case" \
 	        "source flow/check_floorplan.tcl"); \
 	    echo "$$fault fault:"; grep -E "^(Case|FAIL|CHECK)" $(FLOW_BUILD)/check_floorplan_bad/$$fault.txt; \
