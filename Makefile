@@ -26,10 +26,18 @@ CONFIG_SQ := signoff/olingo_sre_sq.toml
 SQUARE     = $(MAKE) --no-print-directory FLOW_OUTLINE=square \
              SIM_NETLIST=$(abspath $(BUILD))/flow_sq/final/olingo_sre.v SIM_BUILD=$(abspath $(BUILD))/sim3_sq
 
+# The single-macro derivative is the released RTL with the bank wrapper of
+# two 256x64 macros, synthesized and laid out in the 2:1 outline by the
+# flow's m64 variant and signed off under signoff/olingo_sre_m64.toml.
+CONFIG_M64 := signoff/olingo_sre_m64.toml
+M64         = $(MAKE) --no-print-directory FLOW_MEMORIES=m64 DESIGN_JSON=design_m64.json \
+              SIM_NETLIST=$(abspath $(BUILD))/flow_m64/final/olingo_sre.v SIM_BUILD=$(abspath $(BUILD))/sim3_m64
+
 .PHONY: all tables cases check-generated case-reference case-compare case-compare-bad bench bench-bad \
         lanes1 function layout-checks early handoff-views handoff-ci ci signoff release power-breakdown \
         power-breakdown-1g5 power-breakdown-sq power-breakdown-bad layout-sq ci-sq signoff-wide signoff-sq \
-        signoff-sq-reports check-wide-def check-wide-def-bad clean
+        signoff-sq-reports check-wide-def check-wide-def-bad check-square-def check-square-def-bad \
+        function-m64 layout-m64 ci-m64 signoff-m64 signoff-m64-reports power-breakdown-m64 clean
 
 all: ci
 
@@ -139,6 +147,11 @@ function:
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage \
 	    --out $(BUILD)/signoff/function
 
+# The same on the single-macro derivative's RTL and design file
+function-m64:
+	$(SIGNOFF) run $(CONFIG_M64) -j $(THREADS) --only lock,design,bench,mutants,coverage \
+	    --out $(BUILD)/signoff/function_m64
+
 # Constraints and taps on the placed design
 early: place
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $(BUILD)/flow/placed/olingo_sre.def \
@@ -189,6 +202,19 @@ handoff-ci: layout-checks
 	    FLOW_SIGNOFF_REPORT_1G5=$(abspath $(BUILD))/signoff/layout_1g5/report.json \
 	    FLOW_SIGNOFF=$(abspath $(BUILD))/signoff/layout
 
+# The single-macro derivative: its synthesis and layout, its own checks,
+# its sign-off run and its hand-off views and reports
+signoff-m64:
+	$(M64) final picture picture-placed check-floorplan check-floorplan-bad check-physical equivalence \
+	    scan-sim xprop
+	$(SIGNOFF) run $(CONFIG_M64) -j $(THREADS) --record --out $(BUILD)/signoff/olingo_sre_m64
+	$(MAKE) --no-print-directory signoff-m64-reports
+
+signoff-m64-reports:
+	$(M64) handoff-views report-hold report-hold-step report-scan-enable report-paths report-input-loads \
+	    report-congestion
+	$(MAKE) --no-print-directory power-breakdown-m64
+
 release: signoff
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff/release
 	$(SIGNOFF) run $(CONFIG_1G5) -j $(THREADS) --release --out $(BUILD)/signoff/release_1g5
@@ -211,6 +237,23 @@ check-wide-def-bad: layout-sq
 	    echo "check-wide-def-bad: the square DEF passed as the released one"; exit 1; \
 	else echo "check-wide-def-bad: the square DEF was told apart, as it must"; fi
 
+# The square layout stays as released in 1.4, so its final DEF must rebuild
+# to the one of release 1.4's release run. The bad case compares the 2:1
+# layout's DEF, which must differ. Both run in make signoff, not in CI.
+RELEASED_SQUARE_DEF ?= 613f1e432582567f87cd47517b68116db406e096b105d14218008be43c88fc1a
+SQUARE_DEF          ?= $(BUILD)/flow_sq/final/olingo_sre.def
+check-square-def:
+	@$(SQUARE) final
+	@test -s $(SQUARE_DEF) || { echo "check-square-def: no $(SQUARE_DEF)"; exit 1; }
+	@sum=$$(sha256sum $(SQUARE_DEF) | cut -d' ' -f1); \
+	    if [ "$$sum" = "$(RELEASED_SQUARE_DEF)" ]; then echo "check-square-def: $(SQUARE_DEF) is release 1.4's (SHA-256 $$sum)"; \
+	    else echo "check-square-def: $(SQUARE_DEF) differs from release 1.4's (SHA-256 $$sum)"; exit 1; fi
+
+check-square-def-bad: final
+	@if $(MAKE) --no-print-directory check-square-def SQUARE_DEF=$(WIDE_DEF); then \
+	    echo "check-square-def-bad: the 2:1 DEF passed as the released square one"; exit 1; \
+	else echo "check-square-def-bad: the 2:1 DEF was told apart, as it must"; fi
+
 # The square layout in CI: built to GDS, its floorplan check with the bad
 # cases, and the sign-off's layout checks
 layout-sq:
@@ -218,6 +261,15 @@ layout-sq:
 
 ci-sq: layout-sq
 	$(SIGNOFF) run $(CONFIG_SQ) -j $(THREADS) --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/layout_sq
+
+# The single-macro derivative in CI: its synthesis proved against its RTL,
+# its layout to GDS with the floorplan check and its bad cases, and the
+# sign-off's layout checks
+layout-m64:
+	$(M64) final check-floorplan check-floorplan-bad equivalence
+
+ci-m64: layout-m64
+	$(SIGNOFF) run $(CONFIG_M64) -j $(THREADS) --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/layout_m64
 
 # ------------------------------------------------------------------------------
 # Power report
@@ -240,6 +292,11 @@ power-breakdown-sq:
 	@$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(BUILD)/signoff/olingo_sre_sq \
 	    POWER_NETLIST=$(BUILD)/flow_sq/final/olingo_sre.v \
 	    POWER_TEXT=$(BUILD)/power/power_breakdown_sq.txt POWER_TSV=$(BUILD)/power/power_breakdown_sq.tsv
+
+power-breakdown-m64:
+	@$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(BUILD)/signoff/olingo_sre_m64 \
+	    POWER_NETLIST=$(BUILD)/flow_m64/final/olingo_sre.v \
+	    POWER_TEXT=$(BUILD)/power/power_breakdown_m64.txt POWER_TSV=$(BUILD)/power/power_breakdown_m64.tsv
 
 power-breakdown:
 	@mkdir -p $(dir $(POWER_TEXT)) $(dir $(POWER_TSV))

@@ -6,7 +6,9 @@
 # The 2:1 layout serves both speed grades, so it is built to the faster
 # one's functional constraints: clk at 666 ps with the same budgets, which
 # bind every path at least as hard as the 1.4 GHz grade's. The square
-# derivative is signed off at 1.4 GHz only and is built to those.
+# derivative is signed off at 1.4 GHz only and is built to those. The
+# single-macro derivative keeps the 2:1 outline and is built like the 2:1
+# layout, so that it differs from it by the memory set alone.
 
 if {[info exists ::env(FLOORPLAN_OUTLINE)] && $::env(FLOORPLAN_OUTLINE) eq "square"} {
     source [file join [file dirname [info script]] olingo_sre_func.sdc]

@@ -39,7 +39,15 @@ set die  [$block getDieArea]
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set outline [floorplan_outline]
-set plan [floorplan_plan $block]
+set memories [floorplan_memories]
+
+# The plan of the layout's outline and memory set. A design that the plan
+# cannot read fails here, and every check that needs the plan then fails.
+if {[catch {floorplan_plan $block} plan]} {
+    puts "FAIL macro_plan: could not run: $plan"
+    incr failures
+    unset plan
+}
 
 # ------------------------------------------------------------------------------
 # Outline and utilization
@@ -78,10 +86,29 @@ check utilization {
 
 set macros [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]
 
+# The released memory set has eight 256x128 and nine 256x64 macros, the
+# single-macro set 25 256x64 macros.
 check macro_count {
     set faults {}
-    if {[llength $macros] != 17} {
-        lappend faults "[llength $macros] macros"
+    set expected [floorplan_macro_count]
+    if {[llength $macros] != $expected} {
+        lappend faults "[llength $macros] macros, $expected expected"
+    }
+    set masters {}
+    foreach inst $macros {
+        dict incr masters [[$inst getMaster] getName]
+    }
+    set expected_masters [expr {$memories eq "m64" ? {fakeram_256x64 25} : {fakeram_256x128 8 fakeram_256x64 9}}]
+    dict for {master count} $expected_masters {
+        set found [expr {[dict exists $masters $master] ? [dict get $masters $master] : 0}]
+        if {$found != $count} {
+            lappend faults "$found $master, $count expected"
+        }
+    }
+    dict for {master count} $masters {
+        if {![dict exists $expected_masters $master]} {
+            lappend faults "$count $master, none expected"
+        }
     }
     foreach inst $macros {
         set box [$inst getBBox]
@@ -92,7 +119,7 @@ check macro_count {
             lappend faults "[$inst getName] is [$inst getPlacementStatus]"
         }
     }
-    list $faults "17 macros inside the core and fixed"
+    list $faults "$expected macros ([join [lmap {master count} $expected_masters { format "%d %s" $count $master }] ", "]) inside the core and fixed"
 }
 
 check macro_orientation {
@@ -126,9 +153,16 @@ check macro_grid {
         if {$y % $track} {
             lappend faults "[$inst getName] pins off the M4 tracks"
         }
-        set flush [expr {$outline eq "square" ? {_high(\.|$)} : {_high(\.|$)|u_state_ram}}]
-        if {[regexp $flush [$inst getName]] && [[$inst getBBox] yMax] != [$core yMax]} {
-            lappend faults "[$inst getName] not flush with the north core edge"
+    }
+    # The top macro of each stack, and in the 2:1 outline the state memory,
+    # are flush with the north core edge.
+    set flush [lmap stack [dict values [dict get $plan stacks]] { lindex $stack 0 }]
+    if {$outline ne "square"} {
+        lappend flush {*}[lmap inst $macros { if {![regexp {u_state_ram} [$inst getName]]} continue; $inst getName }]
+    }
+    foreach name $flush {
+        if {[[[$block findInst $name] getBBox] yMax] != [$core yMax]} {
+            lappend faults "$name not flush with the north core edge"
         }
     }
     list $faults "on the manufacturing grid, origins on the M4 pitch, stacks flush north"
@@ -169,13 +203,12 @@ check sram_pin_tracks {
     list $faults "$pins SRAM pin centres on M4 tracks"
 }
 
-# The square outline's macros stand exactly where its plan puts them: the
-# stacks in one row flush north, A0 on the west core edge, the state memory
-# one stack gap under A0's stack.
-if {$outline eq "square"} {
-    check macro_plan {
-        list [floorplan_misplaced $block $plan] "17 macros at their planned places, channels of [format %.2f [expr {[lindex [dict get $plan channels] 0 1] - [lindex [dict get $plan channels] 0 0]}]] um"
-    }
+# Every macro stands exactly where the plan puts it: each stack's parts in
+# the order of the bank word from the top, the stacks flush north, and in
+# the square outline A0 on the west core edge and the state memory one stack
+# gap under A0's stack.
+check macro_plan {
+    list [floorplan_misplaced $block $plan] "[dict size [dict get $plan macros]] macros at their planned places, channels of [format %.2f [expr {[lindex [dict get $plan channels] 0 1] - [lindex [dict get $plan channels] 0 0]}]] um"
 }
 
 check macro_overlap {

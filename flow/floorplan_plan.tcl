@@ -77,6 +77,31 @@ proc floorplan_outline {} {
     return $outline
 }
 
+# The released memory set (a 256x128 over a 256x64 in each bank), or the
+# single-macro derivative's (two 256x64 in place of the 256x128)
+proc floorplan_memories {} {
+    set memories [expr {[info exists ::env(FLOORPLAN_MEMORIES)] ? $::env(FLOORPLAN_MEMORIES) : "released"}]
+    if {$memories ni {released m64}} {
+        error "floorplan: unknown memory set $memories"
+    }
+    return $memories
+}
+
+# The parts of a bank's stack from top to bottom, each with its master: the
+# part of the bank word that it holds, and in the single-macro set the
+# macro inside the upper part's wrapper.
+proc floorplan_stack_parts {} {
+    if {[floorplan_memories] eq "m64"} {
+        return {high.hi fakeram_256x64 high.lo fakeram_256x64 low fakeram_256x64}
+    }
+    return {high fakeram_256x128 low fakeram_256x64}
+}
+
+# The number of macros in the block: eight stacks and the state memory
+proc floorplan_macro_count {} {
+    expr {8 * [llength [floorplan_stack_parts]] / 2 + 1}
+}
+
 # Returns a dict with the core box, the macro places, the column edges and a
 # report, all in microns.
 proc floorplan_plan {block} {
@@ -87,7 +112,11 @@ proc floorplan_plan {block} {
     set core_ux [expr {double([$core xMax]) / $dbu}]
     set core_uy [expr {double([$core yMax]) / $dbu}]
 
-    # Macros by master and instance name
+    # Macros by master and instance name. A bank's part is read from the
+    # wrapper's instance path; in the single-macro set the upper part holds
+    # two macros, u_macro_hi and u_macro_lo.
+    set parts [floorplan_stack_parts]
+    set single [expr {[floorplan_memories] eq "m64"}]
     set banks {}
     set state_ram ""
     set high_width 0.0
@@ -100,12 +129,24 @@ proc floorplan_plan {block} {
         set width  [expr {double([$master getWidth]) / $dbu}]
         set height [expr {double([$master getHeight]) / $dbu}]
         if {[regexp {u_bank_([ab])([0-3])(?:_|\.(?:.*\.)?u_)(high|low)(\.|$)} $name -> half occasion part]} {
-            set expected [dict get {high fakeram_256x128 low fakeram_256x64} $part]
+            if {$single && $part eq "high"} {
+                if {![regexp {\.u_macro_(hi|lo)$} $name -> macro]} {
+                    error "floorplan: $name is no u_macro_hi or u_macro_lo of its bank's upper part"
+                }
+                set part high.$macro
+            }
+            set expected [dict get $parts $part]
             if {[$master getName] ne $expected} {
                 error "floorplan: $name is a [$master getName], expected $expected"
             }
+            if {[dict exists $banks $occasion $half $part]} {
+                error "floorplan: $name and [lindex [dict get $banks $occasion $half $part] 0] are both part $part of bank $half$occasion"
+            }
             dict set banks $occasion $half $part [list $name $width $height]
         } elseif {[regexp {u_state_ram(\.|$)} $name] && [$master getName] eq "fakeram_256x64"} {
+            if {$state_ram ne ""} {
+                error "floorplan: $name and $state_ram are both the tracker state memory"
+            }
             set state_ram $name
             set state_width $width
             set state_height $height
@@ -115,7 +156,7 @@ proc floorplan_plan {block} {
     }
     foreach occasion {0 1 2 3} {
         foreach half {a b} {
-            foreach part {high low} {
+            foreach part [dict keys $parts] {
                 if {![dict exists $banks $occasion $half $part]} {
                     error "floorplan: no $part macro for bank $half$occasion"
                 }
@@ -150,7 +191,7 @@ proc floorplan_plan {block} {
     # Field width: four pairs of stacks, a channel inside each pair, and the
     # stacks of neighbouring pairs back to back
     set outline [floorplan_outline]
-    set stack_width [lindex [dict get $banks 0 a high] 1]
+    set stack_width [lindex [dict get $banks 0 a [lindex $parts 0]] 1]
     set channel [expr {$::floorplan_channel_row + 2.0 * $::floorplan_keepout}]
     set field_width [expr {4.0 * (2.0 * $stack_width + $channel)}]
     set side_width [expr {$core_ux - $core_lx - $field_width}]
@@ -175,6 +216,7 @@ proc floorplan_plan {block} {
 
     # Places
     set macros {}
+    set stacks {}
     set x $field_x0
     set channels {}
     foreach occasion {0 1 2 3} {
@@ -182,11 +224,21 @@ proc floorplan_plan {block} {
         set b_x [floorplan_snap [expr {$a_x + $stack_width + $channel}] $::floorplan_site_width]
         lappend channels [list [expr {$a_x + $stack_width}] $b_x]
         foreach {half stack_x orientation} [list a $a_x MY b $b_x R0] {
-            lassign [dict get $banks $occasion $half high] name width height
-            set high_y [expr {$core_uy - $height}]
-            dict set macros $name [list $stack_x $high_y $orientation]
-            lassign [dict get $banks $occasion $half low] name width low_height
-            dict set macros $name [list $stack_x [expr {$high_y - $::floorplan_stack_gap - $low_height}] $orientation]
+            # The top part flush north, each lower part one stack gap below
+            # the part above it
+            set stack {}
+            foreach part [dict keys $parts] {
+                lassign [dict get $banks $occasion $half $part] name width height
+                if {![llength $stack]} {
+                    set y [expr {$core_uy - $height}]
+                } else {
+                    set y [expr {$y - $::floorplan_stack_gap - $height}]
+                }
+                dict set macros $name [list $stack_x $y $orientation]
+                lappend stack $name
+            }
+            dict set stacks $half$occasion $stack
+            set stack_foot $y
         }
         set x [expr {$b_x + $stack_width}]
     }
@@ -198,7 +250,7 @@ proc floorplan_plan {block} {
     # In the 2:1 outline the tracker memory sits back to back with the first
     # half A stack, its pins facing west into the tracker. In the square one
     # it stands one stack gap under A0's stack, its pins facing channel 0.
-    set band_top [expr {$high_y - $::floorplan_stack_gap - $low_height - $::floorplan_keepout}]
+    set band_top [expr {$stack_foot - $::floorplan_keepout}]
     if {$outline eq "square"} {
         set state_y [expr {$band_top + $::floorplan_keepout - $::floorplan_stack_gap - $state_height}]
         dict set macros $state_ram [list $field_x0 $state_y MY]
@@ -210,7 +262,11 @@ proc floorplan_plan {block} {
         set spans [dict create west [list $core_ly $core_uy] east [list $core_ly $core_uy]]
     }
 
-    set stack_height [expr {[lindex [dict get $banks 0 a high] 2] + $::floorplan_stack_gap + [lindex [dict get $banks 0 a low] 2]}]
+    set stack_height ""
+    foreach part [dict keys $parts] {
+        set height [lindex [dict get $banks 0 a $part] 2]
+        set stack_height [expr {$stack_height eq "" ? $height : $stack_height + $::floorplan_stack_gap + $height}]
+    }
     if {$outline eq "square"} {
         set mouths [join [lmap gap $channels { format "%.1f-%.1f" {*}$gap }] ", "]
         set report [list \
@@ -244,5 +300,6 @@ proc floorplan_plan {block} {
         band [list $core_ly $band_top] \
         spans $spans \
         macros $macros \
+        stacks $stacks \
         report $report]
 }
