@@ -94,7 +94,8 @@ ifneq ($(FLOW_VARIANT),sq)
 	    sh -c '$(FLOW_SYNTH_TOOL) tools/synth.tcl $(FLOW_BUILD)/synth $(FLOW_SDC) $(FLOW_RTL) \
 	        > $(FLOW_LOGS)/synth.log 2>&1 || { tail -20 $(FLOW_LOGS)/synth.log; exit 1; }'
 else
-	@$(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk synth FLOW_OUTLINE=wide FLOW_MEMORIES=released FLOW_BUILD=$(FLOW_WIDE_BUILD)
+	@$(if $(FLOW_WIDE_DEF),test -s $(FLOW_WIDE_BUILD)/synth/olingo_sre.v,$(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk \
+	    synth FLOW_OUTLINE=wide FLOW_MEMORIES=released FLOW_BUILD=$(FLOW_WIDE_BUILD))
 	@cd $(FLOW_ROOT) && $(FLOW_STAGE) synth $(FLOW_BUILD) $(FLOW_BUILD)/synth/olingo_sre.v \
 	    $(FLOW_WIDE_BUILD)/synth/olingo_sre.v -- \
 	    sh -c 'rm -rf $(FLOW_BUILD)/synth && cp -r $(FLOW_WIDE_BUILD)/synth $(FLOW_BUILD)/synth'
@@ -142,15 +143,35 @@ route: cts
 	@grep "DRT-9910\|violations = " $(FLOW_LOGS)/route.log | tail -1
 	@$(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk report-route
 
+# The final views are rewritten only where the stage made new ones, and then
+# by renaming, so that a run reading them while the target is made again
+# never sees a file in writing.
+flow_final_copy = if [ ! -s $(FLOW_BUILD)/final/$(2) ] || [ $(FLOW_RESULTS)/$(1) -nt $(FLOW_BUILD)/final/$(2) ]; then \
+    cp $(FLOW_RESULTS)/$(1) $(FLOW_BUILD)/final/$(2).new && mv $(FLOW_BUILD)/final/$(2).new $(FLOW_BUILD)/final/$(2); fi
+
+# FLOW_GDS=0 finishes the layout without the GDS merge, for runs that read
+# only the DEF and netlist (the derivatives in CI).
+FLOW_GDS ?= 1
+ifeq ($(FLOW_GDS),1)
+FLOW_FINAL_OUTPUT = 6_final.gds
+FLOW_FINAL_STEPS  = do-finish do-gds
+else
+FLOW_FINAL_OUTPUT = 6_final.odb
+FLOW_FINAL_STEPS  = do-finish
+endif
+
 final: route
-	@cd $(FLOW_ROOT) && $(FLOW_STAGE) final $(FLOW_BUILD) $(FLOW_RESULTS)/6_final.gds \
+	@cd $(FLOW_ROOT) && $(FLOW_STAGE) final $(FLOW_BUILD) $(FLOW_RESULTS)/$(FLOW_FINAL_OUTPUT) \
 	    $(FLOW_STAMPS)/route -- \
-	    sh -c '$(FLOW_ORFS) do-finish do-gds > $(FLOW_LOGS)/final.log 2>&1 || { tail -30 $(FLOW_LOGS)/final.log; exit 1; }'
+	    sh -c '$(FLOW_ORFS) $(FLOW_FINAL_STEPS) > $(FLOW_LOGS)/final.log 2>&1 || { tail -30 $(FLOW_LOGS)/final.log; exit 1; }'
 	@mkdir -p $(FLOW_BUILD)/final
-	@$(call flow_session,final_def,"read_db $(FLOW_RESULTS)/6_final.odb" "write_def $(FLOW_BUILD)/final/olingo_sre.def")
-	@cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final/olingo_sre.gds
-	@cp $(FLOW_RESULTS)/6_final.v $(FLOW_BUILD)/final/olingo_sre.v
-	@echo "final: $(FLOW_BUILD)/final/olingo_sre.def, .gds and .v"
+	@if [ ! -s $(FLOW_BUILD)/final/olingo_sre.def ] || [ $(FLOW_RESULTS)/6_final.odb -nt $(FLOW_BUILD)/final/olingo_sre.def ]; then \
+	    $(call flow_session,final_def,"read_db $(FLOW_RESULTS)/6_final.odb" "write_def $(FLOW_BUILD)/final/olingo_sre.def.new") && \
+	    mv $(FLOW_BUILD)/final/olingo_sre.def.new $(FLOW_BUILD)/final/olingo_sre.def; \
+	fi
+	@$(if $(filter 1,$(FLOW_GDS)),$(call flow_final_copy,6_final.gds,olingo_sre.gds),rm -f $(FLOW_BUILD)/final/olingo_sre.gds)
+	@$(call flow_final_copy,6_final.v,olingo_sre.v)
+	@echo "final: $(FLOW_BUILD)/final/olingo_sre.def$(if $(filter 1,$(FLOW_GDS)),$(flow_comma) .gds) and .v"
 
 # The release is signed off on the final layout above, and the checks and
 # reports below read it.
@@ -388,13 +409,17 @@ FLOW_FLOORPLAN_FAULTS = wide:macro_count: \
                         off_track:sram_pin_tracks:floorplan_middle_macro_off_track.tcl
 endif
 
+# FLOW_WIDE_DEF names a copy of the 2:1 final DEF made beforehand. The check
+# then reads it, and the square layout takes the 2:1 netlist as it stands,
+# so that neither makes the 2:1 layout again while another run reads it.
+FLOW_WIDE_DEF ?=
 check-floorplan-bad: final
-	@$(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk final FLOW_OUTLINE=wide FLOW_MEMORIES=released \
-	    FLOW_BUILD=$(FLOW_WIDE_BUILD)
+	@$(if $(FLOW_WIDE_DEF),test -s $(FLOW_WIDE_DEF),$(MAKE) --no-print-directory -f $(FLOW_ROOT)/tools/flow.mk final \
+	    FLOW_OUTLINE=wide FLOW_MEMORIES=released FLOW_GDS=1 FLOW_BUILD=$(FLOW_WIDE_BUILD))
 	@mkdir -p $(FLOW_BUILD)/check_floorplan_bad
 	@cd $(FLOW_ROOT) && for entry in $(FLOW_FLOORPLAN_FAULTS); do \
 	    IFS=: read -r fault item case_file <<< "$$entry"; \
-	    if [ $$fault = wide ]; then def=$(FLOW_WIDE_BUILD)/final/olingo_sre.def; fault_case=""; \
+	    if [ $$fault = wide ]; then def=$(or $(FLOW_WIDE_DEF),$(FLOW_WIDE_BUILD)/final/olingo_sre.def); fault_case=""; \
 	    else def=$(FLOW_LEVEL_DEF); fault_case="source tests/cases/$$case_file"; fi; \
 	    $(call flow_session,check_floorplan_bad/$$fault,$(call flow_read_def,$$def) "$$fault_case" \
 	        "source flow/check_floorplan.tcl"); \
