@@ -37,7 +37,8 @@ M64         = $(MAKE) --no-print-directory FLOW_MEMORIES=m64 DESIGN_JSON=design_
         lanes1 function layout-checks early handoff-views handoff-ci ci signoff release power-breakdown \
         power-breakdown-1g5 power-breakdown-sq power-breakdown-bad layout-sq ci-sq signoff-wide signoff-sq \
         signoff-sq-reports check-wide-def check-wide-def-bad check-square-def check-square-def-bad \
-        function-m64 layout-m64 ci-m64 signoff-m64 signoff-m64-reports power-breakdown-m64 clean
+        function-m64 layout-m64 ci-m64 signoff-m64 signoff-m64-reports power-breakdown-m64 \
+        report-key-endpoints report-key-endpoints-bad clean
 
 all: ci
 
@@ -49,6 +50,7 @@ tables:
 	$(PYTHON) model/gen_rtl_tables.py rtl/sre_tables_pkg.sv
 	$(PYTHON) flow/design_grade.py design.json 0.666 constraints/olingo_sre_func.sdc \
 	    constraints/olingo_sre_1g5_func.sdc design_1g5.json
+	$(PYTHON) flow/design_m64.py design.json design_m64.json
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -60,6 +62,8 @@ check-generated:
 	$(PYTHON) flow/design_grade.py design.json 0.666 constraints/olingo_sre_func.sdc \
 	    constraints/olingo_sre_1g5_func.sdc $(BUILD)/generated/design_1g5.json
 	cmp $(BUILD)/generated/design_1g5.json design_1g5.json
+	$(PYTHON) flow/design_m64.py design.json $(BUILD)/generated/design_m64.json
+	cmp $(BUILD)/generated/design_m64.json design_m64.json
 	$(PYTHON) model/gen_cases.py --check
 	$(PYTHON) model/float_check.py
 
@@ -160,14 +164,52 @@ early: place
 # The routed layout: legality, supplies, routes, constraints and slack, at
 # each grade
 LAYOUT_CHECKS = lock,structure,placement,macros,grid,routing,sdc,constrained,exceptions,slack,clocks,electrical
-layout-checks: final
+layout-checks: layout-checks-func layout-checks-1g5
+
+layout-checks-func: final
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/layout
+
+layout-checks-1g5: final
 	$(SIGNOFF) run $(CONFIG_1G5) -j $(THREADS) --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/layout_1g5
 
-# Every check on a full rebuild of both layouts, at every level, one after
-# the other. The sign-off runs record their figures in runs/signoff.csv, and
-# the hand-off views take their parasitics.
-signoff: signoff-wide signoff-sq
+# Every check on a full rebuild of the three layouts, at every level, one
+# after the other. The sign-off runs record their figures in
+# runs/signoff.csv, and the hand-off views take their parasitics.
+signoff: signoff-wide signoff-sq signoff-m64
+	$(MAKE) --no-print-directory report-key-endpoints report-key-endpoints-bad
+
+# Signed-off worst slack at the freeze and phasor endpoints of each level's
+# sign-off run, and the same report on two damaged copies of the 1.4 GHz
+# run's tables: the FF table without its phasor endpoints, and the SS table
+# with one slack line cut short. Each copy must fail on its own fault.
+KEY_RUNS = olingo_sre olingo_sre_1g5 olingo_sre_sq olingo_sre_m64
+KEY_BAD  = $(BUILD)/key_endpoints_bad
+report-key-endpoints:
+	@for run in $(KEY_RUNS); do $(PYTHON) flow/key_endpoints.py $(BUILD)/signoff/$$run || exit 1; done
+
+report-key-endpoints-bad:
+	@rm -rf $(KEY_BAD)
+	@for fault in phasor parse; do for corner in SS FF; do \
+	    mkdir -p $(KEY_BAD)/$$fault/timing/func/$$corner && \
+	    ln -s $(abspath $(BUILD))/signoff/olingo_sre/timing/func/$$corner/sta.tsv $(KEY_BAD)/$$fault/timing/func/$$corner/ || exit 1; \
+	done; done
+	@rm $(KEY_BAD)/phasor/timing/func/FF/sta.tsv $(KEY_BAD)/parse/timing/func/SS/sta.tsv
+	@grep -v 'input_phasor' $(BUILD)/signoff/olingo_sre/timing/func/FF/sta.tsv > $(KEY_BAD)/phasor/timing/func/FF/sta.tsv
+	@awk -F'\t' 'BEGIN { OFS = "\t" } /^slack\t/ && !done { NF = 3; done = 1 } { print }' \
+	    $(BUILD)/signoff/olingo_sre/timing/func/SS/sta.tsv > $(KEY_BAD)/parse/timing/func/SS/sta.tsv
+	@for fault in phasor parse; do \
+	    case $$fault in \
+	        phasor) message="^FAIL phasor: no phasor registers .* endpoint in" ;; \
+	        parse)  message="^FAIL .*/parse/timing/func/SS/sta.tsv line [0-9]+ does not parse" ;; \
+	    esac; \
+	    $(PYTHON) flow/key_endpoints.py $(KEY_BAD)/$$fault > $(KEY_BAD)/$$fault.txt 2>&1; \
+	    status=$$?; \
+	    echo "$$fault fault:"; grep "^FAIL" $(KEY_BAD)/$$fault.txt; \
+	    if [ $$status -ne 1 ] || ! grep -qE "$$message" $(KEY_BAD)/$$fault.txt; then \
+	        echo "report-key-endpoints-bad: the report did not fail on the $$fault fault"; exit 1; \
+	    fi; \
+	done; \
+	echo "report-key-endpoints-bad: the report failed on each fault, as it must"
 
 signoff-wide: final check-wide-def picture check-floorplan check-physical equivalence equivalence-bad scan-sim xprop lanes1 \
               bench-bad case-compare case-compare-bad
@@ -181,7 +223,7 @@ signoff-wide: final check-wide-def picture check-floorplan check-physical equiva
 signoff-sq:
 	$(SQUARE) final picture picture-placed check-floorplan check-floorplan-bad check-physical equivalence \
 	    equivalence-bad scan-sim xprop
-	$(MAKE) --no-print-directory check-wide-def-bad
+	$(MAKE) --no-print-directory check-wide-def-bad check-square-def check-square-def-bad
 	$(SIGNOFF) run $(CONFIG_SQ) -j $(THREADS) --record --out $(BUILD)/signoff/olingo_sre_sq
 	$(MAKE) --no-print-directory signoff-sq-reports
 
@@ -197,6 +239,9 @@ handoff-views: handoff-check handoff-check-bad handoff-pins handoff-pins-bad \
 
 # In CI the views take the parasitics and figures of the layout checks.
 handoff-ci: layout-checks
+	$(MAKE) --no-print-directory handoff-ci-views
+
+handoff-ci-views:
 	$(MAKE) --no-print-directory handoff-views \
 	    FLOW_SIGNOFF_REPORT=$(abspath $(BUILD))/signoff/layout/report.json \
 	    FLOW_SIGNOFF_REPORT_1G5=$(abspath $(BUILD))/signoff/layout_1g5/report.json \
@@ -219,6 +264,7 @@ release: signoff
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff/release
 	$(SIGNOFF) run $(CONFIG_1G5) -j $(THREADS) --release --out $(BUILD)/signoff/release_1g5
 	$(SIGNOFF) run $(CONFIG_SQ) -j $(THREADS) --release --out $(BUILD)/signoff/release_sq
+	$(SIGNOFF) run $(CONFIG_M64) -j $(THREADS) --release --out $(BUILD)/signoff/release_m64
 
 # The 2:1 layout stays as released in 1.3, so its final DEF must rebuild to
 # the released one. The bad case compares the square layout's DEF, which
@@ -257,7 +303,7 @@ check-square-def-bad: final
 # The square layout in CI: built to GDS, its floorplan check with the bad
 # cases, and the sign-off's layout checks
 layout-sq:
-	$(SQUARE) final check-floorplan check-floorplan-bad
+	$(SQUARE) $(CI_DERIVATIVE) final check-floorplan check-floorplan-bad
 
 ci-sq: layout-sq
 	$(SIGNOFF) run $(CONFIG_SQ) -j $(THREADS) --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/layout_sq
@@ -266,10 +312,8 @@ ci-sq: layout-sq
 # its layout to GDS with the floorplan check and its bad cases, and the
 # sign-off's layout checks
 layout-m64:
-	$(M64) final check-floorplan check-floorplan-bad equivalence
+	$(M64) $(CI_DERIVATIVE) final check-floorplan check-floorplan-bad equivalence
 
-ci-m64: layout-m64
-	$(SIGNOFF) run $(CONFIG_M64) -j $(THREADS) --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/layout_m64
 
 # ------------------------------------------------------------------------------
 # Power report
@@ -343,11 +387,43 @@ power-breakdown-bad:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: check-generated case-compare case-compare-bad function bench-bad lanes1 final \
-    check-floorplan check-floorplan-bad early \
-    layout-checks handoff-ci check-physical check-physical-bad report-hold-step-bad equivalence equivalence-bad \
-    scan-sim scan-sim-bad xprop xprop-bad ci-sq
-	@echo "ci: $(words $^) passed, 0 failed"
+# CI first runs the quick checks and builds the 2:1 layout, then four lanes
+# side by side: the 2:1 layout's checks at 1.4 GHz, its layout checks at
+# 1.5 GHz, the square layout and the single-macro derivative. Each lane runs
+# its targets one after the other; the layouts keep their pinned thread
+# count and the sign-off runs share the cores. The derivatives leave out
+# their GDS, which no layout check reads, and read a copy of the 2:1 final
+# DEF for their floorplan bad cases, so that nothing rebuilds the 2:1 layout
+# while another lane reads it. The hand-off views of the 2:1 layout come
+# last, from both of its layout check runs.
+CI_THREADS    ?= 4
+CI_WIDE_DEF    = $(abspath $(BUILD))/ci/wide_final.def
+CI_DERIVATIVE ?=
+CI_LANES       = ci-func ci-1g5 ci-sq ci-m64
+CI_FUNC        = function check-floorplan check-floorplan-bad early layout-checks-func check-physical \
+                 check-physical-bad report-hold-step-bad equivalence equivalence-bad scan-sim scan-sim-bad \
+                 xprop xprop-bad
+CI_START       = check-generated case-compare case-compare-bad bench-bad lanes1 final
+
+.PHONY: ci-func ci-1g5 layout-checks-func layout-checks-1g5 handoff-ci-views
+
+ci:
+	$(MAKE) --no-print-directory $(CI_START)
+	mkdir -p $(BUILD)/ci && cp $(BUILD)/flow/final/olingo_sre.def $(CI_WIDE_DEF)
+	$(MAKE) --no-print-directory -j $(words $(CI_LANES)) --output-sync=recurse THREADS=$(CI_THREADS) \
+	    CI_DERIVATIVE="FLOW_GDS=0 FLOW_WIDE_DEF=$(CI_WIDE_DEF)" $(CI_LANES)
+	$(MAKE) --no-print-directory handoff-ci-views
+	@echo "ci: $(words $(CI_START) $(CI_FUNC) layout-checks-1g5 ci-sq ci-m64 function-m64 handoff-ci-views) targets passed, 0 failed"
+
+ci-func:
+	$(MAKE) --no-print-directory -j1 $(CI_FUNC)
+
+ci-1g5:
+	$(SIGNOFF) run $(CONFIG_1G5) -j $(THREADS) --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/layout_1g5
+
+ci-m64:
+	$(MAKE) --no-print-directory -j1 function-m64 layout-m64
+	$(SIGNOFF) run $(CONFIG_M64) -j $(THREADS) --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/layout_m64
 
 clean:
 	rm -rf $(BUILD)/*
