@@ -300,10 +300,10 @@ check-square-def-bad: final
 	    echo "check-square-def-bad: the 2:1 DEF passed as the released square one"; exit 1; \
 	else echo "check-square-def-bad: the 2:1 DEF was told apart, as it must"; fi
 
-# The square layout in CI: built to GDS, its floorplan check with the bad
-# cases, and the sign-off's layout checks
+# The square layout in CI: built, its floorplan check with the bad cases,
+# its final netlist proved against the RTL, and the sign-off's layout checks
 layout-sq:
-	$(SQUARE) $(CI_DERIVATIVE) final check-floorplan check-floorplan-bad
+	$(SQUARE) $(CI_DERIVATIVE) final check-floorplan check-floorplan-bad equivalence
 
 ci-sq: layout-sq
 	$(SIGNOFF) run $(CONFIG_SQ) -j $(THREADS) --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/layout_sq
