@@ -3,18 +3,18 @@
 # Placed density by unit, band segment and channel
 # ==============================================================================
 #
-# Run in a session that has read a placed or later layout of the square
-# outline. Prints the area of each unit in each band segment and channel
-# segment, the segments' densities, and each unit's extent along the band.
+# Run in a session that has read a placed or later layout. Prints the area
+# of each unit in each band segment and channel segment, the segments'
+# densities, and each unit's extent along the band. The band is the strip
+# below the stacks: in the square outline it holds the logic, in the 2:1
+# outline it is the south strip, and the west column and east region are
+# segments of their own.
 
 source [file join [file dirname [info script]] floorplan_plan.tcl]
 
 set block [ord::get_db_block]
 set dbu   [[$block getTech] getDbUnitsPerMicron]
 set plan  [floorplan_plan $block]
-if {[dict get $plan outline] ne "square"} {
-    error "band report: the layout is not of the square outline"
-}
 
 # Macros must stand where the plan puts them, or the segments mean nothing.
 set misplaced [floorplan_misplaced $block $plan]
@@ -29,11 +29,20 @@ if {[llength $misplaced]} {
 lassign [dict get $plan core] core_lx core_ly core_ux core_uy
 lassign [dict get $plan band] band_ly band_uy
 set channels [dict get $plan channels]
-set low_top [expr {$core_uy - 84.0}]
+
+# The channel segments lie beside the parts of a stack, from the band up:
+# low and high for a 256x64 under a 256x128, low, middle and high for three
+# 256x64. Their borders are the lower edges of A0's upper parts.
+set stack [dict get $plan stacks a0]
+set part_names [expr {[llength $stack] == 3 ? {low middle high} : {low high}}]
+set borders [list $band_uy]
+foreach name [lreverse [lrange $stack 0 end-1]] {
+    lappend borders [lindex [dict get $plan macros $name] 1]
+}
+lappend borders $core_uy
 
 # Band segments west to east: west of channel 0, each mouth, and what lies
-# between and beyond them. Channel segments: beside the 256x64 and beside
-# the 256x128 of each stack.
+# between and beyond them. Channel segments: beside each part of the stacks.
 set segments {}
 set x $core_lx
 set index 0
@@ -49,9 +58,15 @@ lappend segments [list "band east" $x $band_ly $core_ux $band_uy]
 set index 0
 foreach gap $channels {
     lassign $gap mouth_lx mouth_ux
-    lappend segments [list "channel $index low" $mouth_lx $band_uy $mouth_ux $low_top]
-    lappend segments [list "channel $index high" $mouth_lx $low_top $mouth_ux $core_uy]
+    foreach part $part_names low [lrange $borders 0 end-1] high [lrange $borders 1 end] {
+        lappend segments [list "channel $index $part" $mouth_lx $low $mouth_ux $high]
+    }
     incr index
+}
+if {[dict get $plan outline] ne "square"} {
+    lassign [dict get $plan field] field_lx field_ux
+    lappend segments [list "west column" $core_lx $band_uy $field_lx $core_uy]
+    lappend segments [list "east region" $field_ux $band_uy $core_ux $core_uy]
 }
 
 proc segment_of {x y} {
