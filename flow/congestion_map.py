@@ -143,19 +143,24 @@ for name, master, x, y, orientation in macros:
     macro_boxes.append(box)
     bank = re.search(r"u_bank_([ab])([0-3])(?:_|\.(?:.*\.)?u_)(high|low)(\.|$)", name)
     if bank:
-        banks[(int(bank.group(2)), bank.group(1), bank.group(3))] = box
+        banks.setdefault((int(bank.group(2)), bank.group(1)), []).append(box)
 if not banks:
     fail("no fakeram stacks in " + arguments.def_file)
 
+# Each stack holds two macros (a 256x128 over a 256x64) or three (256x64s),
+# the same number in every stack.
 stacks = {}
+tops = {}
 for occasion in range(4):
     for half in "ab":
-        for part in ("high", "low"):
-            if (occasion, half, part) not in banks:
-                fail("no %s macro for bank %s%d" % (part, half, occasion))
-        high = banks[(occasion, half, "high")]
-        low = banks[(occasion, half, "low")]
-        stacks[(occasion, half)] = (min(high[0], low[0]), low[1], max(high[2], low[2]), high[3])
+        parts = banks.get((occasion, half), [])
+        if len(parts) not in (2, 3):
+            fail("bank %s%d has %d macros, not 2 or 3" % (half, occasion, len(parts)))
+        stacks[(occasion, half)] = (min(box[0] for box in parts), min(box[1] for box in parts),
+                                    max(box[2] for box in parts), max(box[3] for box in parts))
+        tops[(occasion, half)] = max(parts, key=lambda box: box[3])
+if len({len(parts) for parts in banks.values()}) != 1:
+    fail("the stacks hold different numbers of macros")
 
 # Channel between the facing stacks of each pair
 channels = []
@@ -169,7 +174,7 @@ for occasion in range(4):
 
 core_lx, core_ly, core_ux, core_uy = core
 band_top = min(box[1] for box in stacks.values()) - round(KEEPOUT * units)
-high_bottom = min(banks[key][1] for key in banks if key[2] == "high")
+high_bottom = min(box[1] for box in tops.values())
 field_lx = min(box[0] for box in stacks.values())
 field_ux = max(box[2] for box in stacks.values())
 square = (die[2] - die[0]) < 1.5 * (die[3] - die[1])
