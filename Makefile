@@ -38,7 +38,7 @@ M64         = $(MAKE) --no-print-directory FLOW_MEMORIES=m64 DESIGN_JSON=design_
         power-breakdown-1g5 power-breakdown-sq power-breakdown-bad layout-sq ci-sq signoff-wide signoff-sq \
         signoff-sq-reports check-wide-def check-wide-def-bad check-square-def check-square-def-bad \
         function-m64 layout-m64 ci-m64 signoff-m64 signoff-m64-reports power-breakdown-m64 \
-        report-key-endpoints report-key-endpoints-bad clean
+        report-key-endpoints report-key-endpoints-bad report-drop report-drop-bad clean
 
 all: ci
 
@@ -258,7 +258,7 @@ signoff-m64:
 signoff-m64-reports:
 	$(M64) handoff-views report-hold report-hold-step report-scan-enable report-paths report-input-loads \
 	    report-congestion
-	$(MAKE) --no-print-directory power-breakdown-m64
+	$(MAKE) --no-print-directory power-breakdown-m64 report-drop report-drop-bad
 
 release: signoff
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff/release
@@ -314,6 +314,45 @@ ci-sq: layout-sq
 layout-m64:
 	$(M64) $(CI_DERIVATIVE) final check-floorplan check-floorplan-bad equivalence
 
+
+# ------------------------------------------------------------------------------
+# Static drop map
+# ------------------------------------------------------------------------------
+
+# The static drop of a sign-off run by region, and its map. The bad case
+# runs it on two damaged copies of the run's VDD voltages: one line cut
+# short and one pin above the supply. Each must fail on its own fault.
+DROP_RUN ?= $(BUILD)/signoff/olingo_sre_m64
+DROP_DEF ?= $(BUILD)/flow_m64/final/olingo_sre.def
+DROP_PNG ?= $(BUILD)/drop/drop_m64.png
+DROP_BAD  = $(BUILD)/drop_bad
+report-drop:
+	@mkdir -p $(dir $(DROP_PNG))
+	@$(PYTHON) flow/drop_map.py $(DROP_RUN) $(DROP_DEF) $(DROP_PNG)
+
+report-drop-bad:
+	@rm -rf $(DROP_BAD)
+	@for fault in parse supply; do \
+	    mkdir -p $(DROP_BAD)/$$fault/ir && \
+	    ln -s $(abspath $(DROP_RUN))/ir/VSS.voltage.csv $(DROP_BAD)/$$fault/ir/ || exit 1; \
+	done
+	@awk -F, 'NR == 100 { print $$1 "," $$2 "," $$3; next } { print }' $(DROP_RUN)/ir/VDD.voltage.csv \
+	    > $(DROP_BAD)/parse/ir/VDD.voltage.csv
+	@awk -F, 'BEGIN { OFS = "," } NR == 100 { $$6 = "0.750000" } { print }' $(DROP_RUN)/ir/VDD.voltage.csv \
+	    > $(DROP_BAD)/supply/ir/VDD.voltage.csv
+	@for fault in parse supply; do \
+	    case $$fault in \
+	        parse)  message="^FAIL drop map: .*VDD.voltage.csv line 100 does not parse" ;; \
+	        supply) message="^FAIL drop map: .*VDD.voltage.csv line 100: .* above the 0.700 V supply" ;; \
+	    esac; \
+	    $(PYTHON) flow/drop_map.py $(DROP_BAD)/$$fault $(DROP_DEF) $(DROP_BAD)/$$fault.png > $(DROP_BAD)/$$fault.txt 2>&1; \
+	    status=$$?; \
+	    echo "$$fault fault:"; grep "^FAIL" $(DROP_BAD)/$$fault.txt; \
+	    if [ $$status -ne 1 ] || ! grep -qE "$$message" $(DROP_BAD)/$$fault.txt; then \
+	        echo "report-drop-bad: the map did not fail on the $$fault fault"; exit 1; \
+	    fi; \
+	done; \
+	echo "report-drop-bad: the map failed on each fault, as it must"
 
 # ------------------------------------------------------------------------------
 # Power report
