@@ -257,7 +257,7 @@ signoff-m64:
 
 signoff-m64-reports:
 	$(M64) handoff-views report-hold report-hold-step report-scan-enable report-paths report-input-loads \
-	    report-congestion
+	    report-band report-congestion
 	$(MAKE) --no-print-directory power-breakdown-m64 report-drop report-drop-bad
 
 release: signoff

@@ -538,7 +538,10 @@ numbers its cases 12 to 17; they are listed here as D12 to D17.
      - ``make check-floorplan-bad FLOW_OUTLINE=square``, whose first bad
        case is the 2:1 final DEF (outline, macro plan, orientation and pin
        spans fail), and ``make check-wide-def``, which compares the 2:1
-       final DEF with release 1.3's (runs 22 and 23).
+       final DEF with release 1.3's (runs 22 and 23). Since release 1.5
+       the locked limits of every level also bound the die's width over
+       height (case D21), so sign-off's goals check holds each level's
+       outline beside the floorplan check's bad case.
    * - D13
      - Split macro rows filled the south edge with macros and put the
        corner pins under a 256x64, far from the root buffer and port
@@ -590,3 +593,79 @@ numbers its cases 12 to 17; they are listed here as D12 to D17.
        back as far as channel 1.
      - The placed density by unit and segment of layout 22a (run 22,
        section 2) and the band table in the block specification.
+
+6. Review of the single-macro derivative
+========================================
+
+The plan's design review numbers its cases on section 15 of the
+Olingo-SRE Architecture Plan, the single-macro derivative, 18 to 21. They
+are listed here as D18 to D21, each with the fix made in release 1.5 and
+the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D18
+     - The derivative's wrapper keeps its module name, so both new macros
+       of a bank sit under the bank's upper-part path. The macro plan read
+       every such macro as a 256x128 and stopped, and the floorplan check
+       required 17 macros with every upper-part macro flush north. Both
+       scripts are inputs of the released layouts, and only the 2:1 DEF
+       had a comparison, so an edit could move the square layout
+       unnoticed.
+     - Serious
+     - The plan and the check learn each stack's parts by master and
+       macro count: a 256x128 over a 256x64, or two 256x64 (``u_macro_hi``
+       and ``u_macro_lo``) over a 256x64, 17 or 25 macros. The plan places
+       each part one stack gap under the one above it, in the same
+       arithmetic as before, and the check takes the north-flush macros
+       from the plan and compares every macro with its planned place.
+       ``make check-square-def`` compares the square final DEF with
+       release 1.4's, with a bad case, in ``make signoff`` and ``make
+       release``.
+     - Both released layouts rebuilt to ``37ded585...`` and
+       ``613f1e43...`` with the changed plan (``make check-wide-def`` and
+       ``make check-square-def``); ``make check-square-def-bad`` fails on
+       the 2:1 DEF; the floorplan check's bad cases fail on each layout
+       (run 25 for the derivative; the release run for all).
+   * - D19
+     - With a third layout, which needs its own synthesis and proof, CI in
+       series would take at least 2,471 s against an aim of 30 minutes.
+     - Serious
+     - CI runs the quick checks and the 2:1 layout first, then four lanes
+       side by side (2:1 checks at 1.4 GHz, 2:1 layout checks at
+       1.5 GHz, the square layout, the single-macro derivative), each
+       layout at its pinned 8 threads and each sign-off run at 4. The
+       derivatives leave out their GDS in CI, and their floorplan bad
+       cases read a copy of the 2:1 DEF, so that no lane rebuilds the 2:1
+       layout while another reads it. Each level still routes and each
+       level's final netlist is still proved against its RTL.
+     - ``.ci/run`` on a clean clone with an empty home; its time is in the
+       README and the release record.
+   * - D20
+     - Sign-off adds 1.5 mW to each macro's own Liberty power, so 25
+       macros load the grid with about 134.9 mW, 35% more than the 17,
+       not 12%.
+     - Minor
+     - The drop is read by region over the field in the first run of the
+       derivative (``make report-drop``, ``flow/drop_map.py``).
+     - Run 25: 135.09 mW of macro power, worst drop 0.70% on VSS in
+       channel 2 beside the lanes, the macros' own pins at most 0.29%;
+       map in ``runs/25-drop-m64.png``.
+   * - D21
+     - Sign-off reports the die's width and height, but the limits bounded
+       only the area, which the square die also meets, so the 2:1 outline
+       rested on the project's own check.
+     - Minor
+     - The locked limits of every level carry a goal on width over
+       height, 1.99 to 2.01 for the 2:1 levels and 0.99 to 1.01 for the
+       square one; the project copied the changed limits in.
+     - The goals check of each level (``die_aspect``) in the sign-off
+       runs of the release run, beside the floorplan check's ``outline``
+       item and its bad case.

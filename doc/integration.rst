@@ -27,7 +27,8 @@ four instances, each serving the sounding of two 100 MHz carriers. The
 macro is placed in N or MX only, so that its west edge faces the channel
 estimator and its east edge the cluster that holds the downlink weight
 engine and the scheduler interface. Section 6 describes the square
-derivative, a second layout of the same block.
+derivative, a second layout of the same block, and section 7 the
+single-macro derivative, whose SRAMs are all 256x64.
 
 2. Pins
 =======
@@ -346,3 +347,77 @@ The cause of the square layout's largest input load, on
 The static drop within the square layout is 0.44% with the same SRAM
 power as the 1.4 GHz grade of the 2:1 layout, and ``scan_en`` reaches every
 scan enable pin within 472.5 ps at SS (run 23).
+
+7. Single-macro derivative
+==========================
+
+``olingo_sre`` is also delivered for an SoC whose memory set holds one SRAM
+type, the 256x64: every SRAM of this build is a ``fakeram_256x64``, 25 in
+all. It has the released block's function, ports, port order, pin edges,
+modes, budgets and 2:1 outline (300.24 x 150.12 um), at the 1.4 GHz grade
+only, and is signed off as the level ``olingo_sre_m64`` (run 25). Its RTL
+is release 1.3's with one file replaced, the bank wrapper
+(``rtl/m64/sre_sram_256x128.sv``). ``make handoff FLOW_MEMORIES=m64
+DESIGN_JSON=design_m64.json`` writes its views into ``build/handoff_m64``:
+GDS, abstract LEF, netlist, SPEF, SS and FF Liberty models and the SDC of
+each mode and corner, under the same file names as the 2:1 views. Its
+views were timed alone within 0.07 ps of sign-off in each mode and corner
+(run 25).
+
+The three builds share the cell name ``olingo_sre``, because the locked
+testbench and the gate-level runs bind that name. They serve different
+SoCs, and one chip that holds two of them needs a renamed copy of one, in
+its GDS top cell, LEF macro, Liberty cell and netlist module alike.
+
+The macros are listed below. Each bank's three macros share its address,
+chip enable, write enable and clock; the memory test and repair scheme of
+the SoC sees 25 macros of one type.
+
+================================================  ===============  ===========================
+Instances                                         Bits of a bank   Place
+================================================  ===============  ===========================
+``u_obuf.u_bank_{a,b}{0..3}_high.u_macro_hi``     191:128          top of each stack
+``u_obuf.u_bank_{a,b}{0..3}_high.u_macro_lo``     127:64           middle of each stack
+``u_obuf.u_bank_{a,b}{0..3}_low.u_macro``         63:0             bottom of each stack
+``u_tracker.u_state_ram.u_macro``                 filter state     west of A0, flush north
+================================================  ===============  ===========================
+
+The pins lie on the same edges, layers and spans as the 2:1 layout's
+(section 2): ingress and ``scan_in`` on the west edge, both egress streams
+and ``scan_out`` on the east edge, over the core's height, and ``clk``,
+``rst_n`` and ``scan_en`` at the southwest corner. The port timing of its
+models at SS, in ps, is given in the table below, read as in section 3.1
+(run 25).
+
+=========  ===============================  ================  =====  =========  ======  ======  ========
+Interface  Pins                             Check             Model  From mean  Limit   Margin  Sign-off
+=========  ===============================  ================  =====  =========  ======  ======  ========
+Ingress    s_axis_tdata, tvalid, tlast      setup             -16.1  258.6      <= 408  +149.4  128.5
+Ingress    s_axis_tdata, tvalid, tlast      hold              180.5  -94.2      <= -8   +86.2   60.4
+Ingress    s_axis_tready                    clock to out      481.6  206.9      <= 408  +201.1  173.0
+Ingress    s_axis_tready                    min clock to out  451.6  176.9      >= 8    +168.9  187.5
+Matrix     m_axis_mat_tready                setup             -68.8  206.0      <= 303  +97.0   66.8
+Matrix     m_axis_mat_tready                hold              221.3  -53.4      <= -8   +45.4   28.3
+Matrix     m_axis_mat_tdata, tvalid, tlast  clock to out      448.3  173.6      <= 303  +129.4  113.4
+Matrix     m_axis_mat_tdata, tvalid, tlast  min clock to out  375.6  100.8      >= 8    +92.8   105.9
+Report     m_axis_rpt_tready                setup             -31.9  242.8      <= 338  +95.2   74.3
+Report     m_axis_rpt_tready                hold              204.3  -70.4      <= -8   +62.4   36.3
+Report     m_axis_rpt_tdata, tvalid         clock to out      475.1  200.4      <= 338  +137.6  123.9
+Report     m_axis_rpt_tdata, tvalid         min clock to out  370.3  95.5       >= 8    +87.5   108.0
+=========  ===============================  ================  =====  =========  ======  ======  ========
+
+At FF the matrix ready's hold margin is the smallest, +19.0 ps from the
+models and +6.5 ps in sign-off. The clock's mean arrival in sign-off is
+273.4 ps at SS and 185.0 ps at FF.
+
+The largest input load of each interface, on sign-off's SS parasitics
+(``make report-input-loads``, run 25), is 5.14 fF on ``s_axis_tdata[88]``
+for the ingress, 5.87 fF on ``m_axis_mat_tready``, 1.95 fF on
+``m_axis_rpt_tready``, 0.72 fF on ``scan_in[10]`` and 2.58 fF on ``clk``.
+
+Sign-off's static drop analysis takes 135.09 mW of SRAM power for the 25
+macros (each macro's Liberty power and 1.5 mW), against 99.89 mW in the 2:1
+layout, and the drop within the block is 0.70%, in channel 2 beside the
+lanes; the SRAMs' own supply pins see at most 0.29% (run 25, section 6).
+``scan_en`` reaches every scan enable pin within 454.5 ps at SS.
+

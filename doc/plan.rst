@@ -444,6 +444,53 @@ x 28 and 69 um, the lanes between 87 and 182 um, and the densest band
 segment was the one between mouths 2 and 3 (63.6%, the scorer, lanes and
 Gram accumulator).
 
+8.2 Single-macro derivative
+---------------------------
+
+For an SoC whose memory set holds one SRAM type, the 256x64, the block is
+also built with every SRAM a ``fakeram_256x64`` and signed off as the
+level ``olingo_sre_m64`` at the 1.4 GHz targets, in the 2:1 outline. Each
+bank keeps its 192-bit word, addressing and single-port rule; its 256x128
+half becomes two 256x64 macros that share the address, both enables and
+the clock, and hold bits 191:128 (``u_macro_hi``) and 127:64
+(``u_macro_lo``). The change is one file, ``rtl/m64/sre_sram_256x128.sv``,
+a wrapper with the released module name and ports, which
+``design_m64.json`` lists in place of the released one (written from
+``design.json`` by ``flow/design_m64.py``). The block holds 25 macros:
+three in each of the eight stacks and the tracker's state memory. The
+derivative is synthesized by the released script and settings and laid
+out by the flow's single-macro variant (``FLOW_MEMORIES=m64``) into
+``build/flow_m64``, built like the 2:1 layout to the 666 ps period of the
+flow's constraints.
+
+================================  ==============================================
+Item                              Value (run 25)
+================================  ==============================================
+Synthesis                         65,378 cells (sign-off: 65,353), 9,915.8 um2 of cells
+Die, core                         300.24 x 150.12 um (548 rows), 298.08 x 147.96 um
+Starting, final utilization       62.3%, 66.5%
+Stack                             three 256x64 of 16.72 x 42.00 um, 0.48 um apart, 126.96 um
+Macro lower edges                 22.08, 64.56 and 107.04 um (460, 1,345 and 2,230 M4 pitches)
+Field, channels                   released order and orientations, 16.20 um channels
+South strip                       21.00 um (21.48 um in the 2:1 layout)
+State memory                      R0, back to back with A0, flush north, as released
+Pins                              as the 2:1 layout: west, east and southwest corner
+================================  ==============================================
+
+Three 256x64 take the area of a 256x128 and a 256x64, so the die from the
+synthesized cell and macro area at 62% is release 1.3's, and each
+macro's lower edge lies on an M4 track. Each stack has three sets of
+address, enable and clock pins, at the top 5 um of each macro, and three
+groups of 64 read pins, at its bottom 18 um, along its channel edge. The
+channels carry 80 more address and enable inputs than the released
+layout's, with their hold buffers (325 at SRAM inputs against 224), and 25
+SRAM clock pins, which hang on the register tree as in release 1.3. The
+placed density of each channel segment stayed within the 2:1 layout's
+(densest 68.8%, beside the state memory and A0), and the layout routed
+with no global-route edge short of tracks and no router violation. Its
+SRAM clock pins arrive over 41.5 ps at SS, and the tree's skew is 53.4 ps
+in the project's own check (run 25).
+
 9. Spare cells
 ==============
 

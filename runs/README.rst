@@ -10,7 +10,8 @@ Olingo-SRE Run Table
 Each run that decided something is listed below with its record. Slack is
 at SS with 5% derate and 21 ps setup uncertainty, and hold is at FF. Cell
 area excludes fill. From run 18 on, slack is the 1.5 GHz grade's, at
-666 ps, but for the square layout of runs 22 and 23, at 714 ps.
+666 ps, but for the square layout of runs 22 and 23 and the single-macro
+layout of run 25, at 714 ps.
 
 ===  ===============  =======  =========  =============  ========  =========  ===  ========  ========
 Run  Purpose          Commit   Stage      WNS (ps)       TNS (ps)  Hold (ps)  DRC  Overflow  Area um2
@@ -60,6 +61,8 @@ Run  Purpose          Commit   Stage      WNS (ps)       TNS (ps)  Hold (ps)  DR
 22   Square sign-off  45c9bf1  sign-off   +27.6          0         +7.0       0    0         11,519
 23   signoff-sq       3137381  sign-off   +27.6          0         +7.0       0    0         11,519
 24   Release 1.4      a4242f3  release    +9.7 / +27.6   0         +7.8/+7.0  0    0         11,654 / 11,519
+25a  Single-macro     cab0c80  route      +1.9 (flow)    0         +8.2       0    0         n/a
+25   m64 sign-off     cab0c80  sign-off   +66.7          0         +6.5       0    0         11,591
 ===  ===============  =======  =========  =============  ========  =========  ===  ========  ========
 
 Area in runs 01 and 02 includes the 17,556 um2 of macros, and later runs
@@ -98,6 +101,12 @@ square level's row in ``signoff.csv``. 22b and 22c copied the clock gates
 by region, 22d also hung the SRAM clock buffers lower; none was kept.
 Run 24, the release run of a4242f3, gives the 2:1 layout's slack at
 666 ps and the square layout's at 714 ps, each layout's hold and area.
+Layout 25a is the single-macro derivative's first build, on the working
+tree of the changes that commits 07554cb to cab0c80 then committed, judged
+at placement, global route and on the layout tool's own extraction (flow,
+at the 666 ps of the flow's constraints); run 25 is its sign-off run
+without ``--record``, at 714 ps, whose only failed item was the missing
+row of the new level in ``signoff.csv``.
 
 ``eco_spares.tsv`` (which spare serves which function, and where) and
 ``eco_shapes.tsv`` (changed shapes by layer) are release 1.2.1's, written
