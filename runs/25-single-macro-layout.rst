@@ -21,8 +21,13 @@ inputs. Layout 25a is that build; run 25 is its sign-off run,
 
 Sign-off passed every check it ran (28) and failed only ``record``,
 because ``runs/signoff.csv`` had no row of the new level yet; frozen,
-antenna, rebuilt, levels and faults were not applicable. The level's
-first recorded run is the release run (run 26).
+antenna, rebuilt, levels and faults were not applicable. Run 25b,
+``make signoff-m64 THREADS=8`` at commit 378c033 (24 min 26 s), kept the
+same layout by the flow's stamps, ran the level's own checks again
+(floorplan with its bad cases, physical, equivalence, shift and four-state
+simulations) and gave SIGNOFF PASS with the same figures, recording the
+level's row in ``runs/signoff.csv``; it then wrote and checked the
+hand-off views in ``build/handoff_m64`` and the reports below.
 
 1. Function
 ===========

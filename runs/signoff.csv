@@ -29,6 +29,22 @@ olingo_sre_1g5,setup_slack_ns,0.009699
 olingo_sre_1g5,synth_cells,65040
 olingo_sre_1g5,timed_endpoints,75109
 olingo_sre_1g5,wire_length_um,512307
+olingo_sre_m64,bench_cycles,12119
+olingo_sre_m64,bench_cycles_per_ue,1028
+olingo_sre_m64,cell_area_um2,11590.5
+olingo_sre_m64,core_area_um2,44103.9
+olingo_sre_m64,die_area_um2,45072
+olingo_sre_m64,die_aspect,2
+olingo_sre_m64,excepted_endpoints,0
+olingo_sre_m64,exceptions,1
+olingo_sre_m64,hold_slack_ns,0.006455
+olingo_sre_m64,period_ns,0.714
+olingo_sre_m64,power_mw,187.586
+olingo_sre_m64,power_outside_macros_mw,52.4938
+olingo_sre_m64,setup_slack_ns,0.066719
+olingo_sre_m64,synth_cells,65353
+olingo_sre_m64,timed_endpoints,75266
+olingo_sre_m64,wire_length_um,499621
 olingo_sre_sq,bench_cycles,12119
 olingo_sre_sq,bench_cycles_per_ue,1028
 olingo_sre_sq,cell_area_um2,11518.6
