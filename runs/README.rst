@@ -115,6 +115,9 @@ at commit 378c033 with the same layout, which recorded that row.
 by ``make eco`` at commit 9059972 through its ``flow/eco_assign.py`` and
 ``flow/eco_shapes.py``.
 
+``power_release_1_5_m64.txt`` gives the workload power of the
+single-macro layout at 1.4 GHz, from the sign-off run of run 25b.
+
 ``power_release_1_4_sq.txt`` gives the workload power of the square
 layout at 1.4 GHz, from the sign-off run of run 23.
 
