@@ -723,3 +723,10 @@ ports) closed by synthesis and layout for 666 ps without an RTL change
 
 Release 1.4 changes no RTL. It adds the square layout of section 8.1 from
 the same synthesized netlist, and the freeze declared at 6e0b2f6 stands.
+
+Release 1.5 changes no released RTL file. The single-macro derivative of
+section 8.2 adds one file, the bank wrapper ``rtl/m64/sre_sram_256x128.sv``,
+which only the derivative's design file lists, and the freeze declared at
+6e0b2f6 stands for the released RTL. Release 1.5 is commit 8a32fed, whose
+layouts passed ``make release`` from a clean checkout at all four levels
+(run 26).

@@ -130,7 +130,7 @@ placed picture of this first attempt.
 4. Global route and routing
 ===========================
 
-Global routing ended with 1 track over on 1 gcell edge and no edge short of
+Global routing ended with 2 tracks over on 2 gcell edges and no edge short of
 tracks (the first routes: 13,550 tracks on 11,476 edges, against 20,051 on
 14,178 in the 2:1 layout). The congestion map (``make report-congestion``)
 gave the channels M3 usage of 23% to 42% mean and 69% to 88% at the 95th

@@ -64,6 +64,8 @@ Run  Purpose          Commit   Stage      WNS (ps)       TNS (ps)  Hold (ps)  DR
 25a  Single-macro     cab0c80  route      +1.9 (flow)    0         +8.2       0    0         n/a
 25   m64 sign-off     cab0c80  sign-off   +66.7          0         +6.5       0    0         11,591
 25b  signoff-m64      378c033  sign-off   +66.7          0         +6.5       0    0         11,591
+26   Release 1.5      8a32fed  release    +9.7 / +27.6   0         +7.8/+7.0  0    0         11,654 / 11,519
+                                          / +66.7                  / +6.5                    / 11,591
 ===  ===============  =======  =========  =============  ========  =========  ===  ========  ========
 
 Area in runs 01 and 02 includes the 17,556 um2 of macros, and later runs
@@ -108,7 +110,9 @@ at placement, global route and on the layout tool's own extraction (flow,
 at the 666 ps of the flow's constraints); run 25 is its sign-off run
 without ``--record``, at 714 ps, whose only failed item was the missing
 row of the new level in ``signoff.csv``. Run 25b is ``make signoff-m64``
-at commit 378c033 with the same layout, which recorded that row.
+at commit 378c033 with the same layout, which recorded that row. Run 26,
+the release run of 8a32fed, gives the 2:1 layout's slack at 666 ps and the
+square and single-macro layouts' at 714 ps, each layout's hold and area.
 
 ``eco_spares.tsv`` (which spare serves which function, and where) and
 ``eco_shapes.tsv`` (changed shapes by layer) are release 1.2.1's, written

@@ -4,6 +4,7 @@ olingo_sre,bench_cycles_per_ue,1028
 olingo_sre,cell_area_um2,11654
 olingo_sre,core_area_um2,44103.9
 olingo_sre,die_area_um2,45072
+olingo_sre,die_aspect,2
 olingo_sre,excepted_endpoints,0
 olingo_sre,exceptions,1
 olingo_sre,hold_slack_ns,0.007795
@@ -19,6 +20,7 @@ olingo_sre_1g5,bench_cycles_per_ue,1028
 olingo_sre_1g5,cell_area_um2,11654
 olingo_sre_1g5,core_area_um2,44103.9
 olingo_sre_1g5,die_area_um2,45072
+olingo_sre_1g5,die_aspect,2
 olingo_sre_1g5,excepted_endpoints,0
 olingo_sre_1g5,exceptions,1
 olingo_sre_1g5,hold_slack_ns,0.007795
@@ -50,6 +52,7 @@ olingo_sre_sq,bench_cycles_per_ue,1028
 olingo_sre_sq,cell_area_um2,11518.6
 olingo_sre_sq,core_area_um2,44352.4
 olingo_sre_sq,die_area_um2,45266.8
+olingo_sre_sq,die_aspect,1
 olingo_sre_sq,excepted_endpoints,0
 olingo_sre_sq,exceptions,1
 olingo_sre_sq,hold_slack_ns,0.006952
