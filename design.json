@@ -56,7 +56,8 @@
       "+test=config",
       "+test=reset",
       "+test=reset_start",
-      "+test=clip"
+      "+test=clip",
+      "+test=sink_waits"
     ],
     "timescale": "1ns/1ps"
   },

@@ -47,6 +47,7 @@ module sre_tb_harness #(
   localparam logic [1:0] ALWAYS      = 2'd0;
   localparam logic [1:0] RANDOM      = 2'd1;
   localparam logic [1:0] AFTER_VALID = 2'd2;
+  localparam logic [1:0] WITH_VALID  = 2'd3;
 
   // ============================================================================
   // Run settings
@@ -313,6 +314,13 @@ module sre_tb_harness #(
         rpt_stall_permille = 1;
         rpt_stall_max      = 1500;
       end
+      "sink_waits": begin
+        case_name        = "workload";
+        mat_mode         = WITH_VALID;
+        rpt_mode         = WITH_VALID;
+        check_ready_hold = 1'b1;
+        measure_rate     = 1'b1;
+      end
       "phases": begin
       end
       "repeat", "config": begin
@@ -413,9 +421,10 @@ module sre_tb_harness #(
   // Reset tracking
   // ============================================================================
 
-  // The internal reset follows rst_n by three cycles, so the outputs seen at
-  // an edge are reset values when rst_n was sampled low four edges earlier.
-  assign outputs_in_reset = !reset_history[3];
+  // The internal reset acts three edges after rst_n is first sampled low, and
+  // no beat may move at a port while it is asserted. The outputs seen at an
+  // edge are therefore low when rst_n was sampled low three edges earlier.
+  assign outputs_in_reset = !reset_history[2];
   assign judging          = judged || outputs_in_reset;
   assign egress_active    = judging && !outputs_in_reset;
   assign ingress_active   = judging && rst_n && reset_history[0];
@@ -452,13 +461,16 @@ module sre_tb_harness #(
       if (since_release + 1 == READY_RISE_MAX + 2 && !ready_risen && s_axis_tready !== 1'b1)
         fail($sformatf("s_axis_tready has not risen %0d cycles after reset", READY_RISE_MAX));
 
-      // With both egress readies high since the ingress ready rose, it must not fall.
+      // With no egress beat held back since the ingress ready rose, it must
+      // not fall. A sink that is low only while it has nothing to take
+      // freezes nothing.
       if (!ready_risen && s_axis_tready === 1'b1)
         ready_watch <= 1'b1;
-      if (m_axis_mat_tready !== 1'b1 || m_axis_rpt_tready !== 1'b1)
+      if ((m_axis_mat_tvalid === 1'b1 && m_axis_mat_tready !== 1'b1)
+          || (m_axis_rpt_tvalid === 1'b1 && m_axis_rpt_tready !== 1'b1))
         ready_watch <= 1'b0;
       if (check_ready_hold && ready_watch && tready_before && s_axis_tready !== 1'b1)
-        fail("s_axis_tready fell with both egress readies held high");
+        fail("s_axis_tready fell with no egress beat held back");
     end
     tready_before <= (s_axis_tready === 1'b1);
   end
@@ -831,9 +843,9 @@ module sre_tb_harness #(
     end
   end
 
-  // The pipeline freezes while the matrix output register holds a beat
-  // against a low registered ready, which the bench sees at the ports as a
-  // valid beat in the cycle after a low tready.
+  // The pipeline freezes while the matrix output register still holds a beat
+  // that a low ready held back at the last edge, which the bench sees at the
+  // ports as a valid beat in the cycle after one that did not move.
   initial
     mat_ready_registered = 1'b1;
 
@@ -843,7 +855,7 @@ module sre_tb_harness #(
       if (mat_index < mat_limit && rpt_mem[mat_index / BEATS_PER_UE][14] === 1'b1)
         freeze_clip_cycles <= freeze_clip_cycles + 1;
     end
-    mat_ready_registered <= m_axis_mat_tready;
+    mat_ready_registered <= (m_axis_mat_tready === 1'b1) || (m_axis_mat_tvalid !== 1'b1);
   end
 
   // ============================================================================

@@ -22,6 +22,7 @@ module sre_tb_sink (
   localparam logic [1:0] ALWAYS      = 2'd0;
   localparam logic [1:0] RANDOM      = 2'd1;
   localparam logic [1:0] AFTER_VALID = 2'd2;
+  localparam logic [1:0] WITH_VALID  = 2'd3;
 
   logic [31:0] state;
   logic        drawn;
@@ -68,6 +69,8 @@ module sre_tb_sink (
     end
   end
 
-  assign tready = drawn && !hold;
+  // A WITH_VALID sink raises tready in the cycle that tvalid is high, so it
+  // waits for the source and never holds a beat back.
+  assign tready = ((mode == WITH_VALID) ? (tvalid === 1'b1) : drawn) && !hold;
 
 endmodule
