@@ -31,6 +31,7 @@ module olingo_sre #(
   // Reset distribution
   // ----------------------------------------------------------------------------
 
+  logic             port_reset_ingress;
   logic             reset_ingress;
   logic             reset_correlator;
   logic             reset_tracker;
@@ -41,22 +42,25 @@ module olingo_sre #(
   logic             reset_ldl;
   logic             reset_scorer;
   logic             reset_egress;
+  logic             port_reset_egress;
 
   sre_reset #(
-    .LANES            (LANES)
+    .LANES              (LANES)
   ) u_reset (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .reset_ingress    (reset_ingress),
-    .reset_correlator (reset_correlator),
-    .reset_tracker    (reset_tracker),
-    .reset_obuf       (reset_obuf),
-    .reset_ramp       (reset_ramp),
-    .reset_lane       (reset_lane),
-    .reset_gram       (reset_gram),
-    .reset_ldl        (reset_ldl),
-    .reset_scorer     (reset_scorer),
-    .reset_egress     (reset_egress)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .port_reset_ingress (port_reset_ingress),
+    .reset_ingress      (reset_ingress),
+    .reset_correlator   (reset_correlator),
+    .reset_tracker      (reset_tracker),
+    .reset_obuf         (reset_obuf),
+    .reset_ramp         (reset_ramp),
+    .reset_lane         (reset_lane),
+    .reset_gram         (reset_gram),
+    .reset_ldl          (reset_ldl),
+    .reset_scorer       (reset_scorer),
+    .reset_egress       (reset_egress),
+    .port_reset_egress  (port_reset_egress)
   );
 
   // ----------------------------------------------------------------------------
@@ -90,6 +94,7 @@ module olingo_sre #(
   sre_ingress u_ingress (
     .clk           (clk),
     .reset         (reset_ingress),
+    .port_reset    (port_reset_ingress),
     .scan_en       (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
@@ -329,6 +334,7 @@ module olingo_sre #(
   ) u_egress (
     .clk               (clk),
     .reset             (reset_egress),
+    .port_reset        (port_reset_egress),
     .scan_en           (scan_en),
     .mat_valid         (beat_valid[0]),
     .mat_data          (mat_data),

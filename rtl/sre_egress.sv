@@ -8,6 +8,7 @@ module sre_egress #(
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             port_reset,
   input  logic             scan_en,
 
   // finished beats and reports
@@ -85,15 +86,17 @@ module sre_egress #(
   // Matrix ready register
   // ============================================================================
 
-  // This copy feeds the freeze alone. Both ready pins also move their
-  // output registers on directly, within the input budget. The report side
-  // freezes only on a full queue, so its ready needs no copy.
+  // This copy feeds the freeze alone. It is low only after an edge at which
+  // the output register offered a beat and the sink held it back, so a low
+  // ready in a cycle with nothing to send freezes nothing. Both ready pins
+  // also move their output registers on directly, within the input budget.
+  // The report side freezes only on a full queue, so its ready needs no copy.
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      mat_ready_registered <= 1'b0;
+      mat_ready_registered <= 1'b1;
     end else begin
-      mat_ready_registered <= m_axis_mat_tready;
+      mat_ready_registered <= m_axis_mat_tready || !m_axis_mat_tvalid;
     end
   end
 
@@ -152,14 +155,22 @@ module sre_egress #(
   assign mat_kept   = m_axis_mat_tvalid ? {m_axis_mat_tlast, m_axis_mat_tdata} : mat_next;
   assign mat_state  = m_axis_mat_tready ? mat_moved : mat_held;
 
+  // The valid register is cleared one edge before the logic behind it, so
+  // no beat leaves at the edge where the internal reset acts.
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      m_axis_mat_tvalid <= 1'b0;
+    end else begin
+      m_axis_mat_tvalid <= mat_state.valid;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      m_axis_mat_tvalid <= 1'b0;
       skid_head         <= '0;
       skid_tail         <= '0;
       skid_count        <= '0;
     end else begin
-      m_axis_mat_tvalid <= mat_state.valid;
       skid_head         <= mat_state.head;
       skid_tail         <= mat_state.tail;
       skid_count        <= mat_state.count[1:0];
@@ -225,14 +236,21 @@ module sre_egress #(
     end
   end
 
+  // Cleared one edge before the queue, as the matrix valid is.
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      m_axis_rpt_tvalid <= 1'b0;
+    end else begin
+      m_axis_rpt_tvalid <= rpt_state.valid;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      m_axis_rpt_tvalid <= 1'b0;
       queue_head        <= '0;
       queue_tail        <= '0;
       queue_count       <= '0;
     end else begin
-      m_axis_rpt_tvalid <= rpt_state.valid;
       queue_head        <= rpt_state.head;
       queue_tail        <= rpt_state.tail;
       queue_count       <= rpt_state.count;

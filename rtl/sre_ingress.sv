@@ -6,6 +6,7 @@
 module sre_ingress (
   input  logic         clk,
   input  logic         reset,
+  input  logic         port_reset,
   input  logic         scan_en,
 
   input  logic [255:0] s_axis_tdata,
@@ -102,18 +103,27 @@ module sre_ingress (
     slot_1_beat <= {s_axis_tlast, s_axis_tdata};
   end
 
-  // occupancy and ready
+  // The ready is cleared one edge before the occupancy and the parser, so no
+  // beat arrives at the edge where the internal reset acts. It rises again
+  // only with sweep_done, which the tracker's reset holds low.
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      s_axis_tready <= 1'b0;
+    end else begin
+      s_axis_tready <= sweep_done & (take | slot_count == 2'd0 | (slot_count == 2'd1 & !s_axis_tready));
+    end
+  end
+
+  // occupancy
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_count    <= 2'd0;
       write_slot    <= 1'b0;
       read_slot     <= 1'b0;
-      s_axis_tready <= 1'b0;
     end else begin
       slot_count    <= slot_count + {1'b0, arrive} - {1'b0, take};
       write_slot    <= write_slot ^ arrive;
       read_slot     <= read_slot ^ take;
-      s_axis_tready <= sweep_done & (take | slot_count == 2'd0 | (slot_count == 2'd1 & !s_axis_tready));
     end
   end
 

@@ -8,6 +8,7 @@ module sre_reset #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  output logic             port_reset_ingress,
   output logic             reset_ingress,
   output logic             reset_correlator,
   output logic             reset_tracker,
@@ -17,7 +18,8 @@ module sre_reset #(
   output logic             reset_gram,
   output logic             reset_ldl,
   output logic             reset_scorer,
-  output logic             reset_egress
+  output logic             reset_egress,
+  output logic             port_reset_egress
 );
 
   // The replicas below carry equal values on purpose. Each one is placed
@@ -53,6 +55,12 @@ module sre_reset #(
     early_scorer     <= pin_reset;
     early_egress     <= pin_reset;
   end
+
+  // The port handshake registers take the first replicated stage, one edge
+  // before the logic behind them, so that no beat moves at a port at the
+  // edge where the internal reset acts.
+  assign port_reset_ingress = early_ingress;
+  assign port_reset_egress  = early_egress;
 
   // second replicated stage
   always_ff @(posedge clk) begin
