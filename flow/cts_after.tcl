@@ -111,5 +111,6 @@ foreach inst [$block getInsts] {
 }
 
 repair_timing_helper
+source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
 estimate_parasitics -placement

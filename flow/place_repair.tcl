@@ -5,5 +5,6 @@
 
 estimate_parasitics -placement
 repair_timing_helper -setup
+source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
 estimate_parasitics -placement
