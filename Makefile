@@ -37,6 +37,7 @@ M64         = $(MAKE) --no-print-directory FLOW_MEMORIES=m64 DESIGN_JSON=design_
         lanes1 function layout-checks early handoff-views handoff-ci ci signoff release power-breakdown \
         power-breakdown-1g5 power-breakdown-sq power-breakdown-bad layout-sq ci-sq signoff-wide signoff-sq \
         signoff-sq-reports check-wide-def check-wide-def-bad check-square-def check-square-def-bad \
+        check-m64-def check-m64-def-bad check-synth-like \
         function-m64 layout-m64 ci-m64 signoff-m64 signoff-m64-reports power-breakdown-m64 \
         report-key-endpoints report-key-endpoints-bad report-drop report-drop-bad clean
 
@@ -252,6 +253,7 @@ handoff-ci-views:
 signoff-m64:
 	$(M64) final picture picture-placed check-floorplan check-floorplan-bad check-physical equivalence \
 	    scan-sim xprop
+	$(MAKE) --no-print-directory check-m64-def check-m64-def-bad
 	$(SIGNOFF) run $(CONFIG_M64) -j $(THREADS) --record --out $(BUILD)/signoff/olingo_sre_m64
 	$(MAKE) --no-print-directory signoff-m64-reports
 
@@ -260,45 +262,54 @@ signoff-m64-reports:
 	    report-band report-congestion
 	$(MAKE) --no-print-directory power-breakdown-m64 report-drop report-drop-bad
 
-release: signoff
+release: check-synth-like signoff
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff/release
 	$(SIGNOFF) run $(CONFIG_1G5) -j $(THREADS) --release --out $(BUILD)/signoff/release_1g5
 	$(SIGNOFF) run $(CONFIG_SQ) -j $(THREADS) --release --out $(BUILD)/signoff/release_sq
 	$(SIGNOFF) run $(CONFIG_M64) -j $(THREADS) --release --out $(BUILD)/signoff/release_m64
 
-# The 2:1 layout stays as released in 1.3, so its final DEF must rebuild to
-# the released one. The bad case compares the square layout's DEF, which
-# must differ. Both run in make signoff; CI leaves them out, because a
-# machine of another kind need not repeat the layout bit for bit.
-RELEASED_DEF ?= 37ded585dd5eb720baf9ebf7f89fe7ae0372c0111f465b590c47e0df6763f5c4
-WIDE_DEF     ?= $(BUILD)/flow/final/olingo_sre.def
+# Each layout must rebuild to release 1.6's final DEF, by SHA-256. Each
+# check has a bad case that compares another layout's DEF, which must
+# differ. They run in make signoff; CI leaves them out, because a machine of
+# another kind need not repeat a layout bit for bit.
+RELEASED_DEF        ?= bceef51fc78025647729b7f082f38fc0fab947bd69f04d0bb5473f51044e9210
+RELEASED_SQUARE_DEF ?= f6d072c204d26f04d98ca04b9cae944d00fda6def10ae7176767b033587b3761
+RELEASED_M64_DEF    ?= 8a5a1c93012234ca6b6f290ca2fbb2305467509d06782d632d5fe8d30de82b3d
+WIDE_DEF            ?= $(BUILD)/flow/final/olingo_sre.def
+SQUARE_DEF          ?= $(BUILD)/flow_sq/final/olingo_sre.def
+M64_DEF             ?= $(BUILD)/flow_m64/final/olingo_sre.def
+
+# $(call check_def,NAME,DEF,SHA-256): passes when the DEF has that digest
+check_def = test -s $(2) || { echo "$(1): no $(2)"; exit 1; }; \
+    sum=$$(sha256sum $(2) | cut -d' ' -f1); \
+    if [ "$$sum" = "$(3)" ]; then echo "$(1): $(2) is release 1.6's (SHA-256 $$sum)"; \
+    else echo "$(1): $(2) differs from release 1.6's (SHA-256 $$sum)"; exit 1; fi
+
+# $(call check_def_bad,NAME,TARGET,VARIABLE,OTHER DEF): the check on another
+# layout's DEF must fail
+check_def_bad = if $(MAKE) --no-print-directory $(2) $(3)=$(4); then \
+        echo "$(1): $(4) passed as the released DEF"; exit 1; \
+    else echo "$(1): $(4) was told apart, as it must"; fi
+
 check-wide-def: final
-	@test -s $(WIDE_DEF) || { echo "check-wide-def: no $(WIDE_DEF)"; exit 1; }
-	@sum=$$(sha256sum $(WIDE_DEF) | cut -d' ' -f1); \
-	    if [ "$$sum" = "$(RELEASED_DEF)" ]; then echo "check-wide-def: $(WIDE_DEF) is release 1.3's (SHA-256 $$sum)"; \
-	    else echo "check-wide-def: $(WIDE_DEF) differs from release 1.3's (SHA-256 $$sum)"; exit 1; fi
+	@$(call check_def,check-wide-def,$(WIDE_DEF),$(RELEASED_DEF))
 
 check-wide-def-bad: layout-sq
-	@if $(MAKE) --no-print-directory check-wide-def WIDE_DEF=$(BUILD)/flow_sq/final/olingo_sre.def; then \
-	    echo "check-wide-def-bad: the square DEF passed as the released one"; exit 1; \
-	else echo "check-wide-def-bad: the square DEF was told apart, as it must"; fi
+	@$(call check_def_bad,check-wide-def-bad,check-wide-def,WIDE_DEF,$(SQUARE_DEF))
 
-# The square layout stays as released in 1.4, so its final DEF must rebuild
-# to the one of release 1.4's release run. The bad case compares the 2:1
-# layout's DEF, which must differ. Both run in make signoff, not in CI.
-RELEASED_SQUARE_DEF ?= 613f1e432582567f87cd47517b68116db406e096b105d14218008be43c88fc1a
-SQUARE_DEF          ?= $(BUILD)/flow_sq/final/olingo_sre.def
 check-square-def:
 	@$(SQUARE) final
-	@test -s $(SQUARE_DEF) || { echo "check-square-def: no $(SQUARE_DEF)"; exit 1; }
-	@sum=$$(sha256sum $(SQUARE_DEF) | cut -d' ' -f1); \
-	    if [ "$$sum" = "$(RELEASED_SQUARE_DEF)" ]; then echo "check-square-def: $(SQUARE_DEF) is release 1.4's (SHA-256 $$sum)"; \
-	    else echo "check-square-def: $(SQUARE_DEF) differs from release 1.4's (SHA-256 $$sum)"; exit 1; fi
+	@$(call check_def,check-square-def,$(SQUARE_DEF),$(RELEASED_SQUARE_DEF))
 
 check-square-def-bad: final
-	@if $(MAKE) --no-print-directory check-square-def SQUARE_DEF=$(WIDE_DEF); then \
-	    echo "check-square-def-bad: the 2:1 DEF passed as the released square one"; exit 1; \
-	else echo "check-square-def-bad: the 2:1 DEF was told apart, as it must"; fi
+	@$(call check_def_bad,check-square-def-bad,check-square-def,SQUARE_DEF,$(WIDE_DEF))
+
+check-m64-def:
+	@$(M64) final
+	@$(call check_def,check-m64-def,$(M64_DEF),$(RELEASED_M64_DEF))
+
+check-m64-def-bad: final
+	@$(call check_def_bad,check-m64-def-bad,check-m64-def,M64_DEF,$(WIDE_DEF))
 
 # The square layout in CI: built, its floorplan check with the bad cases,
 # its final netlist proved against the RTL, and the sign-off's layout checks
@@ -427,8 +438,9 @@ power-breakdown-bad:
 # ------------------------------------------------------------------------------
 
 # CI first runs the quick checks and builds the 2:1 layout, then four lanes
-# side by side: the 2:1 layout's checks at 1.4 GHz, its layout checks at
-# 1.5 GHz, the square layout and the single-macro derivative. Each lane runs
+# side by side: the 2:1 layout's checks at 1.4 GHz, the synthesis choices
+# file and the layout checks at 1.5 GHz, the square layout and the
+# single-macro derivative. Each lane runs
 # its targets one after the other; the layouts keep their pinned thread
 # count and the sign-off runs share the cores. The derivatives leave out
 # their GDS, which no layout check reads, and read a copy of the 2:1 final
@@ -452,12 +464,13 @@ ci:
 	$(MAKE) --no-print-directory -j $(words $(CI_LANES)) --output-sync=recurse THREADS=$(CI_THREADS) \
 	    CI_DERIVATIVE="FLOW_GDS=0 FLOW_WIDE_DEF=$(CI_WIDE_DEF)" $(CI_LANES)
 	$(MAKE) --no-print-directory handoff-ci-views
-	@echo "ci: $(words $(CI_START) $(CI_FUNC) layout-checks-1g5 ci-sq ci-m64 function-m64 handoff-ci-views) targets passed, 0 failed"
+	@echo "ci: $(words $(CI_START) $(CI_FUNC) check-synth-like layout-checks-1g5 ci-sq ci-m64 function-m64 handoff-ci-views) targets passed, 0 failed"
 
 ci-func:
 	$(MAKE) --no-print-directory -j1 $(CI_FUNC)
 
 ci-1g5:
+	$(MAKE) --no-print-directory check-synth-like
 	$(SIGNOFF) run $(CONFIG_1G5) -j $(THREADS) --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/layout_1g5
 
 ci-m64:
