@@ -54,10 +54,13 @@ covers it.
      - A legal sink that waits for tvalid before raising tready froze the
        block for good after reset.
      - Serious
-     - The freeze rises only for a matrix beat held against a low registered
-       ready, or for a full four-entry report queue.
-     - Bench runs backpressure (seed 2 sinks wait for tvalid) and
-       report_stall.
+     - The freeze rises only for a matrix beat that a low ready held back
+       at the last edge and that the output register still holds, or for a
+       full four-entry report queue; the registered copy of the ready takes
+       ``m_axis_mat_tready || !m_axis_mat_tvalid``.
+     - Bench runs backpressure (seed 2 sinks wait for tvalid), report_stall
+       and sink_waits (both sinks raise tready with tvalid, at most 1,028
+       cycles per UE).
    * - 5
      - The kit's SRAM model ORs each write into the old word, so a correct
        design fails in simulation from the third UE.

@@ -263,6 +263,15 @@ every pin within 440 ps at SS (run 20). The 16 chains invert the shifted
 data once per flop, and their lengths (883 or 884 flops, the 48 spare flops
 included) follow the stitching of the last layout run.
 
+A reset of the block alone ends the matrix packet in flight without tlast,
+and the block takes the first ingress beat after the reset as a header. The
+channel estimator must therefore start a new packet after the reset, and
+each sink must drop a packet that the reset cut, for example by taking
+``rst_n`` too. The block clears ``s_axis_tready`` and both ``tvalid``
+outputs one edge before the logic behind them, so no beat moves at a port
+from the edge at which the internal reset acts (Olingo-SRE Interface
+Specification, section 9).
+
 5. Power
 ========
 

@@ -122,11 +122,13 @@ Each 16-bit component v is reduced to 12 bits as sat_12(rnd(v, 4)). The
 
 An occasion header with ``occ`` = 0 starts a UE. Each following occasion
 packet of the same UE must carry the same ``ue`` and the next occasion
-number. A UE closes normally at the last beat of its occasion 3 packet.
+number. A UE closes normally at the last beat of its occasion 3 packet. A
+UE stays open, with no time-out, until then or until an occasion header
+closes it.
 
-Malformed traffic never stalls the stream, and every UE that was started
-gives exactly 1,024 matrix beats and one report. The outcomes are listed
-below.
+Malformed traffic never stops the stream for good. The waits that it can
+cause are those of section 7.1. Every UE that was started gives exactly
+1,024 matrix beats and one report. The outcomes are listed below.
 
 ================================================  ==========================================
 Case                                              Outcome
@@ -335,7 +337,9 @@ and a UE that closes early reports the samples that it stored. In release
 
 ``s_axis_tready`` is a register output. It is low during reset and the
 state-memory sweep that follows it. Otherwise it falls only in the cases
-below, and rises again once the cause has passed.
+below, and rises again once the cause has passed. The beat that must wait
+and at most one beat after it are taken before ``s_axis_tready`` falls; they
+wait in the two-beat port buffer.
 
 - An occasion header would start filling a bank whose previous UE has not
   yet issued its last read of that bank. With well-formed traffic this
@@ -344,20 +348,23 @@ below, and rises again once the cause has passed.
   ended, while the correlation of the previous occasion has not yet been
   taken by the drift tracker. This is possible only after short packets or
   a UE that closed early.
+- A header closes a UE early. It waits at least one cycle while the UE's
+  missing occasions are ended.
 
 With both egress readies high, well-formed traffic and ``LANES`` = 2, the
 ready stays high and the block takes one UE every 1,028 cycles indefinitely.
-With ``LANES`` = 1 the read of a UE takes 2,048 cycles and the ingress waits
-accordingly.
+With ``LANES`` = 1 the read of a UE takes 2,048 cycles, and the block takes
+one UE every 2,056 cycles.
 
 7.2 Egress and freeze
 ---------------------
 
 Each egress stream has an output register that moves on at an edge where
-its ``tready`` pin is high. The matrix ready is also registered, and only
-that copy feeds the freeze. The
-evaluation pipeline is frozen while the matrix output register holds a beat
-and the registered matrix ready is low, while the matrix skid buffer is not
+its ``tready`` pin is high. A register also records, at every edge, whether
+the matrix output register offered a beat that a low ``m_axis_mat_tready``
+held back, and only that copy of the ready feeds the freeze. The evaluation
+pipeline is frozen while the matrix output register still holds a beat that
+its ready held back at the last edge, while the matrix skid buffer is not
 empty, or while the four-entry report queue is full. The freeze acts within
 three cycles, and the three-entry skid buffer takes the beats made in that
 time. No beat is lost, repeated or reordered on either stream. A low ready
@@ -369,8 +376,9 @@ reports queued and a fifth in the output register.
 -----------
 
 With both readies high, the first matrix beat of a UE leaves at most 120
-cycles after the UE's last ingress beat, and its report at most 250 cycles
-after its last matrix beat.
+cycles after the later of the UE's last ingress beat (for a UE that a header
+closes, that header) and the previous UE's last matrix beat, and its report
+at most 250 cycles after its last matrix beat.
 
 8. Shared resources
 ===================
@@ -400,14 +408,25 @@ register stages, so the internal reset follows the pin by three cycles in
 both directions. The minimum reset pulse is 8 cycles. Counting the edge at
 which ``rst_n`` is first sampled low as edge 0, the control registers are
 reset at edge 3 and at each later edge while the internal reset is asserted.
-From edge 4 on at the latest, ``s_axis_tready``, ``m_axis_mat_tvalid`` and
-``m_axis_rpt_tvalid`` are low, every pipeline and queue is empty, the
-configuration registers hold their reset values and all restart flags are
-clear. Data outputs, ``m_axis_mat_tlast`` included, are undefined while their
+``s_axis_tready``, ``m_axis_mat_tvalid`` and ``m_axis_rpt_tvalid`` are
+cleared one stage earlier, at edge 2, so they are low from edge 3 on and no
+beat moves at any port while the logic behind it is in reset. From edge 4 on,
+every pipeline and queue is empty, the configuration registers hold their
+reset values and all restart flags are clear. Data outputs, ``m_axis_mat_tlast`` included, are undefined while their
 ``tvalid`` is low. After it, the drift tracker writes zero to all 256 state words in
 256 cycles, and ``s_axis_tready`` rises at most 300 cycles after ``rst_n``
 is sampled high. A reset in mid-traffic drops every UE in flight without a
 report.
+
+A reset of the block alone ends the matrix packet in flight without tlast,
+and the block takes the first ingress beat after the reset as a header. The
+channel estimator must therefore start a new packet after the reset, and
+each sink must drop a packet that the reset cut, for example by taking
+``rst_n`` too. In AXI4-Stream the two ends of a stream share one reset; a
+source that goes on with the rest of a packet has sample words decoded as
+headers, which can give a UE that was never sent (with its matrix, its
+report and a write-back of that UE's filter state), a random gain or random
+offsets, or a clear of a random UE.
 
 10. Scan
 ========

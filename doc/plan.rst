@@ -54,7 +54,8 @@ Rank scorer         ``sre_ldl``, ``sre_log2``,  Pivoted LDL, table log2, scores 
                     ``sre_scorer``              report assembly
 Egress              ``sre_egress``              Output registers, skid buffer, report queue,
                                                 freeze and its replicas
-Reset               ``sre_reset``               Pin register and two replicated stages
+Reset               ``sre_reset``               Pin register and two replicated stages; the
+                                                port handshake registers take the first
 Wrappers            ``sre_sram_256x128``,       SRAM macros and the clock gate
                     ``sre_sram_256x64``,
                     ``sre_clock_gate``
@@ -92,8 +93,9 @@ exactly, is the largest component that does not clip.
 A UE arrives as four occasion packets of one header and 256 sample beats,
 so ingest takes 1,028 cycles. Two lanes each take one port's four occasions
 per cycle, so the read of one UE takes 64 x 32 / 2 = 1,024 cycles and the
-block is limited by its ingest at one UE every 1,028 cycles. With one lane
-the read takes 2,048 cycles and sets the rate.
+block is limited by its ingest at one UE every 1,028 cycles. With ``LANES``
+= 1 the read of a UE takes 2,048 cycles, and the block takes one UE every
+2,056 cycles.
 
 The phasors change once per subband, every 16 cycles with two lanes. Each
 group of eight subbands is accumulated over 128 cycles, and its LDL, at most
@@ -129,12 +131,14 @@ nothing.
 5. Backpressure and freeze
 ==========================
 
-Each egress ready pin moves its stream's output register directly. The
-matrix ready is also registered at the east edge, and that copy feeds the
-freeze. The freeze rises when the matrix
-output register holds a beat against a low registered ready, while the
-matrix skid buffer is not empty, or when the four-entry report queue is
-full. It is registered in one replica per unit, and the pipeline holds at the
+Each egress ready pin moves its stream's output register directly. At the
+east edge a register also takes ``m_axis_mat_tready || !m_axis_mat_tvalid``,
+which is low only after an edge at which the output register offered a beat
+and the sink held it back, and that copy feeds the freeze. The freeze rises
+when the matrix output register still holds a beat that a low ready held
+back at the last edge, while the matrix skid buffer is not empty, or when
+the four-entry report queue is full. A low ready in a cycle with nothing to
+send therefore freezes nothing. It is registered in one replica per unit, and the pipeline holds at the
 next edge, so the pipeline stops within three cycles of a low ready reaching
 its port register and the three-entry skid buffer takes the beats made in
 that time. The freeze drives the enables of the units' clock gates, and is a
@@ -661,7 +665,9 @@ The Python reference model defines every format and table, and a committed
 generator writes the test cases with their expected outputs. The
 self-checking testbench compares every matrix beat and report bit for bit.
 Its workload run measures the rate with both readies high and prints
-``FIGURE cycles_per_ue``, and its other runs apply random and directed
+``FIGURE cycles_per_ue``, its sink_waits run measures it with both sinks
+raising ready with valid, every run requires the three handshake outputs to
+be low from edge 3 of each reset, and its other runs apply random and directed
 backpressure, repeated UEs and clears, malformed packets, configuration
 changes and resets in mid-traffic. The clip run places components on both
 sides of the clip boundary and in beats that must not set the clip bit,
@@ -730,3 +736,16 @@ which only the derivative's design file lists, and the freeze declared at
 6e0b2f6 stands for the released RTL. Release 1.5 is commit 8a32fed, whose
 layouts passed ``make release`` from a clean checkout at all four levels
 (run 26).
+
+Release 1.6 makes two RTL changes at the ports, each with a failing run of
+the locked testbench as its reason, and adds no feature. The freeze's copy
+of the matrix ready takes ``m_axis_mat_tready || !m_axis_mat_tvalid``
+(section 5), because a sink that raises tready with tvalid froze the
+pipeline after every cycle with nothing to send (run ``test=sink_waits``:
+1,533 cycles per UE against 1,028). ``s_axis_tready`` and both ``tvalid``
+registers are cleared from the first replicated reset stage, one edge before
+the logic behind them, because a beat moved at the edge where the internal
+reset acts (run ``test=reset``; Olingo-SRE Interface Specification,
+section 9). All four levels are synthesized and laid out again from the
+changed RTL, with synthesis building its operators as release 1.5's did.
+The RTL freeze is declared again at the release 1.6 commit.
