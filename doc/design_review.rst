@@ -541,7 +541,8 @@ numbers its cases 12 to 17; they are listed here as D12 to D17.
      - ``make check-floorplan-bad FLOW_OUTLINE=square``, whose first bad
        case is the 2:1 final DEF (outline, macro plan, orientation and pin
        spans fail), and ``make check-wide-def``, which compares the 2:1
-       final DEF with release 1.3's (runs 22 and 23). Since release 1.5
+       final DEF with the released one (release 1.3's in runs 22 and 23,
+       release 1.6's since). Since release 1.5
        the locked limits of every level also bound the die's width over
        height (case D21), so sign-off's goals check holds each level's
        outline beside the floorplan check's bad case.
@@ -630,8 +631,8 @@ the test or run that covers it.
        arithmetic as before, and the check takes the north-flush macros
        from the plan and compares every macro with its planned place.
        ``make check-square-def`` compares the square final DEF with
-       release 1.4's, with a bad case, in ``make signoff`` and ``make
-       release``.
+       release 1.4's (release 1.6's since), with a bad case, in ``make
+       signoff`` and ``make release``.
      - Both released layouts rebuilt to ``37ded585...`` and
        ``613f1e43...`` with the changed plan (``make check-wide-def`` and
        ``make check-square-def``); ``make check-square-def-bad`` fails on

@@ -367,16 +367,17 @@ The same netlist is also laid out in a square die, for an SoC whose slot is
 as tall as it is wide. The 2:1 layout above stays the product, and the
 square one is signed off as a level of its own, ``olingo_sre_sq``, at the
 1.4 GHz targets. The square layout is the flow's square variant
-(``FLOW_OUTLINE=square``), built from a copy of release 1.3's synthesized
-netlist into ``build/flow_sq``. That netlist was built for 666 ps and
-gives the square layout's longer band wires some room at 714 ps. It has
-65,040 cells and 9,857 um2 of standard cells (27,413 um2 with the
-macros), and laid out square it gave +27.6 ps of setup slack at 714 ps,
-11,519 um2 of standard cells after layout and 51.79 mW outside the SRAMs
-at the workload (run 23). A new synthesis for 714 ps would have cost a
-second netlist, its own equivalence proof and a die sized from a different
-area, and the release 1.3 netlist met every target, so it was not made and
-its figures were not measured.
+(``FLOW_OUTLINE=square``), built from a copy of the 2:1 layout's
+synthesized netlist into ``build/flow_sq``. That netlist is built for
+666 ps and gives the square layout's longer band wires some room at
+714 ps. In release 1.6 it has 64,710 cells (sign-off's count) and
+9,824.7 um2 of standard cells (27,380.7 um2 with the macros), and laid out
+square it gave +24.3 ps of setup slack at 714 ps, 11,350 um2 of standard
+cells after layout and 49.84 mW outside the SRAMs at the workload
+(run 28). A new synthesis for 714 ps would have cost a second netlist, its
+own equivalence proof and a die sized from a different area, and the 2:1
+layout's netlist met every target, so it was not made and its figures
+were not measured.
 
 The die script takes the core as the root of the synthesized area over
 62%, with the same row rounding as the 2:1 outline. The 27,413 um2 of
@@ -468,11 +469,11 @@ out by the flow's single-macro variant (``FLOW_MEMORIES=m64``) into
 flow's constraints.
 
 ================================  ==============================================
-Item                              Value (run 25)
+Item                              Value (release 1.6, run 28)
 ================================  ==============================================
-Synthesis                         65,378 cells (sign-off: 65,353), 9,915.8 um2 of cells
+Synthesis                         65,289 cells (sign-off: 65,264), 9,878.2 um2 of cells
 Die, core                         300.24 x 150.12 um (548 rows), 298.08 x 147.96 um
-Starting, final utilization       62.3%, 66.5%
+Starting, final utilization       62.2%, 66.7%
 Stack                             three 256x64 of 16.72 x 42.00 um, 0.48 um apart, 126.96 um
 Macro lower edges                 22.08, 64.56 and 107.04 um (460, 1,345 and 2,230 M4 pitches)
 Field, channels                   released order and orientations, 16.20 um channels
@@ -482,18 +483,17 @@ Pins                              as the 2:1 layout: west, east and southwest co
 ================================  ==============================================
 
 Three 256x64 take the area of a 256x128 and a 256x64, so the die from the
-synthesized cell and macro area at 62% is release 1.3's, and each
+synthesized cell and macro area at 62% is the 2:1 layout's, and each
 macro's lower edge lies on an M4 track. Each stack has three sets of
 address, enable and clock pins, at the top 5 um of each macro, and three
 groups of 64 read pins, at its bottom 18 um, along its channel edge. The
-channels carry 80 more address and enable inputs than the released
-layout's, with their hold buffers (325 at SRAM inputs against 224), and 25
-SRAM clock pins, which hang on the register tree as in release 1.3. The
-placed density of each channel segment stayed within the 2:1 layout's
-(densest 68.8%, beside the state memory and A0), and the layout routed
-with no global-route edge short of tracks and no router violation. Its
-SRAM clock pins arrive over 41.5 ps at SS, and the tree's skew is 53.4 ps
-in the project's own check (run 25).
+channels carry 80 more address and enable inputs than the 2:1 layout's,
+with their hold buffers (272 at SRAM inputs against 199), and 25 SRAM
+clock pins, which hang on the register tree as in the 2:1 layout. The
+densest channel segment is 67.5% placed (channel 0, beside the state
+memory and A0), and the layout routed with no router violation. Its SRAM
+clock pins arrive over 50.2 ps at SS, which is also the tree's skew in the
+project's own check (run 28).
 
 9. Spare cells
 ==============
@@ -538,7 +538,10 @@ detailed placer legalizes the groups together with the logic. The gates,
 tie cells and tie nets are dont_touch, so that repair leaves them alone. The
 flops take the free-running clock and ``scan_en``. They become dont_touch
 only once the clock tree is built, because the tree builder stops at a
-dont_touch clock sink, and the chains are restitched after the tree. Their data inputs
+dont_touch clock sink, and the chains are restitched after the tree. The
+setup repair after placement may therefore size a spare flop, and the flow
+then gives it back the cell that its name gives
+(``flow/place_repair.tcl``). Their data inputs
 are tied, so no functional path reaches them. The cells are named
 ``spare_NNN_CELL_SLOT`` and the tie cells ``spare_NNN_tie``, so a fix finds
 them with ``get_cells spare_*``.
@@ -607,7 +610,8 @@ The tree must reach its farthest pin within 500 ps at SS, a fifth of the
 shift clock can rise soon after capture. The cells were RVT up to release
 1.2.1, since the tree is static in functional mode and only leaks there.
 On the 666 ps layout, with 14,229 pins, the RVT tree took 531.6 ps, and
-the cells are now LVT, which take it in 440.0 ps (run 20). Its 785 cells
+the cells are now LVT, which take it in 450.1 ps in release 1.6's 2:1
+layout (run 28). Its 785 cells
 draw 0.003 mW at the workload, where the RVT tree drew under 0.001 mW.
 
 11. Repair margins
@@ -748,4 +752,6 @@ the logic behind them, because a beat moved at the edge where the internal
 reset acts (run ``test=reset``; Olingo-SRE Interface Specification,
 section 9). All four levels are synthesized and laid out again from the
 changed RTL, with synthesis building its operators as release 1.5's did.
-The RTL freeze is declared again at the release 1.6 commit.
+Release 1.6 is commit e568fe1, whose four levels passed sign-off with the
+release bars from a clean checkout (run 28), and the RTL freeze is
+declared again at it.

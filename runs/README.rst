@@ -66,6 +66,14 @@ Run  Purpose          Commit   Stage      WNS (ps)       TNS (ps)  Hold (ps)  DR
 25b  signoff-m64      378c033  sign-off   +66.7          0         +6.5       0    0         11,591
 26   Release 1.5      8a32fed  release    +9.7 / +27.6   0         +7.8/+7.0  0    0         11,654 / 11,519
                                           / +66.7                  / +6.5                    / 11,591
+27a  Mends, own       2a42611  sign-off   -9.9           n/a       +2.9       n/a  not read  n/a
+27b  m64, own like    d1e43e7  sign-off   +54.6          0         +6.7       n/a  not read  n/a
+27c  Like 1.5's 2:1   d1e43e7  sign-off   +7.9 / +24.7   0         +6.0/+7.6  n/a  not read  n/a
+                                          / +65.1                  / +6.8
+27d  Port buffers     7535f09  sign-off   +55.7          0         +7.6       n/a  not read  n/a
+27e  Spare flops      906f680  sign-off   +24.3          0         +7.2       n/a  not read  n/a
+28   Release 1.6      e568fe1  release    +7.9 / +24.3   0         +6.0/+7.2  0    not read  11,532 / 11,350
+                                          / +55.7                  / +7.6                    / 11,645
 ===  ===============  =======  =========  =============  ========  =========  ===  ========  ========
 
 Area in runs 01 and 02 includes the 17,556 um2 of macros, and later runs
@@ -113,11 +121,32 @@ row of the new level in ``signoff.csv``. Run 25b is ``make signoff-m64``
 at commit 378c033 with the same layout, which recorded that row. Run 26,
 the release run of 8a32fed, gives the 2:1 layout's slack at 666 ps and the
 square and single-macro layouts' at 714 ps, each layout's hold and area.
+Layouts 27a to 27e are those of the mended port RTL, on the working trees
+of the changes that commits 2a42611 to 81ff8f1 then committed, each judged
+on the layout tool's own extraction and by sign-off's slack and electrical
+checks alone: 27a with release 1.5's synthesis as it stood (the 2:1
+layout at 666 ps), 27b with the single-macro synthesis built like its own
+release 1.5 run, 27c with every synthesis built like release 1.5's 2:1
+run (2:1 at 666 ps, square and single-macro at 714 ps; the single-macro
+layout failed the electrical check on a port buffer), 27d the
+single-macro layout with its port buffers kept, and 27e the square
+layout with its spare flops restored; 27c to 27e are the layouts of
+release 1.6.
+Run 28, the release run of release 1.6 (``make release`` on a clean clone
+of 1ee67db, the square level's release run at e568fe1), gives the 2:1
+layout's slack at 666 ps and the square and single-macro layouts' at
+714 ps, each layout's hold and area.
 
 ``eco_spares.tsv`` (which spare serves which function, and where) and
 ``eco_shapes.tsv`` (changed shapes by layer) are release 1.2.1's, written
 by ``make eco`` at commit 9059972 through its ``flow/eco_assign.py`` and
 ``flow/eco_shapes.py``.
+
+``power_release_1_6.txt``, ``power_release_1_6_1g5.txt``,
+``power_release_1_6_sq.txt`` and ``power_release_1_6_m64.txt`` give the
+workload power of release 1.6's levels, from the recorded sign-off runs of
+run 28, and ``28-drop-m64.png`` the static drop map of its single-macro
+layout (``make report-drop``).
 
 ``power_release_1_5_m64.txt`` gives the workload power of the
 single-macro layout at 1.4 GHz, from the sign-off run of run 25b.
