@@ -88,7 +88,7 @@ FLOW_WIDE_BUILD = $(FLOW_ROOT)/build/flow
 
 # Each synthesis builds its operators as release 1.5's synthesis of
 # design.json did (synthesize -like), so that a small change of the RTL
-# changes the netlist only where the logic changed. The single-macro
+# keeps the operators as they were built. The single-macro
 # derivative's RTL differs by the bank wrapper alone, which holds no
 # operator, so it takes the same file. The file is written by
 # 'make synth-like' from release 1.5's commit.
