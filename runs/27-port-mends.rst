@@ -17,7 +17,8 @@ and single-macro layouts and 714 ps for the square one) and by sign-off's
 slack and electrical checks alone (``signoff run CONFIG --only
 slack,electrical``), at each level's own period. Layouts 27a to 27e ran
 on the working trees of the changes that commits 2a42611 to 81ff8f1 then
-committed; 27e is the layout set of release 1.6.
+committed. Release 1.6's layouts are the 2:1 layout of 27c, the
+single-macro layout of 27d and the square layout of 27e.
 
 1. Function
 ===========

@@ -130,8 +130,9 @@ release 1.5 run, 27c with every synthesis built like release 1.5's 2:1
 run (2:1 at 666 ps, square and single-macro at 714 ps; the single-macro
 layout failed the electrical check on a port buffer), 27d the
 single-macro layout with its port buffers kept, and 27e the square
-layout with its spare flops restored; 27c to 27e are the layouts of
-release 1.6.
+layout with its spare flops restored. Release 1.6's layouts are the 2:1
+layout of 27c, the single-macro layout of 27d and the square layout of
+27e.
 Run 28, the release run of release 1.6 (``make release`` on a clean clone
 of 1ee67db, the square level's release run at e568fe1), gives the 2:1
 layout's slack at 666 ps and the square and single-macro layouts' at
